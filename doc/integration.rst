@@ -80,10 +80,13 @@ Resets
 active low and asynchronous at the pins. Each is released synchronously
 inside the block. Any of them can be asserted alone and at any time, and no
 order between them is needed. ``rst_core_n`` also resets the ``clk_ctl``
-domain. A reset must stay asserted for several cycles of its own clock with
-that clock running, because the registers behind the synchronizers are reset
-synchronously. The exact minimum is set by the implementation. At power-up
-all six resets should be asserted together.
+domain. A reset must stay asserted for at least one cycle of its own clock
+with that clock running: 888.9 ps for ``rst_core_n``, 1,777.8 ps for
+``rst_ctl_n`` and 1,000.3 ps for ``rst_laneN_n``. The synchronizer sets
+asynchronously and holds the domain's synchronous reset for two clock edges
+after the release, so a longer assertion is never needed (see the
+specification, section Resets). At power-up all six resets should be asserted
+together until every clock runs.
 
 The AXI ready and valid outputs fall as soon as ``rst_ctl_n`` or
 ``rst_core_n`` is asserted, without waiting for a clock edge, and

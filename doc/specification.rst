@@ -794,6 +794,48 @@ pulse. The ``clk_ctl`` domain is reset whenever ``rst_ctl_n`` or
 the first edges of the restarted ``clk_ctl``, so the registers see their reset
 even though ``clk_ctl`` was stopped.
 
+Minimum assertion width
+-----------------------
+
+Each reset synchronizer sets both of its flops through their asynchronous
+pins, so the synchronized reset rises as soon as the port falls and stays high
+up to and including the second rising edge of the domain's clock after the
+port is released. Every register behind it is reset synchronously and
+therefore takes at least two reset edges, whatever the assertion width. The
+flush flags of the deskew FIFOs are set by the first of these edges and stay
+set until the flush handshake ends, so they need no longer reset either. The
+width is therefore bounded only by the minimum pulse width of the
+synchronizer's asynchronous pins, which is far below one cycle of any of the
+block's clocks, and by the need for the pin to be seen as a reset and not as
+a glitch. The specified minimum is one cycle of the domain's own clock, with
+that clock running.
+
+.. list-table:: Minimum reset assertion
+   :header-rows: 1
+   :widths: 22 22 26 30
+
+   * - Port
+     - Clock
+     - Minimum width
+     - Registers reset after release
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 1 cycle (888.9 ps)
+     - 2 ``clk_core`` edges, then 2 edges of the restarted ``clk_ctl``
+   * - ``rst_ctl_n``
+     - ``clk_ctl``
+     - 1 cycle (1,777.8 ps)
+     - 2 ``clk_ctl`` edges
+   * - ``rst_laneN_n``
+     - ``rclkN``
+     - 1 cycle (1,000.3 ps at -300 ppm)
+     - 2 ``rclkN`` edges
+
+A core reset shorter than one cycle still flushes the FIFOs and empties the
+lane map (the ``reset_core`` run). The ``reset_min`` run asserts each reset
+alone for exactly its minimum width in mid-traffic and presents an access in
+the first cycle after the release.
+
 
 Clock structure
 ===============
