@@ -105,6 +105,7 @@
       "tests/cases/reset_core",
       "tests/cases/reset_ctl",
       "tests/cases/reset_lane",
+      "tests/cases/reset_min",
       "tests/cases/histogram",
       "tests/cases/trace",
       "tests/cases/trace_idle",
@@ -120,6 +121,7 @@
       "+test=reset_core",
       "+test=reset_ctl",
       "+test=reset_lane",
+      "+test=reset_min",
       "+test=histogram",
       "+test=trace",
       "+test=trace_idle",

@@ -46,6 +46,11 @@ P_SHORT_RESETS = 40
 SHORT_RESETS = 8
 P_CLEARS = 48
 CLEARS = 8
+# each minimum-width reset takes four words: port and slot, then a LANE_STATUS check once traffic has recovered
+P_MIN_RESETS = 40
+MIN_RESETS = 6
+PORT_CTL = 4
+PORT_CORE = 5
 FULL_STATUS_MASK = 0x077F_FFFF
 MAGIC = 0x1EA0_0000
 
@@ -334,6 +339,74 @@ def case_reset_lane():
     return link, model, params
 
 
+def mid_codeword(link, origin, skew, frame, lane, count, index):
+    per_lane = framing.words_per_codeword(count)
+    return link.frame_slot(origin, skew, frame, lane) + 1 + per_lane * index + per_lane // 2
+
+
+MIN_WINDOW = 8
+
+
+def case_reset_min():
+    frames = 16
+    turn = 12
+    up_origin = DOWN_ORIGIN + 150
+    down_skew = {0: 6, 1: 0, 2: 14}
+    up_skew = {2: 30, 3: 0}
+    slots = up_origin + framing.FRAME_WORDS * frames + 64
+    link = Link("reset_min", slots, 1212, PERIODS_FS)
+    link.set_clock(0, 0, SLOWER, 20)
+    link.set_clock(1, 0, FAST, 1)
+    link.set_clock(2, 0, NOMINAL, 39)
+    link.set_clock(3, 0, SLOW, 26)
+    link.error_plan = random_plan([55, 25, 15, 5])
+
+    # the link turns from 3+1 to 2+2 in the frame after the lane 0 reset, so that lane 0 relocks on the
+    # transition marker only if its reset left it retraining
+    link.add_direction(DOWN, DOWN_ORIGIN, down_skew, [Epoch(0, turn, (0, 1, 2)), Epoch(turn, frames, (0, 1))])
+    link.add_direction(UP, up_origin, up_skew, [Epoch(0, turn, (3,)), Epoch(turn, frames, (3, 2))])
+    leave = link.frame_slot(DOWN_ORIGIN, down_skew, turn, 2) - 1
+    turn_lane(link, 2, leave, SLOWER, 21)
+    link.finish()
+
+    # lane resets fall in mid-codeword, and the slot of each is counted on its own lane
+    resets = [
+        (PORT_CTL, link.frame_slot(DOWN_ORIGIN, down_skew, 1, 0) + 300, 2),
+        (3, mid_codeword(link, up_origin, up_skew, 2, 3, 1, 5), 5),
+        (1, mid_codeword(link, DOWN_ORIGIN, down_skew, 5, 1, 3, 25), 8),
+        (2, mid_codeword(link, DOWN_ORIGIN, down_skew, 8, 2, 3, 25), 11),
+        (0, mid_codeword(link, DOWN_ORIGIN, down_skew, 11, 0, 3, 25), turn),
+        (PORT_CORE, mid_codeword(link, DOWN_ORIGIN, down_skew, 13, 0, 2, 16), 14),
+    ]
+    core_slot = resets[-1][1]
+    model = lea_model.BlockModel(link, core_resets=[(core_slot, core_slot + 1)],
+                                 lane_resets=[(port, slot, slot + 1) for port, slot, _ in resets if port < 4])
+
+    params = base_params(link, model)
+    for index, (port, slot, recovered) in enumerate(resets):
+        base = P_MIN_RESETS + 4 * index
+        directions = [(0, 1, 2), (3,)] if recovered < turn else [(0, 1), (3, 2)]
+        params[base] = port << 24 | slot
+        params[base + 1] = link.frame_slot(DOWN_ORIGIN, down_skew, recovered, 0) + 300
+        params[base + 2] = lane_status(directions)
+        params[base + 3] = FULL_STATUS_MASK
+
+    # the counters, bins and windows start again at the core reset, which comes last
+    after = [e for d in (DOWN, UP) for e in model.decoded(d) if e.codeword.first_slot() > core_slot]
+    params[P_WINDOW] = MIN_WINDOW
+    params[P_DOWN_DECODED] = sum(1 for e in after if e.codeword.direction == DOWN)
+    params[P_UP_DECODED] = sum(1 for e in after if e.codeword.direction == UP)
+    params[P_DOWN_UNCORRECTABLE] = sum(1 for e in after if e.codeword.direction == DOWN and e.decoded.uncorrectable)
+    params[P_UP_UNCORRECTABLE] = sum(1 for e in after if e.codeword.direction == UP and e.decoded.uncorrectable)
+    counts = {}
+    for lane in range(4):
+        taken = [charged for _, charged, expected in model.lane_codewords(lane)
+                 if expected.codeword.first_slot() > core_slot]
+        counts[lane] = [sum(taken[start:start + MIN_WINDOW])
+                        for start in range(0, len(taken) - MIN_WINDOW + 1, MIN_WINDOW)]
+    return link, model, params, counts
+
+
 def histogram_plan(link, direction, frame, index, lanes, clean):
     rng = link.random
     if frame >= 4:
@@ -539,6 +612,7 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_ctl": case_reset_ctl,
     "reset_lane": case_reset_lane,
+    "reset_min": case_reset_min,
     "histogram": case_histogram,
     "trace": case_trace,
     "trace_idle": case_trace_idle,

@@ -230,6 +230,28 @@ class BlockTest(unittest.TestCase):
             self.assertEqual(frames[frame], {lea_model.REQUIRED, lea_model.MAYBE, lea_model.LOST})
         self.assertEqual(frames[8], {lea_model.REQUIRED})
 
+    def test_minimum_resets_recover(self):
+        link, model, params, counts = cases.case_reset_min()
+        frames = {}
+        first = {}
+        for direction in (framing.DOWN, framing.UP):
+            for expected in model.expected[direction]:
+                frames.setdefault((direction, expected.codeword.frame), set()).add(expected.status)
+                first.setdefault((direction, expected.codeword.frame), expected.status)
+        # a lane reset costs the rest of its frame and the two frames before its third marker
+        for direction, reset_frame in ((framing.UP, 2), (framing.DOWN, 5), (framing.DOWN, 8)):
+            self.assertIn(lea_model.LOST, frames[(direction, reset_frame)])
+            self.assertEqual(frames[(direction, reset_frame + 1)], {lea_model.LOST})
+            self.assertEqual(frames[(direction, reset_frame + 2)], {lea_model.LOST})
+            self.assertEqual(first[(direction, reset_frame + 3)], lea_model.REQUIRED)
+        # the retraining lane 0 locks on the transition marker of the next frame
+        self.assertIn(lea_model.LOST, frames[(framing.DOWN, 11)])
+        self.assertEqual(frames[(framing.DOWN, 12)], {lea_model.REQUIRED})
+        for direction in (framing.DOWN, framing.UP):
+            self.assertIn(lea_model.LOST, frames[(direction, 13)])
+            self.assertEqual(frames[(direction, 14)] | frames[(direction, 15)], {lea_model.REQUIRED})
+        self.assertTrue(all(len(counts[lane]) == 8 for lane in range(4)))
+
     def test_charging_uses_the_codeword_map(self):
         link, model, _ = cases.case_transition()
         for direction in (framing.DOWN, framing.UP):
