@@ -145,7 +145,7 @@ include scripts/checks.mk
 .PHONY: signoff
 signoff: gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/full || status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/full || status=$$?; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

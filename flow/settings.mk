@@ -5,7 +5,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SITE = asap7sc7p5t
-THREADS = 4
+
+# every stage and the sign-off command, at the count that the release layout is built with
+THREADS = 8
 
 # threshold flavours, the first for flops and clock buffers
 VT_FLAVOURS = L R
