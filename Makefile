@@ -28,7 +28,7 @@ export RAIL_LAYERS MACRO_STRAP_LAYERS MESH_LAYERS MESH_FEED_LAYER SUPPLY_PIN_LAY
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_MAX_LENGTH SCAN_FLOP_MAP SCAN_EXCLUDE SCAN_CHAIN_PLAN
 export PLACE_DENSITY PLACE_SEED
 
-.PHONY: all synth floorplan place picture final-picture equivalence early floorplan-check test clean FORCE
+.PHONY: all synth floorplan place picture final-picture unit-sizes equivalence early floorplan-check test clean FORCE
 
 all: place picture
 
@@ -129,10 +129,23 @@ test:
 # clock tree, routing and the hand-off views, then the project's own checks on the final layout
 include tools/route.mk
 
-final-picture: $(FINAL_DIR)/$(DESIGN).png
+# the final ones, 900 pixels wide, are doc/images/layout.png and doc/images/clock_structure.png
+UNITS_DIR = $(FINAL_DIR)/units
+final-picture: $(FINAL_DIR)/$(DESIGN).png $(FINAL_DIR)/clock_structure.png
 
-$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
-	IN_DEF=$< OUT_IMAGE=$@ PICTURE_WIDTH=900 $(VIEW) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/final_picture.log
+$(UNITS_DIR)/units.tsv: $(FINAL_DIR)/$(DESIGN).def flow/unit_map.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	IN_DEF=$< OUT_DIR=$(@D) $(VIEW) flow/unit_map.tcl 2>&1 | tee $(LOG_DIR)/unit_map.log
+
+$(FINAL_DIR)/$(DESIGN).png $(FINAL_DIR)/clock_structure.png &: $(UNITS_DIR)/units.tsv flow/draw_layout.py
+	$(or $(PYTHON_EXE),python3) flow/draw_layout.py --units $(UNITS_DIR) --width 900 \
+	  --layout $(FINAL_DIR)/$(DESIGN).png --clock $(FINAL_DIR)/clock_structure.png 2>&1 | tee $(LOG_DIR)/final_picture.log
+
+# registers, cells and area of each unit in the final layout
+unit-sizes: $(UNITS_DIR)/unit_sizes.rst
+
+$(UNITS_DIR)/unit_sizes.rst: $(UNITS_DIR)/units.tsv scripts/unit_sizes.py
+	python3 scripts/unit_sizes.py $< > $@
 
 SCAN_NETLIST = $(VIEWS_DIR)/$(DESIGN).v
 FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def
@@ -143,7 +156,7 @@ include scripts/checks.mk
 
 # every level from a clean checkout to GDS, the sign-off command, then the own checks
 .PHONY: signoff
-signoff: gds views
+signoff: gds views final-picture unit-sizes
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/full || status=$$?; \
 	$(MAKE) checks || status=1; \

@@ -850,6 +850,14 @@ double spacing. Below each gate the tree builder balances the leaves, and the
 short western branches are padded to the same latency, so every ``clk_core``
 leaf is in one skew group.
 
+.. figure:: images/clock_structure.png
+   :width: 900
+
+   Clock structure of the final layout: the clock root at the northwest, the trunk (black) to the
+   taps of ``down``, ``up`` and ``cnt``, the seven regional gates (squares) and the tree below each
+   gate, with ``clk_ctl`` and the lane clocks. Thick lines join buffers, thin lines end at registers
+   and macros. Drawn by ``make final-picture`` from the final DEF.
+
 At least 85% of the ``clk_core`` registers sit behind the regional gates. The
 ungated ones, about 250, are the lane map, the FIFO pointer synchronizers and
 flush handshakes, the core reset synchronizer and ``ctl_phase``. The divider
