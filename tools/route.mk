@@ -96,7 +96,8 @@ VIEW_FIRST = $(firstword $(VIEW_CORNERS))
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
   $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).gds \
-  $(patsubst constraints/%,$(VIEWS_DIR)/%,$(ROUTE_CONSTRAINTS))
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_clocks_$(corner).txt)
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(FINAL_DIR)/$(DESIGN).spef flow/views.tcl $(ROUTE_CONSTRAINTS)
 	@mkdir -p $(@D) $(ROUTE_LOGS)
@@ -115,9 +116,19 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/%: constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
+# stand-alone constraints of each mode, written by the timer on the final layout
+VIEW_MODES = func scan_shift
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DB) $(FINAL_DIR)/$(DESIGN).spef flow/write_sdc.tcl $(ROUTE_CONSTRAINTS)
+	@mkdir -p $(@D) $(ROUTE_LOGS)
+	IN_DB=$(FINAL_DB) IN_SPEF=$(FINAL_DIR)/$(DESIGN).spef MODE_SDC=constraints/$*.sdc OUT_SDC=$@ \
+	  $(ROUTE_LAYOUT) flow/write_sdc.tcl 2>&1 | tee $(ROUTE_LOGS)/7_sdc_$*.log
+
+# insertion delay and skew of every clock and of clk_core per regional gate, one corner a session
+$(VIEWS_DIR)/$(DESIGN)_clocks_%.txt: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).spef scripts/clock_report.tcl
+	@mkdir -p $(@D) $(ROUTE_LOGS)
+	IN_DEF=$(FINAL_DIR)/$(DESIGN).def IN_SPEF=$(FINAL_DIR)/$(DESIGN).spef CLOCK_CORNER=$* \
+	  CLOCK_LIB_FILES="$(call lib_files,$*)" REPORT=$@ $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(ROUTE_LOGS)/7_clocks_$*.log
 
 clean: clean-route
 
