@@ -11,9 +11,9 @@ SCAN_CHAIN_LIST ?= $(PLACE_DIR)/scan_chains.tsv
 FINAL_DEF ?= $(BUILD)/final/$(DESIGN).def
 FINAL_SPEF ?=
 
-.PHONY: checks check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix checks-bad
+.PHONY: checks check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views checks-bad
 
-checks: check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix
+checks: check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views
 
 # four-state reset simulation of the RTL
 XPROP_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tests/xprop/BUFx4_ASAP7_75t_L.sv tests/xprop/xprop_tb.sv
@@ -48,6 +48,12 @@ check-gate-enables: $(NETLIST)
 check-vt-mix:
 	python3 scripts/check_vt_mix.py $(FINAL_DEF)
 
+# outline, pin sides and supply layer of the abstract, and the empty macro cells of the GDS
+VIEW_CHECK = $(or $(PYTHON_EXE),python3) scripts/check_views.py
+
+check-views:
+	$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef --gds $(VIEWS_DIR)/$(DESIGN).gds --empty $(MACROS)
+
 # Each check must end in FAIL on its bad input. Exit 1 is a FAIL verdict, while 2 means
 # the check could not run, which proves nothing about the check.
 expect_fail = status=0; $(1) || status=$$?; test $$status -eq 1
@@ -57,6 +63,9 @@ checks-bad:
 	$(call expect_fail,python3 scripts/check_gated_share.py tests/cases/checks_gated_share.v --liberty $(CHECK_LIBS))
 	$(call expect_fail,python3 scripts/check_gate_enables.py tests/cases/checks_gate_enables.v --liberty $(CHECK_LIBS))
 	$(call expect_fail,python3 scripts/check_vt_mix.py tests/cases/checks_vt_mix.def)
+	$(call expect_fail,$(VIEW_CHECK) --lef tests/cases/checks_views.lef)
+	$(or $(PYTHON_EXE),python3) tests/cases/checks_views_gds.py $(CHECKS_DIR)/bad/views.gds
+	$(call expect_fail,$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef --gds $(CHECKS_DIR)/bad/views.gds --empty $(MACROS))
 	$(call expect_fail,IN_DEF=tests/cases/checks_clock_skew.def SDC_FILE=tests/cases/checks_clock_skew.sdc \
 	  REPORT=$(CHECKS_DIR)/bad/clock_report.txt $(LAYOUT) scripts/clock_report.tcl)
 	patch -s -o $(CHECKS_DIR)/bad/axi_regs.sv rtl/axi_regs.sv tests/cases/checks_xprop_bvalid_reset.patch

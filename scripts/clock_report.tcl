@@ -21,9 +21,18 @@ foreach path [concat $::env(IN_DEF) $spef] {
   }
 }
 
-# slow corner views and the layout
+# one corner's views, the slow one unless named, and the layout
+set corner SS
+set corner_libs $::env(SLOW_LIB_FILES)
+if {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne ""} {
+  set corner $::env(CLOCK_CORNER)
+  if {![info exists ::env(CLOCK_LIB_FILES)] || $::env(CLOCK_LIB_FILES) eq ""} {
+    cannot_run "CLOCK_LIB_FILES is not set for corner $corner"
+  }
+  set corner_libs $::env(CLOCK_LIB_FILES)
+}
 set loaded [catch {
-  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS)] {
+  foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
     read_liberty $lib
   }
   read_lef $::env(TECH_LEF)
@@ -85,7 +94,64 @@ proc gate_above {net} {
   return $gate
 }
 
+# registers with a data path from or to a signal port, which the port budgets count from
+proc port_registers {block} {
+  set found {}
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getNet] eq "NULL"} continue
+    if {[$bterm getIoType] eq "INPUT" && [regexp {^(lane|down_|up_|s_axi_)} $name]} {
+      lappend forward [$bterm getNet]
+    } elseif {[$bterm getIoType] eq "OUTPUT" && [regexp {^(down_|up_|s_axi_|ctl_phase)} $name]} {
+      lappend backward [$bterm getNet]
+    }
+  }
+  set seen {}
+  while {[llength $forward] > 0} {
+    set forward [lassign $forward net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend forward [$output getNet]
+        }
+      }
+    }
+  }
+  set seen {}
+  while {[llength $backward] > 0} {
+    set backward [lassign $backward net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend backward [$input getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+set port_registers [port_registers $block]
+
 # arrival of the rising edge at every register clock pin, macros left out
+set port_arrivals {}
 set arrivals {}
 set by_gate {}
 set faults {}
@@ -113,6 +179,9 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   dict lappend arrivals $clock $arrival
+  if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+    dict lappend port_arrivals $clock $arrival
+  }
   if {$clock eq "clk_core"} {
     set group ungated
     if {[$iterm getNet] ne "NULL"} {
@@ -142,7 +211,7 @@ proc spread {values} {
 }
 
 set lines {}
-lappend lines "Clock insertion delay and skew at the slow corner, without OCV derates ($wires)"
+lappend lines "Clock insertion delay and skew at corner $corner, without OCV derates ($wires)"
 lappend lines ""
 lappend lines [format "%-10s %9s %8s %8s %8s %8s %9s %7s" clock registers min_ps max_ps mean_ps skew_ps limit_ps result]
 set worst_latency 0.0
@@ -193,6 +262,22 @@ foreach group [concat $gates ungated divider $others] {
     continue
   }
   lappend lines [format "%-14s %9d %8.1f %8.1f %8.1f %8.1f" $group $count $low $high $mean $skew]
+}
+
+lappend lines ""
+lappend lines "port registers of each clock"
+lappend lines [format "%-14s %9s %8s %8s %8s %8s" clock registers min_ps max_ps mean_ps skew_ps]
+foreach clock [dict keys $latency_limits] {
+  if {![dict exists $port_arrivals $clock]} {
+    lappend faults "no port register on $clock"
+    continue
+  }
+  lassign [spread [dict get $port_arrivals $clock]] count low high mean skew
+  if {$ideal} {
+    lappend lines [format "%-14s %9d %8s %8s %8s %8s" $clock $count - - - -]
+    continue
+  }
+  lappend lines [format "%-14s %9d %8.1f %8.1f %8.1f %8.1f" $clock $count $low $high $mean $skew]
 }
 
 if {[llength $faults] > 0} {
