@@ -68,7 +68,7 @@ checks-bad:
 	$(call expect_fail,$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef --gds $(CHECKS_DIR)/bad/views.gds --empty $(MACROS))
 	$(call expect_fail,IN_DEF=tests/cases/checks_clock_skew.def SDC_FILE=tests/cases/checks_clock_skew.sdc \
 	  REPORT=$(CHECKS_DIR)/bad/clock_report.txt $(LAYOUT) scripts/clock_report.tcl)
-	patch -s -o $(CHECKS_DIR)/bad/axi_regs.sv rtl/axi_regs.sv tests/cases/checks_xprop_bvalid_reset.patch
+	patch -s -o - rtl/axi_regs.sv tests/cases/checks_xprop_bvalid_reset.patch > $(CHECKS_DIR)/bad/axi_regs.sv
 	$(call simulate,$(subst rtl/axi_regs.sv,$(CHECKS_DIR)/bad/axi_regs.sv,$(XPROP_SOURCES)),$(XPROP_CELLS),xprop_tb) \
 	  > $(CHECKS_DIR)/bad/xprop.log 2>&1 || true
 	grep 'xprop: FAIL' $(CHECKS_DIR)/bad/xprop.log
