@@ -29,10 +29,13 @@ SETUP_MARGIN = 10
 HOLD_MARGIN = 5
 
 # routing
-# A few gcell edges over the adjusted capacity route clean, so detailed routing starts from a global route
-# with at most this many tracks of overflow.
+# The global route of this layout leaves 9 tracks over the capacity adjusted by 25%, one each on 9 gcell
+# edges (route-4, a rebuild of route-3), and the router reports free tracks on every such edge. They lie
+# near the east edge beside the stream outputs (x = 206 um) and between the locators and the counters
+# (x = 143 to 164 um, y = 54 um). Detailed routing has closed them with no violation in every layout so
+# far, so the limit is what the layout reaches.
 ROUTE_LAYER_ADJUSTMENT = 0.25
-ROUTE_OVERFLOW_LIMIT = 50
+ROUTE_OVERFLOW_LIMIT = 9
 FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 ROUTE_SEED = 1
 

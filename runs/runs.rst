@@ -3,13 +3,16 @@ Runs
 
 One row for each run of the flow that decided something. Setup figures are at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and the specification's uncertainties; hold is at the fast corner. Slack is on clk_core in
-the func mode unless the row says otherwise. A dash means the stage did not produce the figure.
+the func mode unless the row says otherwise. Threads is the flow's ``THREADS`` for a build and the sign-off
+command's ``-j`` for a sign-off run. Overflow is counted after the first global route, against the capacity
+less the 25% layer adjustment. A dash means the stage did not produce the figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Commit
+     - Threads
      - Stage reached
      - WNS (ps)
      - TNS (ps)
@@ -21,6 +24,7 @@ the func mode unless the row says otherwise. A dash means the stage did not prod
      - Record
    * - synth-16
      - e188325
+     - 4
      - synthesis, ``HIST_BINS`` = 16
      - \-167 (ideal, before repair)
      - \-
@@ -32,6 +36,7 @@ the func mode unless the row says otherwise. A dash means the stage did not prod
      - ``01_first_synthesis.rst``
    * - synth-8
      - e188325
+     - 4
      - synthesis, ``HIST_BINS`` = 8
      - \-181 (ideal, before repair)
      - \-
@@ -43,6 +48,7 @@ the func mode unless the row says otherwise. A dash means the stage did not prod
      - ``01_first_synthesis.rst``
    * - place-1
      - 262e5e3
+     - 4
      - detailed placement, ideal clocks
      - +7.4
      - 0
@@ -54,6 +60,7 @@ the func mode unless the row says otherwise. A dash means the stage did not prod
      - ``02_first_placement.rst``
    * - route-1
      - f800b0c
+     - 4
      - final, GDS, views
      - +24.6
      - 0
@@ -65,6 +72,7 @@ the func mode unless the row says otherwise. A dash means the stage did not prod
      - ``03_first_route.rst``
    * - signoff-1
      - f800b0c
+     - 4 (-j)
      - full sign-off of route-1
      - +21.3
      - \-
@@ -76,17 +84,19 @@ the func mode unless the row says otherwise. A dash means the stage did not prod
      - ``04_first_signoff.rst``
    * - route-2
      - 994d469
+     - 8
      - final, GDS, views
      - +34.3
      - 0
      - +8.2
-     - \-
+     - 6 tracks on 6 edges at global route (rebuilt at 1e81d44, 80,472 cells)
      - 0 (router)
      - 80,472
      - 31,072 (die)
      - ``05_second_signoff.rst``
    * - signoff-2
      - 994d469
+     - 4 (-j)
      - full sign-off of route-2: SIGNOFF PASS
      - +30.5
      - \-
@@ -98,6 +108,7 @@ the func mode unless the row says otherwise. A dash means the stage did not prod
      - ``05_second_signoff.rst``
    * - ci-1
      - a6c9771
+     - 4
      - make test in a clean clone, empty HOME
      - \-
      - \-
@@ -109,17 +120,19 @@ the func mode unless the row says otherwise. A dash means the stage did not prod
      - ``05_second_signoff.rst``
    * - route-3
      - 4285897
+     - 8
      - final, GDS, views
      - +49.4
      - 0
      - +8.3
-     - \-
+     - 9 tracks on 9 edges at global route (from route-4, the same layout)
      - 0 (router)
      - 80,259
      - 31,072 (die)
      - ``05_second_signoff.rst``
    * - signoff-3
      - 4285897
+     - 4 (-j)
      - full sign-off of route-3: SIGNOFF PASS
      - +46.3
      - \-
@@ -129,3 +142,15 @@ the func mode unless the row says otherwise. A dash means the stage did not prod
      - 80,259
      - 31,072 (die)
      - ``06_signed_off.rst``
+   * - route-4
+     - 9ec6592 with ``THREADS`` = 8
+     - 8
+     - route-3 rebuilt: final, GDS, views, pictures
+     - +49.4
+     - 0
+     - +8.3
+     - 9 tracks on 9 edges at global route
+     - 0 (router)
+     - 80,259
+     - 31,072 (die)
+     - ``07_release_closure.rst``
