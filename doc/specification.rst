@@ -1229,16 +1229,115 @@ words, described in Error records.
 Size and outline
 ----------------
 
-The planned size is about 72,000 synthesized cells, not the 50,000 of the
-requirements. The first synthesis (``make synth`` with ``HIST_BINS`` = 16)
-gave 75,016 cells and 18,388 registers in 14,895.7 um2. A bin costs about 350
-cells over the four lanes, so ``HIST_BINS`` = 8, the lowest setting and the one
-nearest 50,000, still leaves the block far above it. The trace delay lines
-(3,840 flops) and the error record tables were added after the first estimate
-of 60,000 cells and account for most of the difference. No function is cut or
-padded to meet a size. The synthesis with ``HIST_BINS`` = 8 at commit e188325
-(run synth-8) gave 70,731 cells and 17,977 registers in 14,521.1 um2. The
-README gives the figures of the latest run.
+The planned size is about 72,000 synthesized cells and 80,000 placed cells,
+not the 50,000 of the requirements. The synthesis with ``HIST_BINS`` = 8 at
+commit e188325 (run synth-8) gave 70,731 cells and 17,977 registers in
+14,521.1 um2, and ``HIST_BINS`` = 16 gave 75,016 cells. A bin costs about 350
+cells over the four lanes, so 8, the lowest setting and the one nearest 50,000,
+still leaves the block far above it. Scan, the clock tree and timing repair
+then add about 9,500 cells. No function is cut or padded to meet a size.
+
+The plan's estimate was made before two parts of the trace were specified. The 16-word delay lines of the four trace rings (3,840 registers)
+supply the words before a transition, and the error record tables keep the
+error flags of codewords that finish after their words were written. Together
+with the rings' control they make the trace the largest unit, with 6,658 of the
+17,977 registers. The reassembly and locator of each direction are the next
+largest, because of their codeword buffers and the Galois-field pipeline.
+
+The table gives every unit of the final layout as the unit map of
+``make unit-sizes`` assigns it. Registers are counted by their clock and name.
+A logic cell belongs to the unit whose registers and ports read it, and to the
+shared row when several units read it. The clock tree cells have their own row.
+The macros are not counted.
+
+.. list-table:: Size of each unit in the final layout (route-4)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit
+     - Registers
+     - Cells
+     - Area (um2)
+   * - lane 0 front end and FIFO write side
+     - 479
+     - 2,775
+     - 389
+   * - lane 1 front end and FIFO write side
+     - 479
+     - 2,767
+     - 388
+   * - lane 2 front end and FIFO write side
+     - 479
+     - 2,776
+     - 389
+   * - lane 3 front end and FIFO write side
+     - 479
+     - 2,845
+     - 392
+   * - FIFO read side 0
+     - 821
+     - 2,937
+     - 506
+   * - FIFO read side 1
+     - 821
+     - 2,905
+     - 506
+   * - FIFO read side 2
+     - 821
+     - 2,930
+     - 507
+   * - FIFO read side 3
+     - 821
+     - 2,992
+     - 508
+   * - lane map, divider and gates
+     - 95
+     - 477
+     - 69
+   * - reassembly and locator, down
+     - 1,525
+     - 9,348
+     - 1,415
+   * - reassembly and locator, up
+     - 1,525
+     - 9,442
+     - 1,419
+   * - stream output, down
+     - 822
+     - 3,154
+     - 539
+   * - stream output, up
+     - 822
+     - 3,413
+     - 549
+   * - error counters
+     - 1,224
+     - 5,839
+     - 928
+   * - trace and trigger
+     - 6,658
+     - 21,764
+     - 4,049
+   * - AXI registers
+     - 106
+     - 1,029
+     - 128
+   * - logic read by several units
+     - 0
+     - 1,889
+     - 159
+   * - tie cells and scan outputs
+     - 0
+     - 119
+     - 9
+   * - clock tree buffers
+     - 0
+     - 858
+     - 148
+   * - total
+     - 17,977
+     - 80,259
+     - 12,996
 
 The outline is computed from the synthesized area with every flop counted at
 the area of its scan twin (SDFHx1, 0.3645 um2, against 0.2916 um2 for

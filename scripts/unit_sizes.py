@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import sys
+
+ORDER = [
+    ("lane0_front", "lane 0 front end and FIFO write side"),
+    ("lane1_front", "lane 1 front end and FIFO write side"),
+    ("lane2_front", "lane 2 front end and FIFO write side"),
+    ("lane3_front", "lane 3 front end and FIFO write side"),
+    ("lane0_read", "FIFO read side 0"),
+    ("lane1_read", "FIFO read side 1"),
+    ("lane2_read", "FIFO read side 2"),
+    ("lane3_read", "FIFO read side 3"),
+    ("root", "lane map, divider and gates"),
+    ("down_locate", "reassembly and locator, down"),
+    ("up_locate", "reassembly and locator, up"),
+    ("down_stream", "stream output, down"),
+    ("up_stream", "stream output, up"),
+    ("counters", "error counters"),
+    ("trace", "trace and trigger"),
+    ("registers", "AXI registers"),
+    ("shared", "logic read by several units"),
+    ("none", "tie cells and scan outputs"),
+    ("clock", "clock tree buffers"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("units")
+    args = parser.parse_args()
+
+    totals = {key: [0, 0, 0.0] for key, label in ORDER}
+    with open(args.units, newline="") as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            kind = row["kind"]
+            if kind in ("filler", "macro"):
+                continue
+            key = "clock" if kind == "clock" else row["unit"]
+            if key not in totals:
+                sys.exit(f"unit sizes: unknown unit {key} of {row['instance']}")
+            area = (float(row["x1"]) - float(row["x0"])) * (float(row["y1"]) - float(row["y0"]))
+            totals[key][0] += kind == "register"
+            totals[key][1] += 1
+            totals[key][2] += area
+
+    print(".. list-table::\n   :header-rows: 1\n   :widths: 46 18 18 18\n")
+    print("   * - Unit\n     - Registers\n     - Cells\n     - Area (um2)")
+    sums = [0, 0, 0.0]
+    for key, label in ORDER:
+        registers, cells, area = totals[key]
+        sums = [sums[0] + registers, sums[1] + cells, sums[2] + area]
+        print(f"   * - {label}\n     - {registers:,}\n     - {cells:,}\n     - {area:,.0f}")
+    print(f"   * - total\n     - {sums[0]:,}\n     - {sums[1]:,}\n     - {sums[2]:,.0f}")
+
+
+if __name__ == "__main__":
+    main()
