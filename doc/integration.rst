@@ -14,32 +14,102 @@ clocks, port budgets and floorplan in Falsterbo-LEA Specification.
 Views
 =====
 
-The Makefile builds every view from a clean checkout. The README names the
-targets and gives the state of each view.
+The Makefile builds every view from a clean checkout into ``build/views``
+(``make views``, which ``make signoff`` runs as well).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 34 66
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``falsterbo_lea.gds``
      - Routed layout of the block. The two SRAM cells are left empty.
-   * - LEF
-     - Abstract with the outline, the pins on their edges, routing
-       obstructions on M1 to M7 and the supply pins on M9
-   * - Liberty
-     - Timing view at each sign-off corner, with the port arcs referred to
-       the clock ports
-   * - Netlist
+   * - ``falsterbo_lea.lef``
+     - Abstract with the outline (214.704 x 144.72 um), the pins on their
+       edges, routing obstructions on M1 to M7 and the supply pins on M9
+   * - ``falsterbo_lea_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model at each corner, written in a session of its own
+   * - ``falsterbo_lea.v``
      - Final Verilog netlist with the scan chains stitched
-   * - SPEF
-     - Parasitics of the routed block at each corner
-   * - SDC
-     - Constraints for the ``func`` and ``scan_shift`` modes
+   * - ``falsterbo_lea_SS.spef`` and the others
+     - Parasitics of the routed block. ASAP7 has one set of extraction
+       rules, so the three files are the same extraction.
+   * - ``falsterbo_lea_func.sdc``, ``falsterbo_lea_scan_shift.sdc``
+     - Stand-alone constraints of each mode, written by the timer on the
+       final layout
+   * - ``falsterbo_lea_clocks_SS.txt``, ``_TT.txt``, ``_FF.txt``
+     - Insertion delay and skew of every clock, of ``clk_core`` per regional
+       gate and of each clock's port registers
 
+``make checks`` holds the LEF to the die of the outline goal, the pin sides of
+the specification and supply pins on M9, and the GDS to empty SRAM cells.
 Figures that rest on the SRAM views are estimates, because those views are
 typical only (see Macros).
+
+Constraints
+-----------
+
+The source constraints in ``constraints/`` place each port delay with a
+procedure of the sign-off installation, which is not delivered. The two SDC
+views need nothing but the timer. They hold the clocks, the generated
+``clk_ctl`` on the divider's buffer, the uncertainties, the OCV derates and
+the 10% SRAM derates, the case analysis of each mode, the driving cell and
+load of every port, every exception, and the port delays as numbers. The
+reason for each exception is written beside it in the source constraints. Times are in ps and capacitances in fF, the units
+of the ASAP7 libraries.
+
+Each port delay is given with ``-reference_pin``, the clock pin of one port
+register of the port's clock whose arrival lies nearest the mean arrival over
+all that clock's port registers. The delay therefore counts from the mean
+clock arrival at the block's port registers, as the port budgets of
+Falsterbo-LEA Specification (section Port budgets) do. The external delays are
+the specification's: 400 ps maximum and 60 ps minimum on the lane inputs from
+``rclkN``, 445 ps maximum and 0 minimum on the east ports and ``ctl_phase``
+from ``clk_core``, and 980 ps maximum and 0 minimum on the AXI ports from
+``clk_ctl``. The block's own budget is the period less the external delay and
+the setup uncertainty (570, 417 and 745 ps). The scan ports take half the
+period of their chain's clock.
+
+Timing model
+------------
+
+Each corner's model is written from the final layout with its parasitics and
+the ``func`` constraints, without the driving cells, which the model would
+otherwise add to every arc. It holds these arcs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Ports
+     - Arcs
+   * - ``laneN_data``, ``laneN_valid``
+     - Setup and hold against the rising edge of ``rclkN``
+   * - ``down_tready``, ``up_tready``
+     - Setup and hold against the rising edge of ``clk_core``
+   * - ``s_axi_*`` inputs
+     - Setup and hold against the rising edge of ``clk_core``. The
+       registers run on ``clk_ctl``, whose latency from ``clk_core`` is in
+       the arc.
+   * - ``down_*``, ``up_*`` outputs, ``ctl_phase``
+     - Clock to output from the rising edge of ``clk_core``
+   * - ``s_axi_*`` outputs
+     - Clock to output from the rising edge of ``clk_core``, through
+       ``clk_ctl``
+   * - ``clk_core``, ``rclk0`` to ``rclk3``
+     - Minimum and maximum clock tree path (insertion delay), minimum period
+       and minimum pulse width
+   * - ``rst_*_n``, ``scan_in``, ``scan_out``, ``scan_en``
+     - No arc. The resets are asynchronous and bounded inside the block by
+       the SDC's maximum delay. The scan ports are held off by the ``func``
+       case analysis and are timed with the ``scan_shift`` SDC.
+
+Because the model has arcs from ``clk_core`` alone, a chip timer that reads
+it must time the AXI ports as two-cycle paths of ``clk_core``, in step with
+``ctl_phase``, or time the block flat with its netlist, SPEF and SDC. The
+release record in ``runs/`` compares a few arcs at SS and FF with flat timing
+of the same layout.
 
 
 Clocks
@@ -58,19 +128,82 @@ Clocks
      - Recovered clock of each lane from the PHY, together with that lane's
        data, in the PHY's lane order from north to south
 
-``clk_ctl`` is divided from ``clk_core`` inside the block and has no pin.
-The AXI master must follow it through ``ctl_phase`` as Falsterbo-LEA
-Interface describes, or be driven by a chip clock that is equal to
-``clk_ctl`` in phase at the block's pins.
-
-The block's ``clk_core`` insertion delay is at most 350 ps, and the measured
-figure is in the README. Port budgets count from the mean clock arrival at the
-block's port registers, so the chip clock tree must balance the registers that
-exchange data with the block (the capture memory controller and the AXI
-interconnect) against that insertion delay.
-
 In ``scan_shift`` mode every clock port, the recovered clocks included, must
 be driven by the tester at 200 MHz. ``clk_ctl`` then runs at 100 MHz.
+
+Clock tree of the chip
+----------------------
+
+The block's insertion delay and skew are measured on the final layout by
+``scripts/clock_report.tcl`` at each corner, without OCV derates, from the
+input of the ``BUFx4_ASAP7_75t_R`` that the constraints place at each clock
+port. The table gives ``clk_core`` over all its registers and over its port
+registers, and the lane clocks over their port registers (run route-4, the
+layout of the release).
+
+.. list-table:: Insertion delay in ps (minimum / maximum / mean)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock and registers
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``, all 15,954 registers
+     - 274.9 / 293.0 / 284.8
+     - 201.3 / 216.5 / 209.6
+     - 158.1 / 174.5 / 167.5
+   * - ``clk_core``, 1,080 port registers
+     - 276.5 / 287.2 / 282.1
+     - 201.3 / 212.7 / 209.0
+     - 158.1 / 171.1 / 168.2
+   * - ``clk_ctl``, 83 port registers
+     - 291.8 / 293.1 / 292.6
+     - 209.4 / 210.5 / 210.2
+     - 162.5 / 163.6 / 163.3
+   * - ``rclk0``, 41 port registers
+     - 106.7 / 109.1 / 107.8
+     - 76.6 / 78.6 / 77.5
+     - 59.8 / 61.9 / 60.7
+   * - ``rclk1``, 41 port registers
+     - 107.1 / 108.9 / 107.9
+     - 77.8 / 79.1 / 78.4
+     - 61.3 / 62.5 / 62.0
+   * - ``rclk2``, 41 port registers
+     - 105.9 / 108.1 / 106.8
+     - 76.9 / 78.6 / 77.6
+     - 60.8 / 62.1 / 61.3
+   * - ``rclk3``, 41 port registers
+     - 103.8 / 106.6 / 104.9
+     - 74.8 / 77.2 / 75.9
+     - 59.1 / 61.1 / 60.0
+
+The chip tree should balance the registers that exchange data with the block
+(the capture memory controller, the AXI interconnect and the PHY's lane
+registers) against the mean of the port registers, because the port budgets
+count from it. Each view's report gives the same figures per regional gate.
+
+In the timing model the insertion delay stands on each clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path``, counted from the pin with
+an ideal edge. The minimum of ``clk_core`` (about 23 ps at SS) comes from the
+divider and gates beside the clock root, which are no port registers. A chip clock tree
+tool that reads the model should therefore be given the port registers' mean
+from the report as the block's latency, not the model's minimum.
+
+Control clock and ``ctl_phase``
+-------------------------------
+
+``clk_ctl`` is divided from ``clk_core`` inside the block and has no pin. The
+AXI ports are timed on it with 980 ps of external delay. ``ctl_phase`` is a
+``clk_core`` register that toggles with ``clk_ctl`` and is timed as a
+``clk_core`` output with 445 ps of external delay, like the east ports. A
+master on ``clk_core`` follows ``clk_ctl`` through it as Falsterbo-LEA
+Interface describes, and launches and captures the AXI signals only at the
+``clk_core`` edges that end a ``clk_ctl`` cycle. A master on any other clock
+must reach the block through a clock-domain crossing bridge whose block side
+runs on ``clk_core`` and follows ``ctl_phase``, or be driven by a chip clock
+that equals ``clk_ctl`` in phase at the block's port registers, which the
+chip tree must then balance against the ``clk_ctl`` figures above.
 
 
 Resets
@@ -99,12 +232,11 @@ Port timing
 ===========
 
 The block is closed with the port delays of Falsterbo-LEA Specification,
-section Port budgets. Each delay counts from the mean clock arrival at the
-block's port registers. The chip must meet them from its side, driving every
-input with a cell no weaker than ``BUFx4_ASAP7_75t_R`` and loading every
-output with no more than 5 fF. The east outputs have a large output delay
-because the capture memory controller is across the die, so the block's
-stream registers sit against its east edge.
+section Port budgets, as the SDC views give them (see Constraints). The chip
+must meet them from its side, driving every input with a cell no weaker than
+``BUFx4_ASAP7_75t_R`` and loading every output with no more than 5 fF. The
+east outputs have a large output delay because the capture memory controller
+is across the die, so the block's stream registers sit against its east edge.
 
 The lane inputs are asynchronous to ``clk_core``. Every crossing inside the
 block passes a synchronizer, and the chip needs no constraint between the
