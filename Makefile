@@ -28,7 +28,7 @@ export RAIL_LAYERS MACRO_STRAP_LAYERS MESH_LAYERS MESH_FEED_LAYER SUPPLY_PIN_LAY
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_MAX_LENGTH SCAN_FLOP_MAP SCAN_EXCLUDE SCAN_CHAIN_PLAN
 export PLACE_DENSITY PLACE_SEED
 
-.PHONY: all synth floorplan place picture final-picture unit-sizes equivalence early floorplan-check test clean FORCE
+.PHONY: all synth floorplan place picture final-picture unit-sizes model-compare equivalence early floorplan-check test clean FORCE
 
 all: place picture
 
@@ -154,9 +154,16 @@ FINAL_SPEF = $(FINAL_DIR)/$(DESIGN).spef
 include tools/checks.mk
 include scripts/checks.mk
 
+# a few arcs of the timing model at SS and FF against flat timing of the same layout
+model-compare: $(foreach corner,SS FF,$(VIEWS_DIR)/model_compare_$(corner).txt)
+
+$(VIEWS_DIR)/model_compare_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib scripts/compare_model.tcl scripts/model_tables.py
+	COMPARE_CORNER=$* BUILD_DIR=$(BUILD) COMPARE_REPORT=$@ LIB_FILES="$(call lib_files,$*) $(MACRO_LIBS)" \
+	  $(LAYOUT) scripts/compare_model.tcl 2>&1 | tee $(LOG_DIR)/model_compare_$*.log
+
 # every level from a clean checkout to GDS, the sign-off command, then the own checks
 .PHONY: signoff
-signoff: gds views final-picture unit-sizes
+signoff: gds views final-picture unit-sizes model-compare
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/full || status=$$?; \
 	$(MAKE) checks || status=1; \

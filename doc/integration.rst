@@ -107,9 +107,23 @@ otherwise add to every arc. It holds these arcs:
 
 Because the model has arcs from ``clk_core`` alone, a chip timer that reads
 it must time the AXI ports as two-cycle paths of ``clk_core``, in step with
-``ctl_phase``, or time the block flat with its netlist, SPEF and SDC. The
-release record in ``runs/`` compares a few arcs at SS and FF with flat timing
-of the same layout.
+``ctl_phase``, or time the block flat with its netlist, SPEF and SDC.
+
+``make model-compare`` sets a few arcs of the SS and FF models against flat
+timing of the same layout, with the port delay at 0 from the clock port and
+ideal edges. Every arc agreed within 0.9 ps once like was compared with like,
+which shows how the models are to be read:
+
+* The setup and hold arcs include the block's 5% OCV derates. The clock
+  uncertainties are not in the model and are applied by the chip's
+  constraints.
+* The clock-to-output arcs carry no derate. The chip's timer must apply its
+  own late and early cell derates to them, or it is optimistic by about 25 ps
+  (maximum) and 21 ps (minimum) at SS.
+* The load axis of an output starts at the port's own pin capacitance, so the
+  chip's load is added to it and not set in place of it.
+
+The release record in ``runs/`` gives the figures.
 
 
 Clocks
