@@ -11,9 +11,9 @@ SCAN_CHAIN_LIST ?= $(PLACE_DIR)/scan_chains.tsv
 FINAL_DEF ?= $(BUILD)/final/$(DESIGN).def
 FINAL_SPEF ?=
 
-.PHONY: checks check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views checks-bad
+.PHONY: checks check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views check-units checks-bad
 
-checks: check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views
+checks: check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views check-units
 
 # four-state reset simulation of the RTL
 XPROP_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tests/xprop/BUFx4_ASAP7_75t_L.sv tests/xprop/xprop_tb.sv
@@ -53,6 +53,16 @@ VIEW_CHECK = $(or $(PYTHON_EXE),python3) scripts/check_views.py
 
 check-views:
 	$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef --gds $(VIEWS_DIR)/$(DESIGN).gds --empty $(MACROS)
+
+# unit testbenches of the steering, lane, locator and counters
+UNIT_TESTS = counters:tests/unit/counters/files.f:tb_counters error_locator:tests/unit/error_locator/files.f:error_locator_tb \
+  lane:tests/unit/lane/lane_tb.f:lane_tb steering:tests/unit/steering/files.f:steering_tb
+
+check-units:
+	@mkdir -p $(CHECKS_DIR)/unit
+	$(foreach test,$(UNIT_TESTS),$(call simulate,-f $(word 2,$(subst :, ,$(test))),,$(word 3,$(subst :, ,$(test)))) \
+	  2>&1 | tee $(CHECKS_DIR)/unit/$(word 1,$(subst :, ,$(test))).log && \
+	  grep -q PASS $(CHECKS_DIR)/unit/$(word 1,$(subst :, ,$(test))).log && ) true
 
 # Each check must end in FAIL on its bad input. Exit 1 is a FAIL verdict, while 2 means
 # the check could not run, which proves nothing about the check.
