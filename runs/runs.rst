@@ -154,3 +154,15 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - 80,259
      - 31,072 (die)
      - ``07_release_closure.rst``
+   * - release-1
+     - 600aa3a
+     - 8 (flow and ``-j``)
+     - ``make signoff`` in a clean clone, empty HOME: SIGNOFF PASS, own checks pass, 49 min 17 s
+     - +46.3
+     - \-
+     - +7.9
+     - 9 tracks on 9 edges at global route
+     - 0
+     - 80,259
+     - 31,072 (die)
+     - ``07_release_closure.rst``
