@@ -34,7 +34,7 @@ named. A unit test result names the commit at which it passed.
        number. The locator latency is at most 15 cycles.
      - Workload run with ``dropped_words`` 0 and ``link_gbps`` at least
        159.5, every result checked against the model
-     - Passes in run signoff-2: ``link_gbps`` 159.96, ``dropped_words`` 0
+     - Passes in run release-1: ``link_gbps`` 159.96, ``dropped_words`` 0
    * - DR2
      - ``_tready`` falls after beat 5 for 5 cycles. The skid fills in
        mid-codeword, beats 1 to 5 have left, and the packet ends with no
@@ -45,7 +45,7 @@ named. A unit test result names the commit at which it passed.
        rest is dropped and counted, and the result records the truncation.
      - Backpressure run with one cut of a started codeword and one blocked
        start
-     - Passes in run signoff-2
+     - Passes in run release-1
    * - DR3
      - Lane 2 turns from up to down at a new bit offset. The front end keeps
        the old offset until 4 markers are missed (3.1 us) and needs 3 good
@@ -58,7 +58,7 @@ named. A unit test result names the commit at which it passed.
        is stated.
      - Transition run, 2+2 to 3+1 and back with a new bit offset and rclk on
        the turned lane, with no dropped word
-     - Passes in run signoff-2
+     - Passes in run release-1
    * - DR4
      - Lane 2 joins its direction 64 ns late. Skew, write register, pointer
        synchronization, read, release, pointer return and a steering stall of
@@ -69,7 +69,7 @@ named. A unit test result names the commit at which it passed.
        words. The depth is derived with at least 4 words of margin.
      - Skew run at 64 ns, at first lock and at a transition, with no dropped
        word
-     - Passes in run signoff-2
+     - Passes in run release-1
    * - DR5
      - Two corrected symbols per codeword on one lane at L = 3 put error
        records in 2 of every 18 ring entries, so the ring holds only 227
@@ -80,7 +80,7 @@ named. A unit test result names the commit at which it passed.
        that is merged at readback.
      - Trace run with two corrected symbols per codeword on one lane, read
        back word by word against the model
-     - Passes in run signoff-2
+     - Passes in run release-1
    * - DR6
      - Codewords still in the locator at a transition are charged through the
        new map. Symbol 2 of the last two-lane codeword (lane 0, position 0) is
@@ -90,7 +90,7 @@ named. A unit test result names the commit at which it passed.
        position-to-lane list) through the locator.
      - Transition run with errors in the last codewords before and the first
        after each transition, charged lanes and histograms checked
-     - Passes in run signoff-2
+     - Passes in run release-1
    * - DR7
      - In reset all gates are closed, so gated registers never see their
        synchronous reset and ``_tvalid`` stays unknown. A lane reset alone
@@ -103,7 +103,7 @@ named. A unit test result names the commit at which it passed.
        divider's reset is synchronized on both edges.
      - Four-state reset simulation, reset runs of each domain alone with an
        access in the first cycle after, trace run with no lane locked
-     - Passes: four-state simulation in run checks-2, reset and trace_idle runs in signoff-2
+     - Passes in run release-1: four-state simulation, reset, reset_min and trace_idle runs
    * - DR8
      - The kit's model of ``fakeram_256x64`` ORs every write into the old
        word, so every entry reads back wrong after a ring has been written
@@ -111,7 +111,7 @@ named. A unit test result names the commit at which it passed.
      - medium
      - ``trace_ram_256x64`` has its own behavioural model.
      - Trace run with more than one window per ring before the trigger
-     - Passes in run signoff-2
+     - Passes in run release-1
    * - DR9
      - Four 16.72 um trace macros and two 12 um channels fill 90.9 of 91 um.
        The 14 um blockage rule blocks both channels and leaves 168 um2 for
@@ -120,7 +120,7 @@ named. A unit test result names the commit at which it passed.
      - 20 um channels with two 5 um hold-buffer bands and 10 um of logic. The
        blockage rule applies only to gaps without pins.
      - Floorplan check in CI, density map of the first placed run
-     - Passes: floorplan check in run ci-1, picture in doc/images
+     - Passes: floorplan check on the placement of run release-1, picture in doc/images
    * - DR10
      - The unit table summed to 53,000 cells, so 50,000 needed ``HIST_BINS``
        = 7. Flops swapped to SDFHx1 after the floorplan add about 660 um2 and
@@ -132,7 +132,7 @@ named. A unit test result names the commit at which it passed.
        needed (done in R3-9), FIFO column 9 um wide.
      - Cell count at the first synthesis and utilization at the first
        placement, recorded in runs/
-     - Recorded in runs/: 70,731 cells (synth-8), 53.7% at placement start (place-1)
+     - Recorded in runs/: 70,731 cells (synth-8), 53.8% at placement start in run release-1
    * - R2-1 False markers
      - A locked lane that accepted a transition marker anywhere relocks at a
        false offset, because scrambled data holds a good transition marker at
@@ -143,7 +143,7 @@ named. A unit test result names the commit at which it passed.
        ``laneN_valid`` was low.
      - Markers run with a false marker in the data of a locked lane, lane
        unit test
-     - Passes in run signoff-2
+     - Passes in run release-1
    * - R2-2 Damaged transition marker
      - A transition marker that fails its check leaves its direction's set
        incomplete, and the other lanes of the direction wait for good.
@@ -152,7 +152,7 @@ named. A unit test result names the commit at which it passed.
        set is bounded by a timeout, and the direction recovers at its next
        complete set of markers.
      - Markers run with a damaged transition marker, steering unit test
-     - Passes in run signoff-2
+     - Passes in run release-1
    * - R2-3 Map after a core reset
      - After a core reset on a 3+1 link the 2+2 map of the reset state steers
        three-lane codewords as two-lane ones, and every codeword is decoded
@@ -161,7 +161,7 @@ named. A unit test result names the commit at which it passed.
      - The map is empty after reset and is built from received markers. No
        codeword is decoded before that.
      - Core reset run on a 3+1 link
-     - Passes in run signoff-2
+     - Passes in run release-1
    * - R2-4 Gate closing under a valid beat
      - A lane loses lock in mid-codeword with ``_tvalid`` high. Its direction
        stops and the gate closes, so the beat is held and the packet never
@@ -172,7 +172,7 @@ named. A unit test result names the commit at which it passed.
        beat.
      - Markers run with a lane that loses lock in mid-codeword, steering unit
        test
-     - Passes in run signoff-2
+     - Passes in run release-1
    * - R2-5 Late records on a frozen ring
      - A freeze closes the record table while the codewords of the last
        words of the window are still being decoded, so their errors are
@@ -181,7 +181,7 @@ named. A unit test result names the commit at which it passed.
      - The table accepts records for 256 core cycles after the ring's last
        write, frozen or not.
      - Trace run with records that arrive after the ring froze
-     - Passes in run signoff-2
+     - Passes in run release-1
    * - R2-6 Window overwritten
      - A ring that keeps writing after its window overwrites the captured
        transition before the trigger. A ring that stops has no words from
@@ -191,7 +191,7 @@ named. A unit test result names the commit at which it passed.
        of it supplies the words before the next transition.
      - Trace run with more than one window per ring before the trigger,
        entries 0 to 15 checked
-     - Passes in run signoff-2
+     - Passes in run release-1
    * - R3-1 Damaged marker on an unmapped lane
      - After a core reset on a 3+1 link, a damaged marker on lane 3 names no
        direction and starts no timeout, so it waits at the head for good, up
@@ -202,7 +202,7 @@ named. A unit test result names the commit at which it passed.
        84-cycle timeout.
      - Steering unit test with a damaged up marker after a map clear, and no
        marker waiting at a head for more than 86 cycles
-     - Unit test passes at 9e14493, longest wait 84 cycles
+     - Unit test passes (make check-units at 9232bb9), longest wait 84 cycles
    * - R3-2 Records before the window
      - At a transition where lane 2 joins 64 ns late, the last codeword
        before the markers of lanes 0 and 1 is decoded while the markers wait,
@@ -212,7 +212,7 @@ named. A unit test result names the commit at which it passed.
        moves them into entries 0 to 15 of a new window.
      - Counters unit test with a lane held at its transition marker, trace
        run
-     - Unit test passes at 9e14493, trace run passes in signoff-2
+     - Unit test passes (make check-units at 9232bb9, the RTL of release-1), trace run passes in release-1
    * - R3-3 Idle rings on a transition trigger
      - At 2+2 to 3+1 with the transition trigger, up's marker on lane 3
        comes first and freezes the idle rings 0 to 2 at once, so they miss
@@ -224,7 +224,7 @@ named. A unit test result names the commit at which it passed.
      - Counters unit test (idle rings that see no window in the wait, a
        freeze after the wait, a re-arm during the wait), transition run with
        the transition trigger
-     - Unit test passes at 9e14493, transition run passes in signoff-2
+     - Unit test passes (make check-units at 9232bb9), transition run passes in release-1
    * - R3-4 Steering stages
      - The markers pop with the map load, so a data path of six stages from
        the head would steer the first word in cycle 9 or 10, beyond the
@@ -234,7 +234,7 @@ named. A unit test result names the commit at which it passed.
        registers each. The first word reaches the selects 3 cycles and
        ``chunk_first`` 4 cycles after the marker reaches its head.
      - Steering unit test, latency of every release
-     - Unit test passes at 9e14493, 4 cycles over 73 releases
+     - Unit test passes (make check-units at 9232bb9), at most 4 cycles over 74 releases
    * - R3-5 Leaving lane
      - A lane that leaves its direction at an offset above 0 never writes
        its last word, or its unlock reaches the core before the last word's
@@ -246,7 +246,7 @@ named. A unit test result names the commit at which it passed.
        must deliver before a leaving lane goes invalid.
      - Lane unit test with the leaving lane latest, at an offset above 0 and
        at 0
-     - Unit test passes at 9e14493
+     - Unit test passes (make check-units at 9232bb9)
    * - R3-6 AXI outputs in a core reset
      - ``clk_ctl`` stops during a core reset, so an AXI ready or valid output
        that is high when ``rst_core_n`` falls stays high for the whole reset.
@@ -255,7 +255,7 @@ named. A unit test result names the commit at which it passed.
        with the control reset, whose assertion is asynchronous.
      - Four-state reset simulation, reset runs with an access in the first
        cycle after each reset
-     - Passes: four-state simulation in run checks-2, reset runs in signoff-2
+     - Passes in run release-1: four-state simulation, reset and reset_min runs
    * - R3-7 Commands with the link idle
      - With no lane locked and the streams drained every gate is closed, so a
        re-arm or a counter clear never reaches the gated logic and is lost.
@@ -264,7 +264,7 @@ named. A unit test result names the commit at which it passed.
        readback hold for the whole access, which opens the ``down``, ``up``
        and ``cnt`` gates.
      - Trace run with no lane locked, reset runs
-     - Passes: trace_idle and reset runs in signoff-2
+     - Passes in run release-1: trace_idle and reset runs
    * - R3-8 Scan ports
      - Per-domain chains of at most 400 registers need at least 34 chains
        for the plan's own flops against 32 scan ports, and the first
@@ -273,7 +273,7 @@ named. A unit test result names the commit at which it passed.
      - 56 chains with their own ports: two for each recovered clock, one for
        ``clk_ctl`` and 47 for ``clk_core``.
      - Floorplan and scan target check in CI, scan shift simulation
-     - Passes in run checks-3: 56 chains, the longest 339. Failed in checks-2, where the divider stop register was on a chain
+     - Passes in run release-1: 56 chains, the longest 339. Failed on route-2, where the divider stop register was on a chain
    * - R3-9 Size
      - The unit estimates sum to about 61,000 cells at 16 bins and the trace
        holds at least 4,184 flops against an estimate of 5,500 cells, so the
@@ -294,7 +294,7 @@ named. A unit test result names the commit at which it passed.
        outside them is uncorrectable.
      - Locator unit test against a reference that searches every single and
        double error
-     - Unit test passes at 9e14493
+     - Unit test passes (make check-units at 9232bb9)
    * - R3-11 Floorplan figures
      - 107 um of trace macros does not fit the east half of a 188 um edge,
        the pin pitches were computed over whole edges, and the root region
@@ -304,7 +304,7 @@ named. A unit test result names the commit at which it passed.
        floorplan gives each pin group, the half-edge claim is gone, and the
        root region starts east of the FIFO column's band.
      - Floorplan check in CI, floorplan figures of the first placed run
-     - Passes: floorplan check in run ci-1
+     - Passes: floorplan check on the placement of run release-1
    * - R3-12 Closed packet and dropped result
      - Codeword n closed with its result dropped and n+1 dropped whole look
        the same at the port as n dropped whole with its result dropped and
