@@ -10,46 +10,80 @@ transition behind an AXI4-Lite register port.
 
 ![Final layout](doc/images/layout.png)
 
-The picture is the final DEF of the run `route-3` drawn by `flow/picture.tcl` (`make final-picture`):
-lane front ends and the FIFO column in the west, the trace SRAM pairs in the south-east, the stream
-output registers along the east edge.
+The picture is the final layout of run `release-1`, drawn by `make final-picture` with each unit in its
+own colour: lane front ends and the FIFO column in the west, the lane map and the seven regional gates
+at the clock root in the north-west, the reassembly and locators of both directions in the north-east,
+the counters across the middle, the trace SRAMs and their logic in the south, and the stream outputs
+along the east edge. The clock trunk and gates are drawn over it, and `doc/images/clock_structure.png`
+shows the clock tree alone.
 
-**Status: signed off.** The whole sign-off command gave SIGNOFF PASS (28 checks passed, the rest not
-applicable) on the layout of run `route-3` at commit 4285897 (run `signoff-3`), and every one of the
-project's own checks passed on the same layout (run `checks-3`). The planned size of about 50,000 placed
-cells is missed and stands in `signoff/pending`. An earlier layout (`route-2`) also passed the sign-off
-command but failed the own scan shift simulation, which led to route-3 (`runs/05_second_signoff.rst`).
+**Status: signed off.** One `make signoff` from a clean checkout at commit 600aa3a (run `release-1`,
+8 threads, 49 min 17 s) rebuilt every stage to GDS, gave SIGNOFF PASS (27 checks passed, the rest not
+applicable) and passed every one of the project's own checks; `runs/signoff.csv` holds its figures. The
+planned size of about 50,000 placed cells, from the requirements, is missed and stands in
+`signoff/pending` beside the corrected plan of about 80,000.
 
 ## Targets and results
 
-Figures come from the run named in the last column; the runs are recorded in `runs/`, with the clock
-report per regional gate in `runs/route-3_clock_report.txt`. signoff-3 and checks-3 ran on the
-layout built from commit 4285897 (RTL frozen at 51cd3f1); ci-1 is `.ci/run` at a6c9771.
+Every figure comes from run `release-1` (`runs/07_release_closure.rst`): the sign-off command's reports,
+its own checks and its views. Timing is with extracted parasitics, 5% OCV and the specification's
+uncertainties.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Clock | 1.125 GHz (888.89 ps) at SS | met | signoff-3 |
-| Setup slack, both modes, SS and FF with 5% OCV | >= 0 | +46.3 ps (func, SS); +490.7 ps (scan_shift, SS) | signoff-3 |
-| Hold slack, both modes, SS and FF | >= 0 | +7.9 ps (FF), +25.5 ps (SS) | signoff-3 |
-| clk_core insertion delay | <= 350 ps | 293.0 ps max, 284.8 ps mean | checks-3 |
-| rclk insertion delay | <= 350 ps | 110.2 ps max | checks-3 |
-| clk_ctl insertion delay (from the clk_core port) | <= 420 ps | 293.1 ps max | checks-3 |
-| Skew within each clock | <= 80 ps | clk_core 18.1 ps, clk_ctl 1.4 ps, rclks 4.4 ps | checks-3 |
-| clk_core registers behind the regional gates | >= 85% | 98.3% of 15,955 | checks-3 |
-| Gate enables from the lane-map register | one cycle, <= 3 levels | 1 to 3 levels | checks-3 |
-| SLVT share of cells | <= 35% | 0% | checks-3 |
-| Static IR drop per rail | <= 3% | 1.52% (10.6 mV), an estimate: the macros have typical views only | signoff-3 |
-| Utilization at placement start | 54% | 53.8% | ci-1 |
-| Scan chains, at most 400 registers, shift simulation | all pass | 56 chains, longest 339, all shift | checks-3 |
-| Four-state reset simulation, no unknown control output | pass | pass | checks-3 |
-| Throughput on the 3+1 link | >= 159.5 Gb/s | 159.96 Gb/s | signoff-3, workload run |
-| Dropped words in the workload run | 0 | 0 | signoff-3, workload run |
-| Steering latency, marker to first word | <= 6 core cycles | 4 | steering unit test |
-| Placed cells | about 50,000 planned | 80,259 (missed, listed in `signoff/pending`) | route-3 |
+| Target (specification) | Limit | Measured |
+|---|---|---|
+| Clock | 1.125 GHz (888.89 ps) at SS | met |
+| Setup slack, both modes, SS, TT and FF | >= 0 | +46.3 ps (func, SS); +708.3 ps (scan_shift, SS) |
+| Hold slack, both modes, SS, TT and FF | >= 0 | +7.9 ps (FF), +15.0 ps (TT), +25.5 ps (SS) |
+| clk_core insertion delay | <= 350 ps | 293.0 ps max, 284.8 ps mean (SS) |
+| rclk insertion delay | <= 350 ps | 110.2 ps max (SS) |
+| clk_ctl insertion delay (from the clk_core port) | <= 420 ps | 293.1 ps max (SS) |
+| Skew within each clock | <= 80 ps | clk_core 18.1 ps, clk_ctl 1.4 ps, rclks 4.4 ps (SS) |
+| clk_core registers behind the regional gates | >= 85% | 98.3% of 15,955 |
+| Gate enables from the lane-map register | one cycle, <= 3 levels | 1 to 3 levels |
+| SLVT share of cells | <= 35% | 0% |
+| Static IR drop per rail | <= 3% | 1.52% VDD, 1.17% VSS; an estimate, the macros have typical views only |
+| Die area, fixed at RTL freeze | 31,071 to 31,073 um2 | 31,072 um2 (214.704 x 144.72 um) |
+| Utilization at placement start | 54% | 53.8% |
+| Scan chains, at most 400 registers, shift simulation | all pass | 56 chains, longest 339, all shift |
+| Four-state reset simulation, no unknown control output | pass | pass |
+| Throughput on the 3+1 link | >= 159.5 Gb/s | 159.96 Gb/s (workload run) |
+| Dropped words in the workload run | 0 | 0 |
+| Steering latency, marker to first word | <= 6 core cycles | 4 (steering unit test) |
+| Coverage, lines and branches | >= 90% | 98.4%, 96.0% |
+| Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 95% (19 of 20) |
+| Placed cells | about 50,000 in the requirements | 80,259 (missed, listed in `signoff/pending`) |
 
 The planned size cannot be reached: the RTL synthesizes to 70,731 cells at the smallest histogram size
-in range (`HIST_BINS` = 8), because the trace delay lines and error record tables were added after the
-plan's estimate (`runs/01_first_synthesis.rst`). No function was cut.
+in range (`HIST_BINS` = 8), because the trace delay lines and error record tables were specified after
+the estimate. The specification's section Size and outline gives the corrected plan and the size of
+each unit. No function was cut.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, whose `make signoff` from a clean checkout builds the views
+below. The layout is that of run `release-1`, rebuilt byte for byte.
+
+Closed: every target of the specification but the size, both modes at SS, TT and FF, the hand-off
+views with stand-alone SDC, the clock report per regional gate at three corners and the integration
+notes (`doc/integration.rst`).
+
+Open:
+
+- The placed size, 80,259 cells against about 50,000 (`signoff/pending`).
+- R3-12 of the design review: a receiver cannot always tell whose symbols a closed packet holds when a
+  result is also dropped. The interface states it.
+- Trace flags of words whose codeword finishes more than 256 cycles after the ring's last write are not
+  kept, and the 128-cycle trigger wait helps only when the other direction's markers come within it.
+  The specification states both.
+- Power and IR drop are estimates, because the SRAM macros have typical views only and no layout.
+- Four mutants survived the sign-off draw (`runs/07_release_closure.rst`).
+
+The views are rebuilt from a clean checkout with
+
+    make views
+
+into `build/views`: GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF, a stand-alone SDC of each
+mode and the clock report at each corner.
 
 ## Using it
 
@@ -66,8 +100,7 @@ placed DEF, and the floorplan and scan target check.
 
 builds every stage from a clean checkout to GDS (ECO included), runs the sign-off command on it and
 then the project's own checks (`make checks`). Other targets: `synth`, `floorplan`, `place`, `cts`,
-`route`, `eco`, `final`, `gds`, `views` (LEF, Liberty per corner, netlist, SPEF, SDC of both modes in
-`build/views`). `build/` may be a link to a cache folder; every result rebuilds from committed files.
+`route`, `eco`, `final`, `gds`, `views`, `final-picture`, `unit-sizes`, `model-compare` and `checks`. `build/` may be a link to a cache folder; every result rebuilds from committed files.
 
 The project needs the machine's sign-off command `signoff`; only its SIGNOFF PASS counts as signed
 off. The synthesis, layout, simulation and equivalence tools, their versions and the step each one
