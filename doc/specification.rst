@@ -1250,7 +1250,7 @@ A logic cell belongs to the unit whose registers and ports read it, and to the
 shared row when several units read it. The clock tree cells have their own row.
 The macros are not counted.
 
-.. list-table:: Size of each unit in the final layout (route-4)
+.. list-table:: Size of each unit in the final layout (route-4, the layout of release-1)
    :header-rows: 1
    :widths: 46 18 18 18
 
