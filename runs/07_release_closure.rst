@@ -217,6 +217,15 @@ the skid enables of each half of the 130 bits are decoded from their own copy of
 For the worst hold path, the ECO's hold margin would be raised from 5 to 10 ps for scan inputs alone, so
 that a delay cell goes into the few links whose capture leaf is later than their launch leaf.
 
+Continuous integration
+----------------------
+
+Run ``ci-2`` is ``.ci/run`` at c209bc5 in a fresh clone with an empty ``HOME``. It installed its system
+packages, ran ``make test`` and passed in 10 minutes 56 seconds: the function checks (design, bench with
+the twelve runs, coverage, mutants with 27 of 30 and 19 of 20), the flow through global placement,
+equivalence of the placed netlist with the RTL (``equivalence: PASS``), the early sign-off on the placed
+DEF and the floorplan and scan target check (53.79% at placement start).
+
 Unchecked
 ---------
 

@@ -166,3 +166,15 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - 80,259
      - 31,072 (die)
      - ``07_release_closure.rst``
+   * - ci-2
+     - c209bc5
+     - 8
+     - ``.ci/run`` (``make test``) in a clean clone, empty HOME: pass, 10 min 56 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``07_release_closure.rst``
