@@ -93,6 +93,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/gds_merge.py
 
 # hand-off views: Liberty in one session for each corner, the abstract and netlist with the first
 VIEW_FIRST = $(firstword $(VIEW_CORNERS))
+VIEW_MODES = func scan_shift
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
   $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).gds \
@@ -117,7 +118,6 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
 	cp $< $@
 
 # stand-alone constraints of each mode, written by the timer on the final layout
-VIEW_MODES = func scan_shift
 
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DB) $(FINAL_DIR)/$(DESIGN).spef flow/write_sdc.tcl $(ROUTE_CONSTRAINTS)
 	@mkdir -p $(@D) $(ROUTE_LOGS)
