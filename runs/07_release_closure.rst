@@ -217,6 +217,14 @@ the skid enables of each half of the 130 bits are decoded from their own copy of
 For the worst hold path, the ECO's hold margin would be raised from 5 to 10 ps for scan inputs alone, so
 that a delay cell goes into the few links whose capture leaf is later than their launch leaf.
 
+Views
+-----
+
+The views folder of ``release-1`` holds the GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF and the
+clock reports, but no SDC view: ``VIEW_MODES`` was set after the line of the ``views`` target that
+reads it, so make saw no mode. The stand-alone SDC of each mode had been built by naming its file on
+the command line in ``route-4``, which hid the fault. Commit fixing it: the one after this record.
+
 Continuous integration
 ----------------------
 
