@@ -223,7 +223,7 @@ Views
 The views folder of ``release-1`` holds the GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF and the
 clock reports, but no SDC view: ``VIEW_MODES`` was set after the line of the ``views`` target that
 reads it, so make saw no mode. The stand-alone SDC of each mode had been built by naming its file on
-the command line in ``route-4``, which hid the fault. Commit fixing it: the one after this record.
+the command line in ``route-4``, which hid the fault. Commit cad1424 fixes it.
 
 Continuous integration
 ----------------------
