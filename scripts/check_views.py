@@ -76,6 +76,7 @@ def main():
     parser.add_argument("--limits", default="signoff/falsterbo_lea.limits.toml")
     parser.add_argument("--supply-layer", default="M9")
     parser.add_argument("--empty", nargs="*", default=[], help="cells that the GDS must hold without shapes")
+    parser.add_argument("--sdc", nargs="*", default=[], help="delivered constraints, which must stand alone")
     args = parser.parse_args()
 
     for path in [args.lef, args.limits] + ([args.gds] if args.gds else []):
@@ -107,6 +108,17 @@ def main():
             shapes, children, placements = found
             report.item("gds", f"{name}", shapes == 0 and children == 0 and placements > 0,
                         f"{shapes} shapes, {children} child cells, placed {placements} times")
+
+    # a delivered SDC reads nothing else and calls no procedure of the constraints' helper
+    for path in args.sdc:
+        if not Path(path).is_file():
+            report.item("sdc", Path(path).name, False, "missing")
+            continue
+        text = Path(path).read_text()
+        outside = re.findall(r"^\s*(source|package require)\b.*$|at_mean_arrival|mean_clock_arrival", text, re.M)
+        clocks = len(re.findall(r"^\s*create_(generated_)?clock\b", text, re.M))
+        report.item("sdc", Path(path).name, not outside and clocks > 0,
+                    f"{clocks} clocks" + (f", reads outside itself: {outside[0] or 'helper call'}" if outside else ""))
 
     verdict = "PASS" if report.failed == 0 else f"FAIL {report.failed} items"
     print(f"check views: {verdict}")

@@ -52,7 +52,8 @@ check-vt-mix:
 VIEW_CHECK = $(or $(PYTHON_EXE),python3) scripts/check_views.py
 
 check-views:
-	$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef --gds $(VIEWS_DIR)/$(DESIGN).gds --empty $(MACROS)
+	$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef --gds $(VIEWS_DIR)/$(DESIGN).gds --empty $(MACROS) \
+	  --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 
 # unit testbenches of the steering, lane, locator and counters
 UNIT_TESTS = counters:tests/unit/counters/files.f:tb_counters error_locator:tests/unit/error_locator/files.f:error_locator_tb \
@@ -74,6 +75,7 @@ checks-bad:
 	$(call expect_fail,python3 scripts/check_gate_enables.py tests/cases/checks_gate_enables.v --liberty $(CHECK_LIBS))
 	$(call expect_fail,python3 scripts/check_vt_mix.py tests/cases/checks_vt_mix.def)
 	$(call expect_fail,$(VIEW_CHECK) --lef tests/cases/checks_views.lef)
+	$(call expect_fail,$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef --sdc constraints/func.sdc constraints/common.sdc)
 	$(or $(PYTHON_EXE),python3) tests/cases/checks_views_gds.py $(CHECKS_DIR)/bad/views.gds
 	$(call expect_fail,$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef --gds $(CHECKS_DIR)/bad/views.gds --empty $(MACROS))
 	$(call expect_fail,IN_DEF=tests/cases/checks_clock_skew.def SDC_FILE=tests/cases/checks_clock_skew.sdc \
