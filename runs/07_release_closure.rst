@@ -217,6 +217,37 @@ the skid enables of each half of the 130 bits are decoded from their own copy of
 For the worst hold path, the ECO's hold margin would be raised from 5 to 10 ps for scan inputs alone, so
 that a delay cell goes into the few links whose capture leaf is later than their launch leaf.
 
+Surviving mutants
+-----------------
+
+The four survivors were worked through against the RTL and the bench, with each mutation applied by
+hand to a copy of its file (every instance, not only the drawn one) and the twelve runs repeated in
+Verilator. All twelve still passed with each mutant in, and no test within the specification was
+found that catches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - What it changes
+   * - ``error_records.sv`` line 40, ``write_valid`` stuck at 1 in the entry write
+     - Only the entry at ``record_count``, which no query reads until the count steps past it, and in
+       that cycle both versions write the same value. No output changes.
+   * - ``stream_out.sv`` line 137, ``discarding`` stuck at 1
+     - ``discarding`` is read only for a valid beat that is neither a first beat nor inside a packet,
+       and the gearbox never sends one while ``discarding`` is 0. No output changes.
+   * - ``lane_front_end.sv`` line 195, ``candidate_count != 0`` stuck at 1 for ``aligned_good``
+     - The branch that the mutant opens assigns ``aligned_good`` only when the count is 2, so the
+       next state is the same for every input. No output changes.
+   * - ``deskew_fifo.sv`` line 149, lane 3's ``flush_active`` stuck at 1
+     - Lane 3's read-side gate stays open, so the up stream's first packet after lane 3 locks leaves
+       one core cycle earlier (9 of the 12 runs show it). The specification leaves that latency free,
+       and a test pinned to it would test the gate's power saving rather than the function.
+
+The first three rest on reasoning and the simulations, not on a proof: small equivalence proofs of the
+single modules did not reach a result. They stay listed as survivors.
+
 Views
 -----
 

@@ -76,7 +76,9 @@ Open:
   kept, and the 128-cycle trigger wait helps only when the other direction's markers come within it.
   The specification states both.
 - Power and IR drop are estimates, because the SRAM macros have typical views only and no layout.
-- Four mutants survived the sign-off draw (`runs/07_release_closure.rst`).
+- Four mutants survived the sign-off draw. Three change no output by the reasoning in
+  `runs/07_release_closure.rst`, without a proof, and one changes only a latency that the
+  specification leaves free.
 
 The views are rebuilt from a clean checkout with
 
