@@ -111,8 +111,8 @@ it must time the AXI ports as two-cycle paths of ``clk_core``, in step with
 
 ``make model-compare`` sets a few arcs of the SS and FF models against flat
 timing of the same layout, with the port delay at 0 from the clock port and
-ideal edges. On the layout of release-1 every arc agreed within 0.9 ps once
-like was compared with like, which shows how the models are to be read:
+ideal edges. In run release-2 (release 1.0) every arc agreed within 0.9 ps
+once like was compared with like, which shows how the models are to be read:
 
 * The setup and hold arcs include the block's 5% OCV derates. The clock
   uncertainties are not in the model and are applied by the chip's
@@ -153,7 +153,8 @@ The block's insertion delay and skew are measured on the final layout by
 input of the ``BUFx4_ASAP7_75t_R`` that the constraints place at each clock
 port. The table gives ``clk_core`` over all its registers and over its port
 registers, and the lane clocks over their port registers (the views of run
-release-1, ``runs/release-1_clocks_SS.txt`` and the two beside it).
+release-2, release 1.0, ``runs/release-2_clocks_SS.txt`` and the two beside
+it).
 
 .. list-table:: Insertion delay in ps (minimum / maximum / mean)
    :header-rows: 1

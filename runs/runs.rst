@@ -178,3 +178,15 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - \-
      - \-
      - ``07_release_closure.rst``
+   * - release-2
+     - 71bcc79 (``v1.0``)
+     - 8 (flow and ``-j``)
+     - ``make signoff`` of release 1.0 in a clean clone, empty HOME: SIGNOFF PASS, own checks pass, all views, 54 min 47 s
+     - +46.3
+     - \-
+     - +7.9
+     - 9 tracks on 9 edges at global route
+     - 0
+     - 80,259
+     - 31,072 (die)
+     - ``08_release_1_0.rst``

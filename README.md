@@ -10,23 +10,25 @@ transition behind an AXI4-Lite register port.
 
 ![Final layout](doc/images/layout.png)
 
-The picture is the final layout of run `release-1`, drawn by `make final-picture` with each unit in its
+The picture is the final layout of run `release-2`, drawn by `make final-picture` with each unit in its
 own colour: lane front ends and the FIFO column in the west, the lane map and the seven regional gates
 at the clock root in the north-west, the reassembly and locators of both directions in the north-east,
 the counters across the middle, the trace SRAMs and their logic in the south, and the stream outputs
 along the east edge. The clock trunk and gates are drawn over it, and `doc/images/clock_structure.png`
 shows the clock tree alone.
 
-**Status: signed off.** One `make signoff` from a clean checkout at commit 600aa3a (run `release-1`,
-8 threads, 49 min 17 s) rebuilt every stage to GDS, gave SIGNOFF PASS (27 checks passed, the rest not
-applicable) and passed every one of the project's own checks; `runs/signoff.csv` holds its figures. The
-planned size of about 50,000 placed cells, from the requirements, is missed and stands in
-`signoff/pending` beside the corrected plan of about 80,000.
+**Status: signed off, release 1.0.** One `make signoff` from a clean checkout at commit 71bcc79, tagged
+`v1.0` (run `release-2`, 8 threads, 54 min 47 s), rebuilt every stage to GDS and every view, gave
+SIGNOFF PASS (27 checks passed, the rest not applicable) and passed every one of the project's own
+checks; `runs/signoff.csv` holds its figures. Run `release-1` at 600aa3a had given the same layout, byte
+for byte, and the same figures. The planned size of about 50,000 placed cells, from the requirements, is
+missed and stands in `signoff/pending` beside the corrected plan of about 80,000.
 
 ## Targets and results
 
-Every figure comes from run `release-1` (`runs/07_release_closure.rst`): the sign-off command's reports,
-its own checks and its views. Timing is with extracted parasitics, 5% OCV and the specification's
+Every figure comes from run `release-2` (`runs/08_release_1_0.rst`), whose figures equal those of
+`release-1` (`runs/07_release_closure.rst`, with the worst path of each path group): the sign-off
+command's reports, the own checks and the views. Timing is with extracted parasitics, 5% OCV and the specification's
 uncertainties.
 
 | Target (specification) | Limit | Measured |
@@ -60,8 +62,10 @@ each unit. No function was cut.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, whose `make signoff` from a clean checkout builds the views
-below. The layout is that of run `release-1`, rebuilt byte for byte.
+Release 1.0 is commit 71bcc79, tagged `v1.0`. Its `make signoff` from a clean checkout is run
+`release-2` (`runs/08_release_1_0.rst`: verdict lines, figures, own checks, the views built and the
+timing model against flat timing), which gave SIGNOFF PASS. The commits after the tag add the records
+of that run.
 
 Closed: every target of the specification but the size, both modes at SS, TT and FF, the hand-off
 views with stand-alone SDC, the clock report per regional gate at three corners and the integration
