@@ -17,7 +17,6 @@ Sign-off command
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  size         2 of 2 items passed, 39 s
@@ -57,9 +56,9 @@ Sign-off command
       exceptions=8 excepted_endpoints=672 max_delays_ns=0.88889
     SIGNOFF PASS falsterbo_lea: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The goals check holds ``die_area_um2`` = 31,072 um2 to the locked 31,071 to 31,073 um2. The lock check
-is not applicable in a clone outside the project's work area, and the lock was copied into
-``signoff/`` at commit 57a3144. The figures it recorded are those of ``signoff-3`` to the last digit,
+The goals check holds ``die_area_um2`` = 31,072 um2 to the locked 31,071 to 31,073 um2. The lock check,
+left out above, was not applicable, because the clone had no lock folder beside it; the limits in
+``signoff/`` are the locked ones, copied at commit 57a3144. The figures it recorded are those of ``signoff-3`` to the last digit,
 so ``runs/signoff.csv`` did not change. The mutants check caught 27 of 30 and 19 of 20 and named four
 survivors (``error_records.sv`` line 40, ``stream_out.sv`` line 137, ``deskew_fifo.sv`` line 149 and
 ``lane_front_end.sv`` line 195). The power and IR figures are estimates, because the SRAM macros have

@@ -20,7 +20,6 @@ Sign-off command
 ::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     PASS  size         2 of 2 items passed, 39 s
     PASS  design       14 of 14 items passed, 39 s
@@ -55,6 +54,9 @@ Sign-off command
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     figures: bench_link_gbps=159.96 bench_dropped_words=0 synth_cells=71359 die_area_um2=31072 core_area_um2=29538 cell_area_um2=12996 wire_length_um=5.4959e+05 power_mw=89.832 period_ns=0.88889 setup_slack_ns=0.046336 hold_slack_ns=0.00792 timed_endpoints=73454 exceptions=8 excepted_endpoints=672 max_delays_ns=0.88889
     SIGNOFF PASS falsterbo_lea: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check's line is left out above: it was not applicable, because the clone had no lock folder
+beside it, and the limits in ``signoff/`` are the locked ones (copied at 57a3144).
 
 Own checks
 ----------
@@ -98,7 +100,7 @@ constraints:
      - parasitics (one extraction, ASAP7 has one set of rules)
    * - ``falsterbo_lea_func.sdc``, ``falsterbo_lea_scan_shift.sdc``
      - stand-alone constraints of each mode, with no ``source`` line and no call of the sign-off
-       installation's helper
+       installation's port-delay procedure
    * - ``falsterbo_lea_clocks_SS.txt``, ``_TT.txt``, ``_FF.txt``
      - clock report of each corner, committed as ``release-2_clocks_SS.txt`` and the two beside it
    * - ``model_compare_SS.txt``, ``model_compare_FF.txt``

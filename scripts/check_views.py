@@ -109,7 +109,7 @@ def main():
             report.item("gds", f"{name}", shapes == 0 and children == 0 and placements > 0,
                         f"{shapes} shapes, {children} child cells, placed {placements} times")
 
-    # a delivered SDC reads nothing else and calls no procedure of the constraints' helper
+    # a delivered SDC reads nothing else and calls no port-delay procedure
     for path in args.sdc:
         if not Path(path).is_file():
             report.item("sdc", Path(path).name, False, "missing")
@@ -118,7 +118,7 @@ def main():
         outside = re.findall(r"^\s*(source|package require)\b.*$|at_mean_arrival|mean_clock_arrival", text, re.M)
         clocks = len(re.findall(r"^\s*create_(generated_)?clock\b", text, re.M))
         report.item("sdc", Path(path).name, not outside and clocks > 0,
-                    f"{clocks} clocks" + (f", reads outside itself: {outside[0] or 'helper call'}" if outside else ""))
+                    f"{clocks} clocks" + (f", reads outside itself: {outside[0] or 'port-delay procedure'}" if outside else ""))
 
     verdict = "PASS" if report.failed == 0 else f"FAIL {report.failed} items"
     print(f"check views: {verdict}")
