@@ -28,8 +28,8 @@ missed and stands in `signoff/pending` beside the corrected plan of about 80,000
 
 Every figure comes from run `release-2` (`runs/08_release_1_0.rst`), whose figures equal those of
 `release-1` (`runs/07_release_closure.rst`, with the worst path of each path group): the sign-off
-command's reports, the own checks and the views. Timing is with extracted parasitics, 5% OCV and the specification's
-uncertainties.
+command's reports, the own checks and the views. Timing is with extracted parasitics, 5% OCV and the
+specification's uncertainties.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
