@@ -274,3 +274,11 @@ Every difference is under 1 ps. With the block's 5% derates left on the flat clo
 the model reads 23 to 29 ps low at SS on the maximum and 17 to 19 ps high on the minimum: its
 clock-to-output arcs carry no derate, so the chip's timer must apply its own (see the integration
 notes, section Timing model). The clock uncertainties are not in the model.
+
+Continuous integration
+----------------------
+
+Run ``ci-3`` is ``.ci/run`` at fbc9a23, the commit that adds this record, in a fresh clone with an
+empty ``HOME``. ``make test`` passed in 11 minutes 13 seconds: the function checks (27 of 30 and 19 of
+20 mutants caught), the flow through global placement, ``equivalence: PASS``, the early sign-off and
+``check_floorplan: PASS``.

@@ -190,3 +190,15 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - 80,259
      - 31,072 (die)
      - ``08_release_1_0.rst``
+   * - ci-3
+     - fbc9a23
+     - 8
+     - ``.ci/run`` (``make test``) in a clean clone, empty HOME: pass, 11 min 13 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``08_release_1_0.rst``
