@@ -324,19 +324,41 @@ follows:
   ``D_DROPPED_RESULTS``.
 
 ``D_DROPPED_BEATS`` thus counts every data beat that is not sent, and
-``D_DROPPED_CODEWORDS`` counts only whole drops. The ``D_tdata`` of a closing
-beat is 0 and holds no symbols.
+``D_DROPPED_CODEWORDS`` counts only whole drops.
 
-A receiver matches data packets to results by sequence number, counting the
-packets in order. A gap in the sequence numbers of the results shows a
-dropped result, and a result with ``truncated`` set belongs either to the
-packet that ended with a closing beat or to a codeword that sent no beat.
-When a result is dropped as well, this matching can fail. Codeword n closed by
-a closing beat with its result dropped, followed by n+1 dropped whole, looks
-the same at the port as n dropped whole with its result dropped, followed by
-n+1 closed. The receiver then cannot tell which codeword the closed packet
-holds. This limitation is open, and a nonzero ``D_DROPPED_RESULTS`` shows that
-it may have occurred.
+.. list-table:: Closing beat
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Bits
+     - Field
+     - Content
+   * - 15:0
+     - ``seq``
+     - Sequence number of the codeword that the beat closes, as in its result
+   * - 127:16
+     -
+     - 0
+
+The closing beat holds no symbols. It carries ``seq`` in both cases above,
+whether back-pressure cut the codeword or its direction stopped, and ``seq``
+wraps from 65535 to 0 as the results' does. In release 1.0 the ``D_tdata`` of
+a closing beat is 0.
+
+A receiver matches packets to results by sequence number. A closed packet
+names its codeword, and a result with ``truncated`` set belongs either to a
+closed packet with the same ``seq`` or to a codeword that sent no beat. A data
+packet that leaves whole carries no sequence number. It is matched by counting
+the whole packets in order against the results with ``truncated`` clear,
+between the sequence numbers that closed packets and results give. A gap in
+the sequence numbers of the results shows a dropped result.
+
+One case stays ambiguous. When the result of a whole packet is dropped, and
+between the nearest known sequence numbers another codeword was dropped whole
+and its result was dropped too, the receiver cannot tell which of those
+sequence numbers the whole packet holds. Its symbols are correct, but its
+result is lost. A nonzero ``D_DROPPED_RESULTS`` shows that this may have
+occurred. Closed packets are never ambiguous.
 
 Error events
 ------------
