@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 71bcc79, tagged ``v1.0``. Run ``release-2`` is its ``make signoff`` in a fresh
+Release 1.0 is commit 71bcc79. Run ``release-2`` is its ``make signoff`` in a fresh
 clone with ``build/`` linked to an empty folder and ``HOME`` set to an empty folder, at the pinned 8
 threads (sign-off command ``-j 8``). It built every stage to GDS, every view, the pictures, the unit
 table and the timing model comparison, ran the sign-off command with ``--record`` and then
@@ -11,7 +11,7 @@ SIGNOFF PASS, every own check passed, and make returned 0.
 Its final DEF is the DEF of ``release-1`` byte for byte, and so are its pictures, its unit table and its
 clock reports. The sign-off figures equal those of ``release-1`` to the last digit, so
 ``runs/signoff.csv``, which the run rewrote, did not change. The records of this run were added in the
-commits after the tag, which change only ``runs/``, the README and the run names in the integration
+commits after 71bcc79, which change only ``runs/``, the README and the run names in the integration
 notes.
 
 Sign-off command

@@ -179,7 +179,7 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - \-
      - ``07_release_closure.rst``
    * - release-2
-     - 71bcc79 (``v1.0``)
+     - 71bcc79
      - 8 (flow and ``-j``)
      - ``make signoff`` of release 1.0 in a clean clone, empty HOME: SIGNOFF PASS, own checks pass, all views, 54 min 47 s
      - +46.3

@@ -17,8 +17,8 @@ the counters across the middle, the trace SRAMs and their logic in the south, an
 along the east edge. The clock trunk and gates are drawn over it, and `doc/images/clock_structure.png`
 shows the clock tree alone.
 
-**Status: signed off, release 1.0.** One `make signoff` from a clean checkout at commit 71bcc79, tagged
-`v1.0` (run `release-2`, 8 threads, 54 min 47 s), rebuilt every stage to GDS and every view, gave
+**Status: signed off, release 1.0.** One `make signoff` from a clean checkout at commit 71bcc79
+(run `release-2`, 8 threads, 54 min 47 s), rebuilt every stage to GDS and every view, gave
 SIGNOFF PASS (27 checks passed, the rest not applicable) and passed every one of the project's own
 checks; `runs/signoff.csv` holds its figures. Run `release-1` at 600aa3a had given the same layout, byte
 for byte, and the same figures. The planned size of about 50,000 placed cells, from the requirements, is
@@ -62,9 +62,9 @@ each unit. No function was cut.
 
 ## Release 1.0
 
-Release 1.0 is commit 71bcc79, tagged `v1.0`. Its `make signoff` from a clean checkout is run
+Release 1.0 is commit 71bcc79. Releases are named by commit, and the repository holds no tags. Its `make signoff` from a clean checkout is run
 `release-2` (`runs/08_release_1_0.rst`: verdict lines, figures, own checks, the views built and the
-timing model against flat timing), which gave SIGNOFF PASS. The commits after the tag add the records
+timing model against flat timing), which gave SIGNOFF PASS. The commits after 71bcc79 add the records
 of that run.
 
 Closed: every target of the specification but the size, both modes at SS, TT and FF, the hand-off
