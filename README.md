@@ -26,34 +26,35 @@ missed and stands in `signoff/pending` beside the corrected plan of about 80,000
 
 ## Targets and results
 
-Every figure comes from run `release-2` (`runs/08_release_1_0.rst`), whose figures equal those of
-`release-1` (`runs/07_release_closure.rst`, with the worst path of each path group): the sign-off
-command's reports, the own checks and the views. Timing is with extracted parasitics, 5% OCV and the
+Each figure comes from the run and the report or check that the last column names: `release-2` is
+the `make signoff` of release 1.0 (`runs/08_release_1_0.rst`), and `ci-3` is the test command at the
+same layout. The figures of `release-2` equal those of `release-1` (`runs/07_release_closure.rst`, with
+the worst path of each path group). Timing is with extracted parasitics, 5% OCV and the
 specification's uncertainties.
 
-| Target (specification) | Limit | Measured |
-|---|---|---|
-| Clock | 1.125 GHz (888.89 ps) at SS | met |
-| Setup slack, both modes, SS, TT and FF | >= 0 | +46.3 ps (func, SS); +708.3 ps (scan_shift, SS) |
-| Hold slack, both modes, SS, TT and FF | >= 0 | +7.9 ps (FF), +15.0 ps (TT), +25.5 ps (SS) |
-| clk_core insertion delay | <= 350 ps | 293.0 ps max, 284.8 ps mean (SS) |
-| rclk insertion delay | <= 350 ps | 110.2 ps max (SS) |
-| clk_ctl insertion delay (from the clk_core port) | <= 420 ps | 293.1 ps max (SS) |
-| Skew within each clock | <= 80 ps | clk_core 18.1 ps, clk_ctl 1.4 ps, rclks 4.4 ps (SS) |
-| clk_core registers behind the regional gates | >= 85% | 98.3% of 15,955 |
-| Gate enables from the lane-map register | one cycle, <= 3 levels | 1 to 3 levels |
-| SLVT share of cells | <= 35% | 0% |
-| Static IR drop per rail | <= 3% | 1.52% VDD, 1.17% VSS; an estimate, the macros have typical views only |
-| Die area, fixed at RTL freeze | 31,071 to 31,073 um2 | 31,072 um2 (214.704 x 144.72 um) |
-| Utilization at placement start | 54% | 53.8% |
-| Scan chains, at most 400 registers, shift simulation | all pass | 56 chains, longest 339, all shift |
-| Four-state reset simulation, no unknown control output | pass | pass |
-| Throughput on the 3+1 link | >= 159.5 Gb/s | 159.96 Gb/s (workload run) |
-| Dropped words in the workload run | 0 | 0 |
-| Steering latency, marker to first word | <= 6 core cycles | 4 (steering unit test) |
-| Coverage, lines and branches | >= 90% | 98.4%, 96.0% |
-| Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 95% (19 of 20) |
-| Placed cells | about 50,000 in the requirements | 80,259 (missed, listed in `signoff/pending`) |
+| Target (specification) | Limit | Measured | Run and source |
+|---|---|---|---|
+| Clock | 1.125 GHz (888.89 ps) at SS | met | `release-2`, sign-off `period_clk_core_ns`, `slack` |
+| Setup slack, both modes, SS, TT and FF | >= 0 | +46.3 ps (func, SS); +490.7 ps (scan_shift, SS) | `release-2`, sign-off `setup_slack_func_SS_ns`, `setup_slack_scan_shift_SS_ns` |
+| Hold slack, both modes, SS, TT and FF | >= 0 | +7.9 ps (FF), +15.0 ps (TT), +25.5 ps (SS) | `release-2`, sign-off `hold_slack_func_FF_ns`, `_TT_ns`, `_SS_ns` |
+| clk_core insertion delay | <= 350 ps | 293.0 ps max, 284.8 ps mean (SS) | `release-2`, own clock report (`make checks`) |
+| rclk insertion delay | <= 350 ps | 110.2 ps max (SS) | `release-2`, own clock report |
+| clk_ctl insertion delay (from the clk_core port) | <= 420 ps | 293.1 ps max (SS) | `release-2`, own clock report |
+| Skew within each clock | <= 80 ps | clk_core 18.1 ps, clk_ctl 1.4 ps, rclks 4.4 ps (SS) | `release-2`, own clock report |
+| clk_core registers behind the regional gates | >= 85% | 98.3% of 15,955 | `release-2`, own gated-share check |
+| Gate enables from the lane-map register | one cycle, <= 3 levels | 1 to 3 levels | `release-2`, own gate-enable check |
+| SLVT share of cells | <= 35% | 0% | `release-2`, own Vt-mix check |
+| Static IR drop per rail | <= 3% | 1.52% VDD, 1.17% VSS; an estimate, the macros have typical views only | `release-2`, sign-off `ir_drop_pct` and IR report |
+| Die area, fixed at RTL freeze | 31,071 to 31,073 um2 | 31,072 um2 (214.704 x 144.72 um) | `release-2`, sign-off `die_area_um2` |
+| Utilization at placement start | 54% | 53.8% | `ci-3`, own floorplan check (`make floorplan-check`) |
+| Scan chains, at most 400 registers, shift simulation | all pass | 56 chains, longest 339, all shift | `release-2`, own scan shift simulation |
+| Four-state reset simulation, no unknown control output | pass | pass | `release-2`, own four-state simulation |
+| Throughput on the 3+1 link | >= 159.5 Gb/s | 159.96 Gb/s (workload run) | `release-2`, sign-off `bench_link_gbps` |
+| Dropped words in the workload run | 0 | 0 | `release-2`, sign-off `bench_dropped_words` |
+| Steering latency, marker to first word | <= 6 core cycles | 4 (steering unit test) | `release-2`, unit test (`make check-units`) |
+| Coverage, lines and branches | >= 90% | 98.4%, 96.0% | `release-2`, sign-off `lines_percent`, `branches_percent` |
+| Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 95% (19 of 20) | `release-2`, sign-off `mutants_percent`, `control_mutants_percent` |
+| Placed cells | about 50,000 in the requirements | 80,259 (missed, listed in `signoff/pending`) | `release-2`, sign-off `placed_cells` |
 
 The planned size cannot be reached: the RTL synthesizes to 70,731 cells at the smallest histogram size
 in range (`HIST_BINS` = 8), because the trace delay lines and error record tables were specified after
