@@ -161,12 +161,28 @@ $(VIEWS_DIR)/model_compare_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib scripts/compare_m
 	COMPARE_CORNER=$* BUILD_DIR=$(BUILD) COMPARE_REPORT=$@ LIB_FILES="$(call lib_files,$*) $(MACRO_LIBS)" \
 	  $(LAYOUT) scripts/compare_model.tcl 2>&1 | tee $(LOG_DIR)/model_compare_$*.log
 
-# every level from a clean checkout to GDS, the sign-off command, then the own checks
-.PHONY: signoff
-signoff: gds views final-picture unit-sizes model-compare
+# release 1.1, the ECO on the release 1.0 layout
+include flow/eco.mk
+
+# every level from a clean checkout to GDS, the ECO included, the sign-off command on each, then the own
+# checks; signoff-release is release 1.0 alone
+.PHONY: signoff signoff-release signoff-eco
+signoff:
+	status=0; \
+	$(MAKE) signoff-release || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-release: gds views final-picture unit-sizes model-compare
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/full || status=$$?; \
 	$(MAKE) checks || status=1; \
+	exit $$status
+
+signoff-eco: eco-gds eco-views eco-picture
+	status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --record --out $(BUILD)/signoff/eco || status=$$?; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 clean:

@@ -1,0 +1,152 @@
+# Release 1.1: a functional ECO on the routed release 1.0 database. The RTL and test changes in eco/
+# are applied to a copy, whose synthesis gives the changed registers' cones.
+
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = $(shell git ls-files rtl tb tests model design.json 2>/dev/null)
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
+ECO_NETLIST = $(ECO_DIR)/synth/$(DESIGN).v
+ECO_ROUTE_DIR = $(ECO_DIR)/route
+ECO_FINAL_DIR = $(ECO_DIR)/final
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+ECO_FINAL_DB = $(ECO_FINAL_DIR)/$(DESIGN).odb
+ECO_FINAL_DEF = $(ECO_FINAL_DIR)/$(DESIGN).def
+ECO_FINAL_SPEF = $(ECO_FINAL_DIR)/$(DESIGN).spef
+
+# registers whose next state the change alters: bits 15:0 of the port register and of the three skid
+# entries of 131 bits, and the flag of the last whole codeword, in each direction's stream out
+ECO_REGISTERS = g_dir[*].u_stream.out_entry[0:15] g_dir[*].u_stream.skid[0:15] g_dir[*].u_stream.skid[131:146] \
+  g_dir[*].u_stream.skid[262:277] g_dir[*].u_stream.complete_valid
+ECO_CELL_PREFIX = eco11
+
+# The copied cones come from synthesis without placement, so they are repaired with a margin before
+# routing, in ps. With none they came within 0.4 ps of the 1.125 GHz clock.
+ECO_PATCH_SETUP_MARGIN = 40
+ECO_PATCH_HOLD_MARGIN = 5
+export ECO_PATCH_SETUP_MARGIN ECO_PATCH_HOLD_MARGIN
+
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-views eco-picture eco-slack
+
+# patched copy of the sources, with a sign-off design file that points at it
+eco-source: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/source.sha: FORCE
+	@$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py,)
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/source.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_SRC)
+	$(foreach patch,$(ECO_PATCHES),patch -s -d $(ECO_SRC) -p1 < $(patch) &&) true
+	python3 scripts/eco_design.py design.json $(ECO_SRC) $(ECO_SRC)/design.json > $@
+
+$(ECO_RTL_FILES): $(ECO_DIR)/design.json ;
+
+# synthesis of the patched RTL, by the release's own rule in a folder of its own
+ECO_OVERRIDES = SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
+
+ifneq ($(SYNTH_DIR),$(ECO_DIR)/synth)
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): FORCE $(ECO_DIR)/design.json
+	$(MAKE) $(ECO_OVERRIDES) synth
+endif
+
+# the changed registers' cones as layout commands
+$(ECO_DIR)/cones.tcl: $(ECO_NETLIST) flow/eco_cones.py scripts/netlist.py
+	python3 flow/eco_cones.py --netlist $(ECO_NETLIST) --liberty $(SLOW_LIB_FILES) $(MACRO_LIBS) \
+	  --registers $(foreach register,$(ECO_REGISTERS),'$(register)') --prefix $(ECO_CELL_PREFIX) --tcl $@ --report $(ECO_DIR)/cones.rpt
+
+# patch, placement of the new cells, their repair and routing, then the final database on the new extraction
+eco-layout: $(ECO_FINAL_DB) $(ECO_FINAL_SPEF)
+
+export ECO_CONES_TCL = $(ECO_DIR)/cones.tcl
+
+$(eval $(call route_stage,7_1_patch,$(ECO_ROUTE_DIR)/7_1_patch.odb,flow/eco_patch.tcl,$(FINAL_DB) $(FINAL_DIR)/$(DESIGN).spef $(ECO_DIR)/cones.tcl,\
+  $(ECO_PATCH_SETUP_MARGIN) $(ECO_PATCH_HOLD_MARGIN) $(FILL_CELLS) $(ROUTE_SEED) $(DETAIL_ROUTE_TOOL_ARGS)))
+
+$(ECO_ROUTE_DIR)/%.def: $(ECO_ROUTE_DIR)/%.odb ;
+
+$(ECO_ROUTE_DIR)/%.spef: $(ECO_ROUTE_DIR)/%.def flow/extract.tcl
+	IN_DEF=$< OUT_SPEF=$@ $(EXTRACT) flow/extract.tcl 2>&1 | tee $(ROUTE_LOGS)/eco_$*_extract.log
+
+# the release's timing ECO is left out: it pads hold on registers that the change does not touch
+$(eval $(call route_stage,7_2_final,$(ECO_FINAL_DB),flow/final.tcl,$(ECO_ROUTE_DIR)/7_1_patch.odb $(ECO_ROUTE_DIR)/7_1_patch.spef,))
+
+$(ECO_FINAL_DEF): $(ECO_FINAL_DB) ;
+
+$(ECO_FINAL_SPEF): $(ECO_ROUTE_DIR)/7_1_patch.spef $(ECO_FINAL_DB)
+	cp $< $@
+
+eco-gds: $(ECO_FINAL_DIR)/$(DESIGN).gds
+
+$(ECO_FINAL_DIR)/$(DESIGN).gds: $(ECO_FINAL_DEF) flow/gds_merge.py
+	$(MERGE_GDS) --def $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty $(MACROS) --out $@ 2>&1 | tee $(ROUTE_LOGS)/eco_gds.log
+
+# hand-off views of release 1.1, as the release's views are built
+ECO_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN)_$(corner).lib $(ECO_VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+  $(ECO_VIEWS_DIR)/$(DESIGN).lef $(ECO_VIEWS_DIR)/$(DESIGN).v $(ECO_VIEWS_DIR)/$(DESIGN).gds \
+  $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN)_clocks_$(corner).txt)
+
+eco-views: $(ECO_VIEWS)
+
+$(ECO_VIEWS_DIR)/$(DESIGN)_%.lib: $(ECO_FINAL_DB) $(ECO_FINAL_SPEF) flow/views.tcl $(ROUTE_CONSTRAINTS)
+	@mkdir -p $(@D) $(ROUTE_LOGS)
+	IN_DB=$(ECO_FINAL_DB) IN_SPEF=$(ECO_FINAL_SPEF) VIEW_CORNER=$* VIEW_FIRST=$(VIEW_FIRST) \
+	  VIEW_LIB_FILES="$(call lib_files,$*)" VIEWS_DIR=$(@D) MODEL_SDC_DIR=$(ECO_FINAL_DIR)/model_constraints_$* \
+	  $(ROUTE_LAYOUT) flow/views.tcl 2>&1 | tee $(ROUTE_LOGS)/eco_7_views_$*.log
+
+$(ECO_VIEWS_DIR)/$(DESIGN).lef $(ECO_VIEWS_DIR)/$(DESIGN).v: $(ECO_VIEWS_DIR)/$(DESIGN)_$(VIEW_FIRST).lib ;
+
+$(ECO_VIEWS_DIR)/$(DESIGN)_%.spef: $(ECO_FINAL_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS_DIR)/$(DESIGN).gds: $(ECO_FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS_DIR)/$(DESIGN)_%.sdc: $(ECO_FINAL_DB) $(ECO_FINAL_SPEF) flow/write_sdc.tcl $(ROUTE_CONSTRAINTS)
+	@mkdir -p $(@D) $(ROUTE_LOGS)
+	IN_DB=$(ECO_FINAL_DB) IN_SPEF=$(ECO_FINAL_SPEF) MODE_SDC=constraints/$*.sdc OUT_SDC=$@ \
+	  $(ROUTE_LAYOUT) flow/write_sdc.tcl 2>&1 | tee $(ROUTE_LOGS)/eco_7_sdc_$*.log
+
+$(ECO_VIEWS_DIR)/$(DESIGN)_clocks_%.txt: $(ECO_FINAL_DEF) $(ECO_FINAL_SPEF) scripts/clock_report.tcl
+	@mkdir -p $(@D) $(ROUTE_LOGS)
+	IN_DEF=$(ECO_FINAL_DEF) IN_SPEF=$(ECO_FINAL_SPEF) CLOCK_CORNER=$* \
+	  CLOCK_LIB_FILES="$(call lib_files,$*)" REPORT=$@ $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(ROUTE_LOGS)/eco_7_clocks_$*.log
+
+# picture of the cells that the ECO added and removed, 900 pixels wide; doc/images/eco_1_1.png is a copy
+ECO_UNITS_DIR = $(ECO_FINAL_DIR)/units
+
+$(ECO_UNITS_DIR)/units.tsv: $(ECO_FINAL_DEF) flow/unit_map.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	IN_DEF=$< OUT_DIR=$(@D) $(VIEW) flow/unit_map.tcl 2>&1 | tee $(LOG_DIR)/eco_unit_map.log
+
+eco-picture: $(ECO_FINAL_DIR)/eco_changes.png
+
+$(ECO_FINAL_DIR)/eco_changes.png: $(ECO_UNITS_DIR)/units.tsv $(UNITS_DIR)/units.tsv flow/draw_eco.py
+	$(or $(PYTHON_EXE),python3) flow/draw_eco.py --units $(ECO_UNITS_DIR) --start-units $(UNITS_DIR) \
+	  --changes $(ECO_ROUTE_DIR)/reports/7_1_changes.txt --width 900 --out $@ 2>&1 | tee $(LOG_DIR)/eco_picture.log
+
+# the own checks on the ECO layout, with the release's scripts
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) $(ECO_OVERRIDES) CHECKS_DIR=$(ECO_DIR)/checks SCAN_NETLIST=$(ECO_VIEWS_DIR)/$(DESIGN).v \
+	  FINAL_DEF=$(ECO_FINAL_DEF) FINAL_SPEF=$(ECO_FINAL_SPEF) VIEWS_DIR=$(ECO_VIEWS_DIR) checks
+	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --netlist $(ECO_NETLIST)
+
+# setup and hold slack of the paths into and out of the changed registers, before and after the ECO
+eco-slack: $(ECO_DIR)/slack_release.txt $(ECO_DIR)/slack_eco.txt
+
+$(ECO_DIR)/slack_release.txt: $(FINAL_DB) $(FINAL_DIR)/$(DESIGN).spef $(ECO_DIR)/cones.tcl flow/eco_slack.tcl
+	IN_DB=$(FINAL_DB) IN_SPEF=$(FINAL_DIR)/$(DESIGN).spef ECO_CONES_REPORT=$(ECO_DIR)/cones.rpt REPORT=$@ \
+	  LAYOUT_NAME="release 1.0" $(ROUTE_LAYOUT) flow/eco_slack.tcl 2>&1 | tee $(LOG_DIR)/eco_slack_release.log
+
+$(ECO_DIR)/slack_eco.txt: $(ECO_FINAL_DB) $(ECO_FINAL_SPEF) flow/eco_slack.tcl
+	IN_DB=$(ECO_FINAL_DB) IN_SPEF=$(ECO_FINAL_SPEF) ECO_CONES_REPORT=$(ECO_DIR)/cones.rpt REPORT=$@ \
+	  LAYOUT_NAME="release 1.1" $(ROUTE_LAYOUT) flow/eco_slack.tcl 2>&1 | tee $(LOG_DIR)/eco_slack_eco.log
