@@ -108,6 +108,7 @@ $(PLACE_DIR)/$(DESIGN).png: $(PLACE_DIR)/3_4_detail_place.odb flow/picture.tcl
 
 # checks on every landing
 CI_CHECKS = lock,design,bench,coverage,mutants
+CI_ECO_CHECKS = lock,design,bench
 CI_DB = $(PLACE_DIR)/3_3_global_place.odb
 
 equivalence: $(CI_DB)
@@ -123,6 +124,8 @@ floorplan-check: $(CI_DB)
 
 test:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+	$(MAKE) eco-source
+	signoff run signoff/$(DESIGN)_eco.toml --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci_eco
 	$(MAKE) $(CI_DB)
 	$(MAKE) equivalence early floorplan-check
 

@@ -37,7 +37,7 @@ $(ECO_DIR)/source.sha: FORCE
 $(ECO_DIR)/design.json: $(ECO_DIR)/source.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_SRC)
+	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_SRC)
 	$(foreach patch,$(ECO_PATCHES),patch -s -d $(ECO_SRC) -p1 < $(patch) &&) true
 	python3 scripts/eco_design.py design.json $(ECO_SRC) $(ECO_SRC)/design.json > $@
 
@@ -138,6 +138,7 @@ $(ECO_FINAL_DIR)/eco_changes.png: $(ECO_UNITS_DIR)/units.tsv $(UNITS_DIR)/units.
 eco-checks:
 	$(MAKE) $(ECO_OVERRIDES) CHECKS_DIR=$(ECO_DIR)/checks SCAN_NETLIST=$(ECO_VIEWS_DIR)/$(DESIGN).v \
 	  FINAL_DEF=$(ECO_FINAL_DEF) FINAL_SPEF=$(ECO_FINAL_SPEF) VIEWS_DIR=$(ECO_VIEWS_DIR) checks
+	$(MAKE) eco-unit-stream
 	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --netlist $(ECO_NETLIST)
 
 # setup and hold slack of the paths into and out of the changed registers, before and after the ECO
@@ -150,3 +151,34 @@ $(ECO_DIR)/slack_release.txt: $(FINAL_DB) $(FINAL_DIR)/$(DESIGN).spef $(ECO_DIR)
 $(ECO_DIR)/slack_eco.txt: $(ECO_FINAL_DB) $(ECO_FINAL_SPEF) flow/eco_slack.tcl
 	IN_DB=$(ECO_FINAL_DB) IN_SPEF=$(ECO_FINAL_SPEF) ECO_CONES_REPORT=$(ECO_DIR)/cones.rpt REPORT=$@ \
 	  LAYOUT_NAME="release 1.1" $(ROUTE_LAYOUT) flow/eco_slack.tcl 2>&1 | tee $(LOG_DIR)/eco_slack_eco.log
+
+# The ECO's tests on the release 1.0 RTL, with only the test patch applied, must fail.
+ECO_TEST_DIR = $(BUILD)/eco_tests
+
+.PHONY: eco-tests-on-release
+eco-tests-on-release:
+	rm -rf $(ECO_TEST_DIR)
+	mkdir -p $(ECO_TEST_DIR)/src
+	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_TEST_DIR)/src
+	patch -s -d $(ECO_TEST_DIR)/src -p1 < eco/test.patch
+	python3 scripts/eco_design.py design.json $(ECO_TEST_DIR)/src $(ECO_TEST_DIR)/src/design.json > $(ECO_TEST_DIR)/design.json
+	status=0; signoff run signoff/$(DESIGN)_eco.toml -D source=eco_tests --only design,bench -j $(THREADS) \
+	  --out $(BUILD)/signoff/eco_tests 2>&1 | tee $(LOG_DIR)/eco_tests_on_release.log || status=$$?; \
+	  test $$status -eq 1 && grep -q '^FAIL  bench' $(LOG_DIR)/eco_tests_on_release.log
+	$(foreach scenario,directed stale,$(call stream_check,$(ECO_TEST_DIR),$(scenario),!))
+
+# unit bench of the reassembly, locator and stream out, on a copy of the sources; $(3) is ! where it must fail
+STREAM_UNIT_FILES = rtl/gf_pkg.sv rtl/gf_inverse.sv rtl/rs_position.sv rtl/rs_quadratic.sv rtl/rs_syndrome.sv \
+  rtl/rs_solver.sv rtl/error_locator.sv rtl/gearbox.sv rtl/reassembly.sv rtl/stream_out.sv tests/unit/stream/stream_tb.sv
+STREAM_SCENARIOS = directed wrap stale random
+
+define stream_check
+	$(call simulate,$(addprefix $(1)/src/,$(STREAM_UNIT_FILES)) +scenario=$(2),,stream_tb) > $(1)/stream_$(2).log 2>&1 || true
+	grep -h '^RESULT' $(1)/stream_$(2).log
+	$(3) grep -q 'failures=0 ' $(1)/stream_$(2).log
+
+endef
+
+.PHONY: eco-unit-stream
+eco-unit-stream: $(ECO_DIR)/design.json
+	$(foreach scenario,$(STREAM_SCENARIOS),$(call stream_check,$(ECO_DIR),$(scenario),))
