@@ -7,8 +7,10 @@ finding below is a fault shown by a concrete case worked through the plan.
 Rows DR1 to DR10 come from the review of the first plan, rows R2-1 to R2-6
 from the review of the changed architecture, and rows R3-1 to R3-12 from the
 review of the revised plan, which read the specification and the interface.
-The plan was fixed for every finding except R3-12, which is open, and the
-fixes are part of Falsterbo-LEA Specification and Falsterbo-LEA Interface.
+The plan was fixed for every finding, and the fixes are part of Falsterbo-LEA
+Specification and Falsterbo-LEA Interface. R3-12 was fixed in release 1.1,
+whose change was reviewed in the same way (rows R4-1 to R4-4), given the
+requirements, the specification, the interface and the change.
 The runs named are those of the top-level testbench unless a unit test is
 named. A unit test result names the commit at which it passed.
 
@@ -311,11 +313,60 @@ named. A unit test result names the commit at which it passed.
        n+1 closed, so the receiver cannot tell whose symbols the closed
        packet holds.
      - low
-     - Open. The review's fix, the sequence number in the closing beat, is
-       not made. The interface states the limitation, and
-       ``D_DROPPED_RESULTS`` shows when it may have occurred.
-     - Backpressure run (drop counters)
-     - open
+     - Release 1.1: the closing beat carries the sequence number of the
+       codeword that it closes (Falsterbo-LEA Interface, section Drops and
+       truncation).
+     - Run drop_order of the release 1.1 bench, which builds both orders on
+       each direction and matches every closed packet to its result by that
+       number; every run checks the field of every closing beat
+     - Fails on release 1.0 (make eco-tests-on-release), passes on release
+       1.1 in run release-3
+   * - R4-1 Wrapped number marks a dropped codeword whole
+     - One whole codeword, then 65,536 codewords dropped whole at one beat in
+       16 cycles with every result sent. The result whose number wraps onto
+       that of the last whole codeword shows ``truncated`` clear, although
+       its codeword sent no beat. This is also in release 1.0.
+     - low
+     - Release 1.1 forgets the last whole codeword's number once its result
+       has passed.
+     - Stream unit bench, scenario stale (make eco-unit-stream)
+     - Fails on release 1.0, passes on release 1.1 in run release-3
+   * - R4-2 Whole packets after dropped results
+     - The limitation that the interface first gave for release 1.1 was too
+       narrow. Random runs with stopped directions showed whole packets that
+       fit two sets of sequence numbers even where their own results
+       arrived, codewords stopped before their first beat that look like
+       whole drops, and results that leave after the next packet has begun.
+     - medium
+     - The interface states the remaining ambiguity as it is. It concerns
+       only whole packets while results are dropped, and closed packets are
+       never ambiguous.
+     - Stream unit bench, scenario random, for the closing beats' numbers
+       and the results' ``truncated`` that the statement rests on. The
+       statement itself rests on the review's receiver analysis, which is not
+       a project test.
+     - The numbers pass on release 1.1 in run release-3. The statement is not
+       tested.
+   * - R4-3 No test reads the closing beat
+     - The top-level testbench returned on a closing beat after checking
+       ``D_tlast`` only, so the release 1.0 RTL passed every test with the
+       new interface.
+     - medium
+     - The scoreboard checks bits 15:0 and 127:16 of every closing beat in
+       every run, and the stream unit bench checks them too.
+     - Every run of the release 1.1 bench; stream unit bench, scenario
+       directed
+     - Fail on release 1.0 in four runs and the directed scenario, pass on
+       release 1.1 in run release-3
+   * - R4-4 Documents behind the change
+     - This table still gave R3-12 as open, and the interface said that the
+       symbols of a whole packet are correct, where the specification calls
+       them received symbols before correction.
+     - low
+     - This table and the interface are brought up to release 1.1, which
+       says the symbols are intact.
+     - Not a test; read in the documents
+     - Fixed
 
 The first review also checked and found sound the framing arithmetic, the
 read capacity of 45 Gb/s a lane, the FIFO entry width and its two clocks, the

@@ -342,23 +342,32 @@ follows:
 
 The closing beat holds no symbols. It carries ``seq`` in both cases above,
 whether back-pressure cut the codeword or its direction stopped, and ``seq``
-wraps from 65535 to 0 as the results' does. In release 1.0 the ``D_tdata`` of
-a closing beat is 0.
+wraps from 65535 to 0 as the results' does.
+
+Release 1.0 differs in two points. The ``D_tdata`` of its closing beat is 0,
+and it clears ``truncated`` wrongly in one case: after 65,536 codewords in a
+row of which none left whole, the result whose ``seq`` is that of the last
+whole packet shows ``truncated`` clear.
 
 A receiver matches packets to results by sequence number. A closed packet
-names its codeword, and a result with ``truncated`` set belongs either to a
+names its codeword, and a result with ``truncated`` set belongs either to the
 closed packet with the same ``seq`` or to a codeword that sent no beat. A data
-packet that leaves whole carries no sequence number. It is matched by counting
-the whole packets in order against the results with ``truncated`` clear,
-between the sequence numbers that closed packets and results give. A gap in
-the sequence numbers of the results shows a dropped result.
+packet that leaves whole carries no sequence number, and the results with
+``truncated`` clear belong to the whole packets in their order. A gap in the
+sequence numbers of the results shows a dropped result. While no result is
+dropped, every packet is matched to its result.
 
-One case stays ambiguous. When the result of a whole packet is dropped, and
-between the nearest known sequence numbers another codeword was dropped whole
-and its result was dropped too, the receiver cannot tell which of those
-sequence numbers the whole packet holds. Its symbols are correct, but its
-result is lost. A nonzero ``D_DROPPED_RESULTS`` shows that this may have
-occurred. Closed packets are never ambiguous.
+Once results are dropped, closed packets stay matched, but whole packets may
+not be. A whole packet is then placed only between the closed packets and the
+results with ``truncated`` clear on either side of it. A result can leave after
+the next packet has started, so a result bounds only the packets that leave
+after it. When the dropped results in such a stretch include that of a whole
+packet and that of a codeword that sent no beat, the receiver cannot tell which
+whole packet holds which of those sequence numbers, and it can pair a result
+that did arrive with the wrong whole packet. A codeword dropped whole and one
+whose direction stopped before its first beat look alike at the port. The
+symbols of each whole packet are intact, and a nonzero ``D_DROPPED_RESULTS``
+shows that this may have occurred.
 
 Error events
 ------------

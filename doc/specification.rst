@@ -1408,3 +1408,50 @@ gives them, each stretch 1 um short of its ends. For the core above:
      - 1
      -
      -
+
+
+Changes after release
+=====================
+
+A change after a release is made as an ECO on the released layout, so that
+the released design can still be rebuilt from its own RTL and scripts. The RTL
+and testbench changes are patches, applied to a copy of the sources. The copy
+is synthesized with the release's script and settings, and the fan-in cones of
+the registers whose next state changes are copied from that netlist into the
+routed database. A cone ends at registers, macros and ports, which keep their
+names, so its inputs are found in the database by name. Gates that fed only
+the old register inputs are removed. The new cells are placed with every
+other cell locked and repaired for timing with every other cell held as it
+is, and only the nets whose pins changed are routed again.
+
+Before the patch, the change is reviewed by a reviewer who had no part in it,
+given the requirements, this specification, the interface and the change. A
+test that covers the change fails on the release and passes on the patched
+RTL. The ECO is signed off by a configuration of its own, with the release's
+limits and a frozen table that holds ports, pins, pin order, outline,
+placement and the clock tree to the released layout. Equivalence proves the
+ECO's netlist against the synthesis of the patched RTL.
+
+Release 1.1
+-----------
+
+Release 1.1 makes two changes to each direction's stream out. The closing beat
+carries the sequence number of the codeword that it closes (Falsterbo-LEA
+Interface, section Drops and truncation), and the number of the last whole
+codeword is forgotten once its result has passed, so that a sequence number
+that wraps around cannot clear ``truncated`` for a codeword that did not leave
+whole. Both come from the review of the change. The ports, registers and
+timing are otherwise those of release 1.0.
+
+.. list-table:: Registers changed in each direction
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Registers
+     - Change
+   * - ``out_entry[15:0]``
+     - A closing beat loads the sequence number instead of 0
+   * - Bits 15:0 of each of the three ``skid`` entries
+     - As ``out_entry``
+   * - ``complete_valid``
+     - Cleared by the result whose number it holds
