@@ -156,6 +156,7 @@ FINAL_SPEF = $(FINAL_DIR)/$(DESIGN).spef
 
 include tools/checks.mk
 include scripts/checks.mk
+include scripts/timing_sim.mk
 
 # a few arcs of the timing model at SS and FF against flat timing of the same layout
 model-compare: $(foreach corner,SS FF,$(VIEWS_DIR)/model_compare_$(corner).txt)

@@ -1,0 +1,59 @@
+TIMING_DIR = $(BUILD)/timing_sim
+TIMING_CORNERS = SS FF
+TIMING_TESTS = trace reset_min reset_core histogram reset_lane reset_ctl
+TIMING_JOBS ?= $(THREADS)
+
+# final layout, its hand-off netlist and the clock reports of the views
+TIMING_DEF ?= $(FINAL_DEF)
+TIMING_SPEF ?= $(FINAL_SPEF)
+TIMING_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
+TIMING_CLOCKS_DIR ?= $(VIEWS_DIR)
+
+# SS takes the late delays with lane data at the end of their input delay window, FF the early ones at its start
+TIMING_DELAYS_SS = max
+TIMING_DELAYS_FF = min
+TIMING_LANE_INPUT_SS = 0.400
+TIMING_LANE_INPUT_FF = 0.060
+
+# Timing checks may fail only at the first stages of the synchronizers and at the reset synchronizers, whose
+# data are asynchronous to their clock.
+TIMING_ASYNCHRONOUS = *.stage1* *_reset.meta* *_reset.rst*
+
+# A reset assertion reaches the data inputs of the synchronously reset registers at any point of their cycle,
+# so every check may fail within one clk_ctl period of it. The reset holds for later edges.
+TIMING_RESET_WINDOW = 1.778
+
+.PHONY: timing-sim $(foreach corner,$(TIMING_CORNERS),timing-sim-$(corner))
+
+timing-sim: $(foreach corner,$(TIMING_CORNERS),timing-sim-$(corner))
+
+$(TIMING_DIR)/$(DESIGN)_%.sdf: $(TIMING_DEF) $(TIMING_SPEF) scripts/write_sdf.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	IN_DEF=$(TIMING_DEF) IN_SPEF=$(TIMING_SPEF) OUT_SDF=$@ SDF_CORNER=$* SDF_LIB_FILES="$(call lib_files,$*)" \
+	  $(LAYOUT) scripts/write_sdf.tcl 2>&1 | tee $(LOG_DIR)/sdf_$*.log
+
+$(TIMING_DIR)/cells.v: $(TIMING_NETLIST) scripts/timing_cells.py
+	@mkdir -p $(@D)
+	python3 scripts/timing_cells.py $(TIMING_NETLIST) --cells $(CELL_MODELS) --out $@
+
+# $(1) corner, $(2) its SDF, $(3) the register patterns whose timing checks may fail
+timing_args = --netlist $(TIMING_NETLIST) --sdf $(2) --corner $(1) --delays $(TIMING_DELAYS_$(1)) \
+  --clock-report $(TIMING_CLOCKS_DIR)/$(DESIGN)_clocks_$(1).txt --lane-input $(TIMING_LANE_INPUT_$(1)) \
+  --cells $(TIMING_DIR)/cells.v --models $(MACRO_MODELS) --bench tb/falsterbo_lea_tb.sv --tests $(TIMING_TESTS) \
+  --simulator "$(SIMULATE_TIMING)" --annotated '$(TIMING_ANNOTATED)' --asynchronous '$(3)' \
+  --reset-window $(TIMING_RESET_WINDOW) \
+  --jobs $(TIMING_JOBS) --work $(TIMING_DIR)/$(1)
+
+$(foreach corner,$(TIMING_CORNERS),timing-sim-$(corner)): timing-sim-%: $(TIMING_DIR)/$(DESIGN)_%.sdf $(TIMING_DIR)/cells.v
+	python3 scripts/timing_sim.py $(call timing_args,$*,$<,$(TIMING_ASYNCHRONOUS)) 2>&1 | tee $(LOG_DIR)/timing_sim_$*.log
+
+# The SS logs judged again must fail with the reset synchronizers as the only asynchronous registers, and
+# against the FF file, whose path count differs.
+.PHONY: timing-sim-bad
+timing-sim-bad:
+	$(call expect_fail,python3 scripts/timing_sim.py $(call timing_args,SS,$(TIMING_DIR)/$(DESIGN)_SS.sdf,*_reset.*) \
+	  --judge-only > $(TIMING_DIR)/bad_patterns.txt)
+	grep -q 'timing check at .*stage1' $(TIMING_DIR)/bad_patterns.txt
+	$(call expect_fail,python3 scripts/timing_sim.py $(call timing_args,SS,$(TIMING_DIR)/$(DESIGN)_FF.sdf,$(TIMING_ASYNCHRONOUS)) \
+	  --judge-only > $(TIMING_DIR)/bad_sdf.txt)
+	grep -q 'paths annotated' $(TIMING_DIR)/bad_sdf.txt

@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import fnmatch
+import re
+import shlex
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+BENCH_TOP = "falsterbo_lea_tb"
+DUT_SCOPE = "falsterbo_lea_tb.dut"
+
+
+def port_latencies(path):
+    # mean insertion delay to the port registers, from the clock report of the same layout and corner
+    means = {}
+    table = False
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("port registers of each clock"):
+            table = True
+            continue
+        fields = line.split()
+        if table and len(fields) == 6 and fields[0] != "clock":
+            means[fields[0]] = float(fields[4])
+        elif table and not fields and means:
+            break
+    lanes = [means[name] for name in means if name.startswith("rclk")]
+    if "clk_core" not in means or not lanes:
+        raise ValueError(f"no port register table in {path}")
+    return means["clk_core"] / 1000.0, sum(lanes) / len(lanes) / 1000.0
+
+
+def sdf_counts(path):
+    counts = {"cells": 0, "paths": 0}
+    with open(path) as sdf:
+        for line in sdf:
+            word = line.lstrip()[:12]
+            if word.startswith("(CELLTYPE "):
+                counts["cells"] += 1
+            elif word.startswith("(IOPATH "):
+                counts["paths"] += 1
+    return counts
+
+
+def run_test(test, options, files, work):
+    log = work / f"{test}.log"
+    report = work / f"{test}_checks.tsv"
+    report.unlink(missing_ok=True)
+    command = options.simulator.format(files=files, top=BENCH_TOP, scope=DUT_SCOPE, sdf=Path(options.sdf).resolve(),
+                                       delays=options.delays, report=report.resolve())
+    command += f" +test={test} +core_latency_ns={options.core_latency:.4f}"
+    command += f" +lane_latency_ns={options.lane_latency:.4f} +lane_input_ns={options.lane_input:.4f}"
+    start = time.monotonic()
+    with open(log, "w") as out:
+        out.write(command + "\n")
+        out.flush()
+        try:
+            status = subprocess.run(shlex.split(command), stdout=out, stderr=subprocess.STDOUT,
+                                    timeout=options.timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = "timeout"
+    seconds = time.monotonic() - start
+    (work / f"{test}.status").write_text(f"{status} {seconds:.0f}\n")
+    return test, status, seconds, log, report
+
+
+def earlier_run(test, work):
+    status, seconds = (work / f"{test}.status").read_text().split()
+    return test, int(status) if status != "timeout" else status, float(seconds), work / f"{test}.log", \
+        work / f"{test}_checks.tsv"
+
+
+def judge(test, status, seconds, log, report, options, expected):
+    faults = []
+    text = log.read_text(errors="replace")
+    verdict = [line for line in text.splitlines() if line.startswith("BENCH ")]
+    annotated = re.search(options.annotated, text, re.M)
+    if status == "timeout":
+        faults.append(f"timed out after {options.timeout} s")
+    elif status != 0:
+        faults.append(f"simulator exit {status}")
+    if not verdict:
+        faults.append("no bench verdict")
+    elif verdict[-1] != "BENCH PASS":
+        faults.append(verdict[-1])
+    found = {}
+    if not annotated:
+        faults.append("no annotation summary")
+    else:
+        found = {key: int(value) for key, value in annotated.groupdict().items()}
+        totals = {key.removesuffix("_total"): count for key, count in found.items() if key.endswith("_total")}
+        for key, count in {**totals, **expected}.items():
+            if found.get(key) != count:
+                faults.append(f"{found.get(key)} of {count} {key} annotated")
+
+    # Timing checks may only fail at registers that take an asynchronous signal, and anywhere just after a
+    # reset assertion, including the one at time zero.
+    windows = [(float(time) * 1000.0, float(time) * 1000.0 + options.reset_window * 1000.0)
+               for time in re.findall(r"^reset: \S+ asserted at ([0-9.]+) ns", text, re.M)]
+    violations = 0
+    after_reset = 0
+    unexpected = {}
+    if report.exists():
+        with open(report) as rows:
+            for row in csv.DictReader(rows, delimiter="\t"):
+                violations += 1
+                name = row["instance"].removeprefix(DUT_SCOPE + ".")
+                if any(fnmatch.fnmatchcase(name, pattern) for pattern in options.asynchronous.split()):
+                    continue
+                if any(start <= float(row["t"]) <= end for start, end in windows):
+                    after_reset += 1
+                    continue
+                unexpected.setdefault(name, []).append(f"{row['check']} at {row['t']} ps")
+    elif status == 0:
+        faults.append("no timing check report")
+    for name, checks in sorted(unexpected.items()):
+        faults.append(f"timing check at {name}: {', '.join(checks[:3])}")
+
+    errors = [line for line in text.splitlines() if " ERROR " in line][:options.show_errors]
+    counts = ", ".join(f"{value} {key}" for key, value in found.items() if not key.endswith("_total"))
+    head = f"{options.corner} {test}: {'PASS' if not faults else 'FAIL'} in {seconds:.0f} s, annotated {counts}, " \
+           f"{violations} timing check violations ({after_reset} after {len(windows)} reset assertions, " \
+           f"{sum(len(checks) for checks in unexpected.values())} elsewhere)"
+    return not faults, [head] + [f"  {fault}" for fault in faults] + [f"  {line}" for line in errors]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the top-level testbench on the final netlist with an SDF.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--sdf", required=True)
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--delays", required=True, choices=["min", "typ", "max"])
+    parser.add_argument("--clock-report", required=True, help="clock report of the layout at the corner")
+    parser.add_argument("--lane-input", type=float, required=True, help="lane data after the lane clock, ns")
+    parser.add_argument("--cells", required=True, help="cell models written for the netlist")
+    parser.add_argument("--models", nargs="+", required=True, help="macro models")
+    parser.add_argument("--bench", nargs="+", required=True)
+    parser.add_argument("--tests", nargs="+", required=True)
+    parser.add_argument("--simulator", required=True,
+                        help="command with {files}, {top}, {scope}, {sdf}, {delays} and {report}")
+    parser.add_argument("--annotated", required=True,
+                        help="pattern of the simulator's annotation summary, with groups cells and paths, and NAME "
+                             "and NAME_total for other counts that must be whole")
+    parser.add_argument("--asynchronous", required=True,
+                        help="register name patterns, separated by spaces, whose timing checks may fail")
+    parser.add_argument("--reset-window", type=float, required=True,
+                        help="ns after a reset assertion in which any timing check may fail")
+    parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--show-errors", type=int, default=5)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--judge-only", action="store_true", help="judge the logs of an earlier run again")
+    options = parser.parse_args()
+
+    work = Path(options.work)
+    work.mkdir(parents=True, exist_ok=True)
+    try:
+        options.core_latency, options.lane_latency = port_latencies(options.clock_report)
+        expected = sdf_counts(options.sdf)
+    except (OSError, ValueError) as error:
+        print(f"timing sim {options.corner}: FAIL cannot run: {error}")
+        return 2
+    files = work / "files.f"
+    sources = [options.cells] + options.models + [options.netlist] + options.bench
+    files.write_text("".join(f"{Path(path).resolve()}\n" for path in sources))
+    print(f"timing sim {options.corner}: {options.delays} delays, {expected['cells']} cells and {expected['paths']} paths "
+          f"in the SDF; clock ports lead by {options.core_latency:.4f} ns (clk_core) "
+          f"and {options.lane_latency:.4f} ns (lanes), lane data {options.lane_input:.3f} ns after their clock")
+    sys.stdout.flush()
+
+    if options.judge_only:
+        runs = [earlier_run(test, work) for test in options.tests]
+    else:
+        with ThreadPoolExecutor(max_workers=options.jobs) as pool:
+            runs = list(pool.map(lambda test: run_test(test, options, files, work), options.tests))
+    passed = True
+    lines = []
+    for run in runs:
+        ok, text = judge(*run, options, expected)
+        passed &= ok
+        lines.extend(text)
+    lines.append(f"timing sim {options.corner}: {'PASS' if passed else 'FAIL'}")
+    (work / "summary.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
