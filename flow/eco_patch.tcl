@@ -31,13 +31,25 @@ set touched {}
 set old_inputs {}
 set added {}
 
+# an input port feeds its own buffer alone, so the cones take the buffer's output
 proc eco_port_net {bit port} {
   set bterm [$::block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "eco: no net on port $port"
   }
-  dict set ::net_of $bit [$bterm getNet]
-  dict set ::touched [[$bterm getNet] getName] 1
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "eco: port $port does not feed one buffer"
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  dict set ::net_of $bit $net
+  dict set ::touched [$net getName] 1
 }
 
 proc eco_pin_net {bit name pin} {
