@@ -1,6 +1,9 @@
 # synthesis
 SYNTHESIZE = gatesyn tools/synth.tcl
 
+# synthesis of an ECO's patched RTL, like a reference run of the release's
+SYNTHESIZE_ECO = gatesyn tools/synth_eco.tcl
+
 # floorplan, placement and the reports on them
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 
