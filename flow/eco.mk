@@ -43,15 +43,34 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/source.sha
 
 $(ECO_RTL_FILES): $(ECO_DIR)/design.json ;
 
-# synthesis of the patched RTL, by the release's own rule in a folder of its own
-ECO_OVERRIDES = SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
+# Synthesis of the patched RTL with the release's settings. A reference run repeats the release synthesis,
+# which must give the release netlist again, and records its choices, and the patched RTL is built like it.
+ECO_REFERENCE_DIR = $(ECO_DIR)/reference
 
-ifneq ($(SYNTH_DIR),$(ECO_DIR)/synth)
+# Built with the default draw, the syndrome logic came out mapped so unlike the release's that the sign-off
+# equivalence left one register undecided (184,410 conflicts against its 50,000). Draws 1, 2 and 4 each
+# proved in full against the same layout, and the first is taken.
+ECO_SYNTH_SEED = 1
+export ECO_SYNTH_SEED
+ECO_SYNTH_SETTINGS = $(SLOW_LIB_FILES) $(MACRO_LIBS) $(DONT_USE_CELLS) $(HIST_BINS) $(SYNTH_EFFORT) $(ECO_SYNTH_SEED)
+
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): FORCE $(ECO_DIR)/design.json
-	$(MAKE) $(ECO_OVERRIDES) synth
-endif
+$(ECO_REFERENCE_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth_eco.tcl,$(ECO_SYNTH_SETTINGS))
+
+$(ECO_REFERENCE_DIR)/choices.txt: $(ECO_REFERENCE_DIR)/inputs.sha $(NETLIST)
+	rm -rf $(@D)/stages
+	ECO_SYNTH_MODE=reference SYNTH_DIR=$(@D) $(SYNTHESIZE_ECO) 2>&1 | tee $(LOG_DIR)/eco_1_reference.log
+	cmp $(@D)/$(DESIGN).v $(NETLIST)
+
+$(ECO_DIR)/synth/inputs.sha: FORCE $(ECO_DIR)/design.json $(ECO_REFERENCE_DIR)/choices.txt
+	$(call stamp,$(ECO_RTL_FILES) $(SDC_FILE) tools/synth_eco.tcl $(ECO_REFERENCE_DIR)/choices.txt,$(ECO_SYNTH_SETTINGS))
+
+$(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha $(ECO_REFERENCE_DIR)/choices.txt
+	rm -rf $(@D)/stages
+	ECO_SYNTH_MODE=patched ECO_SYNTH_CHOICES=$(ECO_REFERENCE_DIR)/choices.txt RTL_FILES="$(ECO_RTL_FILES)" \
+	  SYNTH_DIR=$(@D) $(SYNTHESIZE_ECO) 2>&1 | tee $(LOG_DIR)/eco_1_synth.log
 
 # the changed registers' cones as layout commands
 $(ECO_DIR)/cones.tcl: $(ECO_NETLIST) flow/eco_cones.py scripts/netlist.py
@@ -133,13 +152,18 @@ $(ECO_FINAL_DIR)/eco_changes.png: $(ECO_UNITS_DIR)/units.tsv $(UNITS_DIR)/units.
 	$(or $(PYTHON_EXE),python3) flow/draw_eco.py --units $(ECO_UNITS_DIR) --start-units $(UNITS_DIR) \
 	  --changes $(ECO_ROUTE_DIR)/reports/7_1_changes.txt --width 900 --out $@ 2>&1 | tee $(LOG_DIR)/eco_picture.log
 
-# the own checks on the ECO layout, with the release's scripts
+# the own checks on the ECO layout, with the release's scripts and the ECO's netlists and sources
+ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_DIR)/checks SCAN_NETLIST=$(ECO_VIEWS_DIR)/$(DESIGN).v FINAL_DEF=$(ECO_FINAL_DEF) \
+  FINAL_SPEF=$(ECO_FINAL_SPEF) VIEWS_DIR=$(ECO_VIEWS_DIR)
+
 .PHONY: eco-checks
-eco-checks:
-	$(MAKE) $(ECO_OVERRIDES) CHECKS_DIR=$(ECO_DIR)/checks SCAN_NETLIST=$(ECO_VIEWS_DIR)/$(DESIGN).v \
-	  FINAL_DEF=$(ECO_FINAL_DEF) FINAL_SPEF=$(ECO_FINAL_SPEF) VIEWS_DIR=$(ECO_VIEWS_DIR) checks
-	$(MAKE) eco-unit-stream
+eco-checks: $(ECO_NETLIST) $(ECO_VIEWS)
+	$(MAKE) $(ECO_CHECK_SETTINGS) check-scan check-clocks check-vt-mix check-views check-units
+	$(MAKE) $(ECO_CHECK_SETTINGS) RTL_FILES="$(ECO_RTL_FILES)" check-xprop
+	python3 scripts/check_gated_share.py $(ECO_NETLIST) --liberty $(CHECK_LIBS) --report $(ECO_DIR)/checks/gated_share.txt
+	python3 scripts/check_gate_enables.py $(ECO_NETLIST) --liberty $(CHECK_LIBS)
 	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --netlist $(ECO_NETLIST)
+	$(MAKE) eco-unit-stream
 
 # setup and hold slack of the paths into and out of the changed registers, before and after the ECO
 eco-slack: $(ECO_DIR)/slack_release.txt $(ECO_DIR)/slack_eco.txt

@@ -17,6 +17,17 @@ foreach net [$block getNets] {
   dict set start_nets [$net getName] 1
 }
 
+proc moved_cells {} {
+  set moved {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start $name] && [$inst getLocation] ne [lindex [dict get $::start $name] 1]} {
+      lappend moved $name
+    }
+  }
+  return $moved
+}
+
 read_spef [file rootname $::env(IN_DB)].spef
 read_constraints
 set setup_start [worst -max {slow shift_slow}]
@@ -175,18 +186,27 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 
 # only new cells move
-proc place_new_cells {} {
+proc hold_start_cells {status} {
   set held {}
   foreach inst [$::block getInsts] {
     if {[dict exists $::start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+      $inst setPlacementStatus $status
       lappend held $inst
     }
   }
-  detailed_placement
+  return $held
+}
+
+proc release_cells {held} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+}
+
+proc place_new_cells {} {
+  set held [hold_start_cells LOCKED]
+  detailed_placement
+  release_cells $held
 }
 place_new_cells
 
@@ -207,9 +227,12 @@ set setup_patched [worst -max {slow shift_slow}]
 set hold_patched [worst -min {fast shift_fast}]
 puts [format "eco: setup %.1f ps, hold %.1f ps before the patch; %.1f ps, %.1f ps with it, placed" \
   $setup_start $hold_start $setup_patched $hold_patched]
+# repair legalizes what it sizes and would shift start cells beside it, so they are locked
+set held [hold_start_cells LOCKED]
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_PATCH_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_PATCH_HOLD_MARGIN)
+release_cells $held
 place_new_cells
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -242,8 +265,16 @@ foreach name [dict keys $touched] {
 puts "eco: [llength $new_cells] new cells, [dict size $touched] nets touched, $destroyed wires removed"
 global_route -end_incremental
 
+set held [hold_start_cells LOCKED]
 detailed_route -output_drc $reports/7_1_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(ROUTE_SEED) -verbose 1 {*}$::env(DETAIL_ROUTE_TOOL_ARGS)
+release_cells $held
+
+# no start cell may have moved
+set moved [moved_cells]
+if {[llength $moved] > 0} {
+  error "eco: [llength $moved] start cells moved, such as [lindex $moved 0]"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
