@@ -26,7 +26,7 @@ if {$::env(ECO_SYNTH_MODE) eq "reference"} {
   synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
   report_choices > $out/choices.txt
 } else {
-  synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages -like $::env(ECO_SYNTH_CHOICES)
+  synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages -like $::env(ECO_SYNTH_CHOICES) -seed $::env(ECO_SYNTH_SEED)
 }
 
 report_results > $out/results.rpt
