@@ -206,3 +206,13 @@ endef
 .PHONY: eco-unit-stream
 eco-unit-stream: $(ECO_DIR)/design.json
 	$(foreach scenario,$(STREAM_SCENARIOS),$(call stream_check,$(ECO_DIR),$(scenario),))
+
+# the testbench of release 1.1 on its hand-off netlist with its layout's delays, by the release's timing rules
+ECO_TIMING_INPUTS = $(ECO_DIR)/design.json $(ECO_FINAL_DEF) $(ECO_FINAL_SPEF) $(ECO_VIEWS_DIR)/$(DESIGN).v \
+  $(foreach corner,$(TIMING_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN)_clocks_$(corner).txt)
+
+.PHONY: eco-timing-sim
+eco-timing-sim: $(ECO_TIMING_INPUTS)
+	$(MAKE) TIMING_DEF=$(ECO_FINAL_DEF) TIMING_SPEF=$(ECO_FINAL_SPEF) TIMING_NETLIST=$(ECO_VIEWS_DIR)/$(DESIGN).v \
+	  TIMING_CLOCKS_DIR=$(ECO_VIEWS_DIR) TIMING_DIR=$(ECO_DIR)/timing_sim TIMING_BENCH=$(ECO_SRC)/tb/falsterbo_lea_tb.sv \
+	  TIMING_CASES=$(ECO_SRC)/tests/cases TIMING_TESTS="$(TIMING_TESTS) drop_order" timing-sim

@@ -1,7 +1,11 @@
-TIMING_DIR = $(BUILD)/timing_sim
+TIMING_DIR ?= $(BUILD)/timing_sim
 TIMING_CORNERS = SS FF
-TIMING_TESTS = trace reset_min reset_core histogram reset_lane reset_ctl
+TIMING_TESTS ?= trace reset_min reset_core histogram reset_lane reset_ctl
 TIMING_JOBS ?= $(THREADS)
+
+# testbench and the folder of its cases
+TIMING_BENCH ?= tb/falsterbo_lea_tb.sv
+TIMING_CASES ?= tests/cases
 
 # final layout, its hand-off netlist and the clock reports of the views
 TIMING_DEF ?= $(FINAL_DEF)
@@ -39,9 +43,9 @@ $(TIMING_DIR)/cells.v: $(TIMING_NETLIST) scripts/timing_cells.py
 # $(1) corner, $(2) its SDF, $(3) the register patterns whose timing checks may fail
 timing_args = --netlist $(TIMING_NETLIST) --sdf $(2) --corner $(1) --delays $(TIMING_DELAYS_$(1)) \
   --clock-report $(TIMING_CLOCKS_DIR)/$(DESIGN)_clocks_$(1).txt --lane-input $(TIMING_LANE_INPUT_$(1)) \
-  --cells $(TIMING_DIR)/cells.v --models $(MACRO_MODELS) --bench tb/falsterbo_lea_tb.sv --tests $(TIMING_TESTS) \
+  --cells $(TIMING_DIR)/cells.v --models $(MACRO_MODELS) --bench $(TIMING_BENCH) --tests $(TIMING_TESTS) \
   --simulator "$(SIMULATE_TIMING)" --annotated '$(TIMING_ANNOTATED)' --asynchronous '$(3)' \
-  --reset-window $(TIMING_RESET_WINDOW) \
+  --reset-window $(TIMING_RESET_WINDOW) --plusargs +cases=$(TIMING_CASES) \
   --jobs $(TIMING_JOBS) --work $(TIMING_DIR)/$(1)
 
 $(foreach corner,$(TIMING_CORNERS),timing-sim-$(corner)): timing-sim-%: $(TIMING_DIR)/$(DESIGN)_%.sdf $(TIMING_DIR)/cells.v

@@ -53,6 +53,7 @@ def run_test(test, options, files, work):
                                        delays=options.delays, report=report.resolve())
     command += f" +test={test} +core_latency_ns={options.core_latency:.4f}"
     command += f" +lane_latency_ns={options.lane_latency:.4f} +lane_input_ns={options.lane_input:.4f}"
+    command += "".join(f" {plusarg}" for plusarg in options.plusargs)
     start = time.monotonic()
     with open(log, "w") as out:
         out.write(command + "\n")
@@ -97,9 +98,12 @@ def judge(test, status, seconds, log, report, options, expected):
                 faults.append(f"{found.get(key)} of {count} {key} annotated")
 
     # Timing checks may only fail at registers that take an asynchronous signal, and anywhere just after a
-    # reset assertion, including the one at time zero.
-    windows = [(float(time) * 1000.0, float(time) * 1000.0 + options.reset_window * 1000.0)
-               for time in re.findall(r"^reset: \S+ asserted at ([0-9.]+) ns", text, re.M)]
+    # reset assertion. Before the first assertion the random start state is still settling, and the divided clock
+    # can make an edge from it.
+    assertions = [float(time) * 1000.0 for time in re.findall(r"^reset: \S+ asserted at ([0-9.]+) ns", text, re.M)]
+    windows = [(time, time + options.reset_window * 1000.0) for time in assertions]
+    if assertions:
+        windows.append((0.0, min(assertions)))
     violations = 0
     after_reset = 0
     unexpected = {}
@@ -122,8 +126,8 @@ def judge(test, status, seconds, log, report, options, expected):
     errors = [line for line in text.splitlines() if " ERROR " in line][:options.show_errors]
     counts = ", ".join(f"{value} {key}" for key, value in found.items() if not key.endswith("_total"))
     head = f"{options.corner} {test}: {'PASS' if not faults else 'FAIL'} in {seconds:.0f} s, annotated {counts}, " \
-           f"{violations} timing check violations ({after_reset} after {len(windows)} reset assertions, " \
-           f"{sum(len(checks) for checks in unexpected.values())} elsewhere)"
+           f"{violations} timing check violations ({after_reset} at the start or after {len(assertions)} reset " \
+           f"assertions, {sum(len(checks) for checks in unexpected.values())} elsewhere)"
     return not faults, [head] + [f"  {fault}" for fault in faults] + [f"  {line}" for line in errors]
 
 
@@ -148,6 +152,7 @@ def main():
                         help="register name patterns, separated by spaces, whose timing checks may fail")
     parser.add_argument("--reset-window", type=float, required=True,
                         help="ns after a reset assertion in which any timing check may fail")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs for every test")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--show-errors", type=int, default=5)
