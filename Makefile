@@ -181,12 +181,15 @@ signoff-release: gds views final-picture unit-sizes model-compare
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/full || status=$$?; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) reset-fall timing-sim || status=1; \
 	exit $$status
 
-signoff-eco: eco-gds eco-views eco-picture
+signoff-eco: eco-gds eco-views eco-picture eco-slack
 	status=0; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --record --out $(BUILD)/signoff/eco || status=$$?; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-reset-fall eco-timing-sim || status=1; \
+	$(MAKE) eco-tests-on-release || status=1; \
 	exit $$status
 
 clean:

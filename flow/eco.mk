@@ -216,3 +216,7 @@ eco-timing-sim: $(ECO_TIMING_INPUTS)
 	$(MAKE) TIMING_DEF=$(ECO_FINAL_DEF) TIMING_SPEF=$(ECO_FINAL_SPEF) TIMING_NETLIST=$(ECO_VIEWS_DIR)/$(DESIGN).v \
 	  TIMING_CLOCKS_DIR=$(ECO_VIEWS_DIR) TIMING_DIR=$(ECO_DIR)/timing_sim TIMING_BENCH=$(ECO_SRC)/tb/falsterbo_lea_tb.sv \
 	  TIMING_CASES=$(ECO_SRC)/tests/cases TIMING_TESTS="$(TIMING_TESTS) drop_order" timing-sim
+
+.PHONY: eco-reset-fall
+eco-reset-fall: $(ECO_FINAL_DEF) $(ECO_FINAL_SPEF)
+	$(MAKE) TIMING_DEF=$(ECO_FINAL_DEF) TIMING_SPEF=$(ECO_FINAL_SPEF) TIMING_DIR=$(ECO_DIR)/timing_sim reset-fall

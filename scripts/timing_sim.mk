@@ -27,7 +27,7 @@ TIMING_ASYNCHRONOUS = *.stage1* *_reset.meta* *_reset.rst*
 # so every check may fail within one clk_ctl period of it. The reset holds for later edges.
 TIMING_RESET_WINDOW = 1.778
 
-.PHONY: timing-sim $(foreach corner,$(TIMING_CORNERS),timing-sim-$(corner))
+.PHONY: reset-fall timing-sim $(foreach corner,$(TIMING_CORNERS),timing-sim-$(corner))
 
 timing-sim: $(foreach corner,$(TIMING_CORNERS),timing-sim-$(corner))
 
@@ -61,3 +61,16 @@ timing-sim-bad:
 	$(call expect_fail,python3 scripts/timing_sim.py $(call timing_args,SS,$(TIMING_DIR)/$(DESIGN)_FF.sdf,$(TIMING_ASYNCHRONOUS)) \
 	  --judge-only > $(TIMING_DIR)/bad_sdf.txt)
 	grep -q 'paths annotated' $(TIMING_DIR)/bad_sdf.txt
+	$(call expect_fail,IN_DEF=$(TIMING_DEF) IN_SPEF=$(TIMING_SPEF) SDF_CORNER=SS SDF_LIB_FILES="$(call lib_files,SS)" \
+	  REPORT=$(TIMING_DIR)/bad_reset_fall.txt RESET_FALL_BOUND=0.3 $(LAYOUT) scripts/reset_fall.tcl > $(TIMING_DIR)/bad_reset_fall.log 2>&1)
+	grep -q 'over the bound' $(TIMING_DIR)/bad_reset_fall.log
+
+# Latest fall of each reset-gated output at SS, held to the interface's bound.
+RESET_FALL_BOUND = 0.8
+
+reset-fall: $(TIMING_DIR)/reset_fall_SS.txt
+
+$(TIMING_DIR)/reset_fall_%.txt: $(TIMING_DEF) $(TIMING_SPEF) scripts/reset_fall.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	IN_DEF=$(TIMING_DEF) IN_SPEF=$(TIMING_SPEF) SDF_CORNER=$* SDF_LIB_FILES="$(call lib_files,$*)" REPORT=$@ \
+	  RESET_FALL_BOUND=$(RESET_FALL_BOUND) $(LAYOUT) scripts/reset_fall.tcl 2>&1 | tee $(LOG_DIR)/reset_fall_$*.log
