@@ -14,8 +14,13 @@ clocks, port budgets and floorplan in Falsterbo-LEA Specification.
 Views
 =====
 
-The Makefile builds every view from a clean checkout into ``build/views``
-(``make views``, which ``make signoff`` runs as well).
+The Makefile builds every view from a clean checkout. Release 1.1, the
+current release, is an ECO on the release 1.0 layout, and its views are built
+into ``build/eco/views`` (``make eco-views``). The views of release 1.0 are
+built into ``build/views`` (``make views``). ``make signoff`` builds both.
+Release 1.1 keeps the ports, pins, outline, placement and clock tree of
+release 1.0, and changes the data of the closing beat on ``down_tdata`` and
+``up_tdata`` (Falsterbo-LEA Interface, section Drops and truncation).
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +47,9 @@ The Makefile builds every view from a clean checkout into ``build/views``
      - Insertion delay and skew of every clock, of ``clk_core`` per regional
        gate and of each clock's port registers
 
-``make checks`` holds the LEF to the die of the outline goal, the pin sides of
-the specification and supply pins on M9, and the GDS to empty SRAM cells.
+``make checks`` (``make eco-checks`` for release 1.1) holds the LEF to the
+die of the outline goal, the pin sides of the specification and supply pins
+on M9, and the GDS to empty SRAM cells.
 Figures that rest on the SRAM views are estimates, because those views are
 typical only (see Macros).
 
@@ -236,11 +242,15 @@ after the release, so a longer assertion is never needed (see the
 specification, section Resets). At power-up all six resets should be asserted
 together until every clock runs.
 
-The AXI ready and valid outputs fall as soon as ``rst_ctl_n`` or
-``rst_core_n`` is asserted, without waiting for a clock edge, and
-``down_tvalid`` and ``up_tvalid`` fall in the same way with ``rst_core_n``.
-The interconnect and the capture memory controller must accept a transfer
-that a reset ends in mid-handshake.
+The AXI ready and valid outputs fall when ``rst_ctl_n`` or ``rst_core_n`` is
+asserted, without waiting for a clock edge, and ``down_tvalid`` and
+``up_tvalid`` fall in the same way with ``rst_core_n``. The path runs through
+the set pin of the reset synchronizer and its buffer tree, which the timer and
+the block's constraints do not time. At SS it takes up to 731 ps (timer with
+the set and clear arcs enabled, release 1.1 layout), and the interface gives
+0.8 ns. A transfer at a clock edge within 0.8 ns of the assertion is the last
+normal transfer before the reset. The interconnect and the capture memory
+controller must accept a transfer that a reset ends in mid-handshake.
 
 
 Port timing

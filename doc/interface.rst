@@ -629,15 +629,15 @@ FIFOs and empties the lane map.
    * - ``rst_core_n``
      - Front ends keep their lock. Words that meet a flushed FIFO are
        discarded without being counted.
-     - ``D_tvalid`` falls as soon as the reset is asserted. ``D_err_valid``
+     - ``D_tvalid`` falls within 0.8 ns of the assertion. ``D_err_valid``
        low, ``D_tready`` ignored.
-     - Ready and valid outputs fall as soon as the reset is asserted.
+     - Ready and valid outputs fall within 0.8 ns of the assertion.
        ``clk_ctl`` is stopped and its domain is in reset.
      - Low
    * - ``rst_ctl_n``
      - Run on
      - Run on
-     - Ready and valid outputs fall as soon as the reset is asserted. A
+     - Ready and valid outputs fall within 0.8 ns of the assertion. A
        transfer in flight is dropped without a response.
      - Runs on
    * - ``rst_laneN_n``
@@ -646,6 +646,21 @@ FIFOs and empties the lane map.
        until its next complete marker set. The other direction runs on.
      - Runs on
      - Runs on
+
+The ready and valid outputs are gated by the reset asynchronously, through the
+set pin of the domain's reset synchronizer and its buffer tree. At SS they
+fall within 0.8 ns of the assertion of a reset port that gates them. A
+transfer at a clock edge within that time is a normal transfer, and the last
+one before the reset.
+
+A lane reset reaches ``LANE_STATUS`` through the lane clock and a
+synchronizer into ``clk_core``. A ``LANE_STATUS`` read whose data are taken
+(at the ``clk_ctl`` edge that raises ``s_axi_rvalid``) 2 ``rclkN`` cycles and
+8 ``clk_core`` cycles (9.2 ns) or more after ``rst_laneN_n`` is asserted
+shows lane N unlocked and unmapped, with its direction's lane count at 0. An
+earlier read can return the status from before the reset, and, because the
+lock bit changes 4 ``clk_core`` cycles before the map, it can show lane N
+unlocked while it is still mapped.
 
 ``LANE_DROPPED`` is counted on the lane side and keeps its count through a
 core reset. The core-side copy that the register reads is cleared by the core

@@ -763,7 +763,11 @@ Outputs that offer or accept a transfer cannot wait for such an edge. The AXI
 ready and valid outputs, and the requests and commands that the registers send
 to the core logic, are ANDed with the control reset, and ``down_tvalid`` and
 ``up_tvalid`` are ANDed with the core reset. Both resets assert
-asynchronously, so these outputs fall as soon as the reset port is asserted.
+asynchronously, so these outputs fall without waiting for a clock edge, within
+0.8 ns of the reset port at SS. That path runs through the synchronizer's set
+pin, which the timer does not time. The bound comes from the timer with the
+set and clear arcs enabled and from the timing simulation (see Falsterbo-LEA
+Interface, section Resets).
 This matters most for a core reset, during which ``clk_ctl`` is stopped and
 the ``clk_ctl`` registers take no reset edge at all.
 
