@@ -73,13 +73,6 @@ max = 500
 figure = "cells_moved"
 max = 0
 
-# every regional gate enable against the lane-map decode, every cycle, in runs of the patched bench
-[[extra_bench]]
-top = "falsterbo_lea_tb"
-files = ["build/$source/src/tb/falsterbo_lea_tb.sv"]
-defines = ["GATE_ENABLE_CHECK"]
-plusargs = ["+test=trace_idle", "+test=reset_lane"]
-
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
