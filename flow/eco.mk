@@ -160,6 +160,8 @@ ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_DIR)/checks SCAN_NETLIST=$(ECO_VIEWS_DIR)/
 eco-checks: $(ECO_NETLIST) $(ECO_VIEWS)
 	$(MAKE) $(ECO_CHECK_SETTINGS) check-scan check-clocks check-vt-mix check-views check-units
 	$(MAKE) $(ECO_CHECK_SETTINGS) RTL_FILES="$(ECO_RTL_FILES)" check-xprop
+	$(MAKE) $(ECO_CHECK_SETTINGS) RTL_FILES="$(ECO_RTL_FILES)" GATE_BENCH=$(ECO_SRC)/tb/falsterbo_lea_tb.sv \
+	  GATE_BENCH_DESIGN=$(ECO_DIR)/design.json check-gate-bench
 	python3 scripts/check_gated_share.py $(ECO_NETLIST) --liberty $(CHECK_LIBS) --report $(ECO_DIR)/checks/gated_share.txt
 	python3 scripts/check_gate_enables.py $(ECO_NETLIST) --liberty $(CHECK_LIBS)
 	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --netlist $(ECO_NETLIST)

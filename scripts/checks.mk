@@ -13,7 +13,8 @@ FINAL_SPEF ?=
 
 .PHONY: checks check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views check-units checks-bad
 
-checks: check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views check-units
+checks: check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views check-units \
+  check-gate-bench check-gate-bench-bad
 
 # four-state reset simulation of the RTL
 XPROP_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tests/xprop/BUFx4_ASAP7_75t_L.sv tests/xprop/xprop_tb.sv
@@ -84,3 +85,30 @@ checks-bad:
 	$(call simulate,$(subst rtl/axi_regs.sv,$(CHECKS_DIR)/bad/axi_regs.sv,$(XPROP_SOURCES)),$(XPROP_CELLS),xprop_tb) \
 	  > $(CHECKS_DIR)/bad/xprop.log 2>&1 || true
 	grep 'xprop: FAIL' $(CHECKS_DIR)/bad/xprop.log
+
+# Every regional gate enable against the lane-map decode, every cycle, in each run of the testbench. The
+# check reads the enables inside the design, which the sign-off command's bench may not, so it runs here.
+GATE_BENCH_DESIGN ?= design.json
+GATE_BENCH ?= tb/falsterbo_lea_tb.sv
+GATE_BENCH_RUNS = $(shell python3 -c 'import json; print(*[run.replace(" ", ",") for run in json.load(open("$(GATE_BENCH_DESIGN)"))["bench"]["plusargs"]])')
+gate_bench_sources = +define+GATE_ENABLE_CHECK $(1) $(MACRO_MODELS) tb/BUFx4_ASAP7_75t_L.sv tb/ICGx1_ASAP7_75t_R.sv $(GATE_BENCH)
+comma = ,
+
+# $(1) log, $(2) RTL files, $(3) the run's plusargs joined by commas, $(4) ! where the run must fail
+define gate_bench_run
+	$(call simulate,$(call gate_bench_sources,$(2)) $(subst $(comma), ,$(3)),,falsterbo_lea_tb) > $(1).log 2>&1 || true
+	tail -1 $(1).log
+	$(4) grep -q '^BENCH PASS' $(1).log
+
+endef
+
+.PHONY: check-gate-bench check-gate-bench-bad
+check-gate-bench:
+	@mkdir -p $(CHECKS_DIR)/gate_bench
+	$(foreach run,$(GATE_BENCH_RUNS),$(call gate_bench_run,$(CHECKS_DIR)/gate_bench/$(patsubst +test=%,%,$(firstword $(subst $(comma), ,$(run)))),$(RTL_FILES),$(run),))
+
+# lane 3's flush_active stuck at 1 where the lane map reads it, a mutant that the release 1.0 draw left alive
+check-gate-bench-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	patch -s -o - rtl/falsterbo_lea.sv tests/cases/checks_gate_flush_lane3.patch > $(CHECKS_DIR)/bad/falsterbo_lea.sv
+	$(call gate_bench_run,$(CHECKS_DIR)/bad/gate_bench,$(subst rtl/falsterbo_lea.sv,$(CHECKS_DIR)/bad/falsterbo_lea.sv,$(RTL_FILES)),+test=trace_idle,!)
