@@ -320,7 +320,7 @@ named. A unit test result names the commit at which it passed.
        each direction and matches every closed packet to its result by that
        number; every run checks the field of every closing beat
      - Fails on release 1.0 (make eco-tests-on-release), passes on release
-       1.1 in run release-3
+       1.1 in run release-4
    * - R4-1 Wrapped number marks a dropped codeword whole
      - One whole codeword, then 65,536 codewords dropped whole at one beat in
        16 cycles with every result sent. The result whose number wraps onto
@@ -330,7 +330,7 @@ named. A unit test result names the commit at which it passed.
      - Release 1.1 forgets the last whole codeword's number once its result
        has passed.
      - Stream unit bench, scenario stale (make eco-unit-stream)
-     - Fails on release 1.0, passes on release 1.1 in run release-3
+     - Fails on release 1.0, passes on release 1.1 in run release-4
    * - R4-2 Whole packets after dropped results
      - The limitation that the interface first gave for release 1.1 was too
        narrow. Random runs with stopped directions showed whole packets that
@@ -345,7 +345,7 @@ named. A unit test result names the commit at which it passed.
        and the results' ``truncated`` that the statement rests on. The
        statement itself rests on the review's receiver analysis, which is not
        a project test.
-     - The numbers pass on release 1.1 in run release-3. The statement is not
+     - The numbers pass on release 1.1 in run release-4. The statement is not
        tested.
    * - R4-3 No test reads the closing beat
      - The top-level testbench returned on a closing beat after checking
@@ -357,7 +357,7 @@ named. A unit test result names the commit at which it passed.
      - Every run of the release 1.1 bench; stream unit bench, scenario
        directed
      - Fail on release 1.0 in four runs and the directed scenario, pass on
-       release 1.1 in run release-3
+       release 1.1 in run release-4
    * - R4-4 Documents behind the change
      - This table still gave R3-12 as open, and the interface said that the
        symbols of a whole packet are correct, where the specification calls

@@ -247,8 +247,8 @@ asserted, without waiting for a clock edge, and ``down_tvalid`` and
 ``up_tvalid`` fall in the same way with ``rst_core_n``. The path runs through
 the set pin of the reset synchronizer and its buffer tree, which the timer and
 the block's constraints do not time. At SS it takes up to 731 ps (timer with
-the set and clear arcs enabled, release 1.1 layout), and the interface gives
-0.8 ns. A transfer at a clock edge within 0.8 ns of the assertion is the last
+the set and clear arcs enabled, ``make eco-reset-fall`` in run ``release-4``),
+and the interface gives 0.8 ns. A transfer at a clock edge within 0.8 ns of the assertion is the last
 normal transfer before the reset. The interconnect and the capture memory
 controller must accept a transfer that a reset ends in mid-handshake.
 

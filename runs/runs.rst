@@ -202,3 +202,87 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - \-
      - \-
      - ``08_release_1_0.rst``
+   * - eco-1
+     - b13da45
+     - 6 (``-j``)
+     - first ECO of release 1.1 on the release 1.0 database, patched RTL synthesized with the release's settings; sign-off subset: equivalence left 6 locator registers undecided, the tready ports fed logic unbuffered, frozen placement passed
+     - +15.4 (sign-off, an earlier build of the same stage)
+     - \-
+     - +7.9
+     - \-
+     - 0
+     - 80,542
+     - 31,072 (die)
+     - ``09_release_1_1.rst``
+   * - eco-2
+     - 00423e1, default draw
+     - 6 (``-j``)
+     - ECO with the patched RTL built like the release synthesis, cones on the buffered port nets: one register undecided, repair shifted one start cell by a site
+     - +13.8
+     - \-
+     - +7.9
+     - \-
+     - 0
+     - 80,538
+     - 31,072 (die)
+     - ``09_release_1_1.rst``
+   * - eco-3
+     - 30549ee
+     - 6 and 4 (``-j``)
+     - ECO with draw 1 and every start cell locked: equivalence, frozen, slack and electrical pass; the whole sign-off then failed only the mutant runs, which could not build a bench reading inside the design, and the record, which had no row yet
+     - +38.6
+     - \-
+     - +7.9
+     - \-
+     - 0
+     - 80,559
+     - 31,072 (die)
+     - ``09_release_1_1.rst``
+   * - tsim-1
+     - f65cc6f
+     - 6
+     - testbench on the release 1.0 hand-off netlist with the layout's SDF at SS and FF (the first timing runs): ``reset_min`` failed at SS and FF on the first status read after a lane reset, ``reset_core`` and ``reset_min`` at SS on the reset-gated outputs' fall
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 80,259
+     - \-
+     - ``09_release_1_1.rst``
+   * - release-3
+     - f40fb16
+     - 8 (flow and ``-j``)
+     - ``make signoff`` in a clean clone with the lock beside it, empty HOME: release 1.0 SIGNOFF PASS with the lock, own checks and timing runs pass, DEF equal to ``release-2``; stopped in the release 1.1 half after the ECO's layout
+     - +46.3
+     - \-
+     - +7.9
+     - 9 tracks on 9 edges at global route
+     - 0
+     - 80,259
+     - 31,072 (die)
+     - ``09_release_1_1.rst``
+   * - release-4
+     - 23de6d1
+     - 8 (flow and ``-j``)
+     - ``make signoff-eco`` of release 1.1 in a clean clone with the lock beside it, empty HOME: SIGNOFF PASS with the lock and the frozen table, own checks and timing runs pass, the release 1.1 tests fail on release 1.0 as they must, 72 min 55 s
+     - +38.6
+     - \-
+     - +7.9
+     - 9 tracks on 9 edges at global route (release 1.0 stages)
+     - 0
+     - 80,559
+     - 31,072 (die)
+     - ``09_release_1_1.rst``
+   * - ci-4
+     - 23de6d1
+     - 8
+     - ``.ci/run`` (``make test``) in a clean clone, empty HOME: pass, 17 min 16 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``09_release_1_1.rst``

@@ -15,68 +15,120 @@ own colour: lane front ends and the FIFO column in the west, the lane map and th
 at the clock root in the north-west, the reassembly and locators of both directions in the north-east,
 the counters across the middle, the trace SRAMs and their logic in the south, and the stream outputs
 along the east edge. The clock trunk and gates are drawn over it, and `doc/images/clock_structure.png`
-shows the clock tree alone.
+shows the clock tree alone. Release 1.1 differs from it only in the cells of the ECO picture below.
 
-**Status: signed off, release 1.0.** One `make signoff` from a clean checkout at commit 71bcc79
-(run `release-2`, 8 threads, 54 min 47 s), rebuilt every stage to GDS and every view, gave
-SIGNOFF PASS (27 checks passed, the rest not applicable) and passed every one of the project's own
-checks; `runs/signoff.csv` holds its figures. Run `release-1` at 600aa3a had given the same layout, byte
-for byte, and the same figures. The planned size of about 50,000 placed cells, from the requirements, is
-missed and stands in `signoff/pending` beside the corrected plan of about 80,000.
+**Status: signed off, release 1.1.** Release 1.1 is an ECO on the routed release 1.0 layout that
+puts the closed codeword's sequence number into the closing beat of each stream (design review R3-12).
+Run `release-4`, a `make signoff-eco` from a clean checkout at commit 23de6d1 with the lock beside it,
+built release 1.0 and the ECO on it and gave SIGNOFF PASS for release 1.1 (29 checks passed, the lock
+and the frozen table among them), and every own check passed. Run `release-3`, a `make signoff` at
+f40fb16, gave SIGNOFF PASS for release 1.0 (28 checks, the lock among them) with every own check passing,
+so release 1.0 still builds and signs off. The planned size of about 50,000 placed cells, from the
+requirements, is missed and stands in `signoff/pending` beside the corrected plan of about 80,000.
 
 ## Targets and results
 
-Each figure comes from the run and the report or check that the last column names: `release-2` is
-the `make signoff` of release 1.0 (`runs/08_release_1_0.rst`), and `ci-3` is the test command at the
-same layout. The figures of `release-2` equal those of `release-1` (`runs/07_release_closure.rst`, with
-the worst path of each path group). Timing is with extracted parasitics, 5% OCV and the
-specification's uncertainties.
+Each figure is of release 1.1 and comes from the run and the report or check that the last column names:
+`release-4` is the `make signoff-eco` of release 1.1 (`runs/09_release_1_1.rst`), and `ci-4` is the test
+command at commit 23de6d1, whose placement is that of release 1.0 and so of release 1.1. Timing is with
+extracted parasitics, 5% OCV and the specification's uncertainties. The figures of release 1.0 are in
+`runs/08_release_1_0.rst`.
 
 | Target (specification) | Limit | Measured | Run and source |
 |---|---|---|---|
-| Clock | 1.125 GHz (888.89 ps) at SS | met | `release-2`, sign-off `period_clk_core_ns`, `slack` |
-| Setup slack, both modes, SS, TT and FF | >= 0 | +46.3 ps (func, SS); +490.7 ps (scan_shift, SS) | `release-2`, sign-off `setup_slack_func_SS_ns`, `setup_slack_scan_shift_SS_ns` |
-| Hold slack, both modes, SS, TT and FF | >= 0 | +7.9 ps (FF), +15.0 ps (TT), +25.5 ps (SS) | `release-2`, sign-off `hold_slack_func_FF_ns`, `_TT_ns`, `_SS_ns` |
-| clk_core insertion delay | <= 350 ps | 293.0 ps max, 284.8 ps mean (SS) | `release-2`, own clock report (`make checks`) |
-| rclk insertion delay | <= 350 ps | 110.2 ps max (SS) | `release-2`, own clock report |
-| clk_ctl insertion delay (from the clk_core port) | <= 420 ps | 293.1 ps max (SS) | `release-2`, own clock report |
-| Skew within each clock | <= 80 ps | clk_core 18.1 ps, clk_ctl 1.4 ps, rclks 4.4 ps (SS) | `release-2`, own clock report |
-| clk_core registers behind the regional gates | >= 85% | 98.3% of 15,955 | `release-2`, own gated-share check |
-| Gate enables from the lane-map register | one cycle, <= 3 levels | 1 to 3 levels | `release-2`, own gate-enable check |
-| SLVT share of cells | <= 35% | 0% | `release-2`, own Vt-mix check |
-| Static IR drop per rail | <= 3% | 1.52% VDD, 1.17% VSS; an estimate, the macros have typical views only | `release-2`, sign-off `ir_drop_pct` and IR report |
-| Die area, fixed at RTL freeze | 31,071 to 31,073 um2 | 31,072 um2 (214.704 x 144.72 um) | `release-2`, sign-off `die_area_um2` |
-| Utilization at placement start | 54% | 53.8% | `ci-3`, own floorplan check (`make floorplan-check`) |
-| Scan chains, at most 400 registers, shift simulation | all pass | 56 chains, longest 339, all shift | `release-2`, own scan shift simulation |
-| Four-state reset simulation, no unknown control output | pass | pass | `release-2`, own four-state simulation |
-| Throughput on the 3+1 link | >= 159.5 Gb/s | 159.96 Gb/s (workload run) | `release-2`, sign-off `bench_link_gbps` |
-| Dropped words in the workload run | 0 | 0 | `release-2`, sign-off `bench_dropped_words` |
-| Steering latency, marker to first word | <= 6 core cycles | 4 (steering unit test) | `release-2`, unit test (`make check-units`) |
-| Coverage, lines and branches | >= 90% | 98.4%, 96.0% | `release-2`, sign-off `lines_percent`, `branches_percent` |
-| Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 95% (19 of 20) | `release-2`, sign-off `mutants_percent`, `control_mutants_percent` |
-| Placed cells | about 50,000 in the requirements | 80,259 (missed, listed in `signoff/pending`) | `release-2`, sign-off `placed_cells` |
+| Clock | 1.125 GHz (888.89 ps) at SS | met | `release-4`, sign-off `period_clk_core_ns`, `slack` |
+| Setup slack, both modes, SS, TT and FF | >= 0 | +38.6 ps (func, SS); +490.7 ps (scan_shift, SS) | `release-4`, sign-off `setup_slack_func_SS_ns`, `setup_slack_scan_shift_SS_ns` |
+| Hold slack, both modes, SS, TT and FF | >= 0 | +7.9 ps (FF), +15.0 ps (TT), +25.5 ps (SS) | `release-4`, sign-off `hold_slack_func_FF_ns`, `_TT_ns`, `_SS_ns` |
+| clk_core insertion delay | <= 350 ps | 293.0 ps max, 284.9 ps mean (SS) | `release-4`, own clock report (`make eco-checks`) |
+| rclk insertion delay | <= 350 ps | 110.2 ps max (SS) | `release-4`, own clock report |
+| clk_ctl insertion delay (from the clk_core port) | <= 420 ps | 293.1 ps max (SS) | `release-4`, own clock report |
+| Skew within each clock | <= 80 ps | clk_core 18.1 ps, clk_ctl 1.4 ps, rclks 4.4 ps (SS) | `release-4`, own clock report |
+| clk_core registers behind the regional gates | >= 85% | 98.3% of 15,955 | `release-4`, own gated-share check |
+| Gate enables from the lane-map register | one cycle, <= 3 levels | 1 to 3 levels, and equal to the decode in every cycle of every run | `release-4`, own gate-enable check and gate-enable bench |
+| SLVT share of cells | <= 35% | 0% | `release-4`, own Vt-mix check |
+| Static IR drop per rail | <= 3% | 1.52% VDD, 1.17% VSS; an estimate, the macros have typical views only | `release-4`, sign-off `ir_drop_pct` and IR report |
+| Die area, fixed at RTL freeze | 31,071 to 31,073 um2 | 31,072 um2 (214.704 x 144.72 um) | `release-4`, sign-off `die_area_um2` |
+| Utilization at placement start | 54% | 53.8% | `ci-4`, own floorplan check (`make floorplan-check`) |
+| Scan chains, at most 400 registers, shift simulation | all pass | 56 chains, longest 339, all shift | `release-4`, own scan shift simulation |
+| Four-state reset simulation, no unknown control output | pass | pass | `release-4`, own four-state simulation |
+| Throughput on the 3+1 link | >= 159.5 Gb/s | 159.96 Gb/s (workload run) | `release-4`, sign-off `bench_link_gbps` |
+| Dropped words in the workload run | 0 | 0 | `release-4`, sign-off `bench_dropped_words` |
+| Steering latency, marker to first word | <= 6 core cycles | 4 (steering unit test) | `release-4`, unit test (`make check-units`) |
+| Coverage, lines and branches | >= 90% | 98.4%, 96.0% | `release-4`, sign-off `lines_percent`, `branches_percent` |
+| Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 95% (19 of 20) | `release-4`, sign-off `mutants_percent`, `control_mutants_percent` |
+| Placed cells | about 50,000 in the requirements | 80,559 (missed, listed in `signoff/pending`) | `release-4`, sign-off `placed_cells` |
 
 The planned size cannot be reached: the RTL synthesizes to 70,731 cells at the smallest histogram size
 in range (`HIST_BINS` = 8), because the trace delay lines and error record tables were specified after
 the estimate. The specification's section Size and outline gives the corrected plan and the size of
 each unit. No function was cut.
 
+## Release 1.1
+
+Release 1.1 is commit 23de6d1, signed off by run `release-4` (`runs/09_release_1_1.rst`). It is built by
+`make eco-gds eco-views`, which builds the release 1.0 database first and then the ECO stage on it, into
+`build/eco/final` and `build/eco/views` (the same set of views as release 1.0). The RTL and test changes
+are the patches in `eco/`, which make applies to a copy of the sources, and `signoff/falsterbo_lea_eco.toml`
+is its sign-off configuration, with the release's locked limits and a frozen table on release 1.0. The
+commits after 23de6d1 add the records of its runs.
+
+At the ports, the closing beat (`D_tuser` = 2'b10) of each stream now carries the sequence number of the
+codeword that it closes in `D_tdata[15:0]`, so a receiver matches every closed packet to its result. A
+result's `truncated` flag no longer clears for a codeword dropped whole after the sequence number has
+wrapped onto that of the last whole packet. Nothing else changes at the ports, and the interface gives
+the two differences from release 1.0.
+
+![Cells that the ECO added and removed](doc/images/eco_1_1.png)
+
+The ECO added 597 cells and removed 297, moved and resized none, and rerouted 1,477 nets (figures of the
+frozen check of `release-4`, drawn by `make eco-picture`). Ports, pins, pin order, outline, placement of
+every start cell and the clock tree are those of release 1.0.
+
+Closed in release 1.1:
+
+- R3-12 of the design review, with the `drop_order` run that builds both orders on each direction and
+  fails on release 1.0 (`make eco-tests-on-release`).
+- The order of simulation and silicon on `clk_ctl`: the testbench runs on the final netlists of both
+  releases with the layout's delays at SS and FF (`make timing-sim`, `make eco-timing-sim`), every
+  synthesis warning on it has its disposition in `tools/synthesis_warnings.rst`, and the interface gives
+  when a status read shows a lane reset and how soon the reset-gated outputs fall.
+- The regional gate enables are checked against the lane-map decode in every cycle of every run
+  (`make check-gate-bench`), which catches lane 3's `flush_active` stuck at 1.
+
+Open:
+
+- The placed size, 80,559 cells against about 50,000 (`signoff/pending`).
+- Whole packets after dropped results: when results are dropped, a whole packet may not be matched to
+  its sequence number (the interface states when). The statement rests on the review's receiver
+  analysis and is not a project test.
+- The reset-gated outputs fall through the synchronizers' set pins, which sign-off does not time. With
+  the set arcs enabled the latest fall is 0.731 ns at SS (`make eco-reset-fall`), which is over the 444 ps
+  that the reset inputs' 888.89 ps bound leaves after the 445 ps output delay. The interface gives 0.8 ns
+  and the bound is checked by the project's own report and the timing runs, not by sign-off.
+- Three mutants survive the sign-off draw: lane 3's `flush_active` stuck at 1, which only the gate-enable
+  bench catches, since the sign-off bench may not read inside the design; `discarding` of the down stream
+  stuck at 1 and `write_valid` of the error records stuck at 1, which change no output by the reasoning in
+  `runs/09_release_1_1.rst`, without a proof.
+- The trace limits and the estimates of power and IR drop, as in release 1.0.
+
 ## Release 1.0
 
-Release 1.0 is commit 71bcc79. Releases are named by commit, and the repository holds no tags. Its `make signoff` from a clean checkout is run
-`release-2` (`runs/08_release_1_0.rst`: verdict lines, figures, own checks, the views built and the
-timing model against flat timing), which gave SIGNOFF PASS. The commits after 71bcc79 add the records
-of that run.
+Release 1.0 is commit 71bcc79. Releases are named by commit, and the repository holds no tags. Its `make
+signoff` from a clean checkout is run `release-2` (`runs/08_release_1_0.rst`: verdict lines, figures, own
+checks, the views built and the timing model against flat timing), which gave SIGNOFF PASS. Runs
+`release-1` and `release-2` compared no lock, because their clones had no lock folder beside them. Run
+`release-3` (`runs/09_release_1_1.rst`), at f40fb16 with the lock beside its clone, rebuilt release 1.0 to
+the same figures and gave SIGNOFF PASS with the lock compared. Release 1.0's own targets are `make
+signoff-release`, `make views` and `make checks`.
 
 Closed: every target of the specification but the size, both modes at SS, TT and FF, the hand-off
 views with stand-alone SDC, the clock report per regional gate at three corners and the integration
 notes (`doc/integration.rst`).
 
-Open:
+Open in release 1.0 (R3-12, the wrapped `truncated` flag and the order of simulation on `clk_ctl` were
+closed in release 1.1):
 
 - The placed size, 80,259 cells against about 50,000 (`signoff/pending`).
-- R3-12 of the design review: a receiver cannot always tell whose symbols a closed packet holds when a
-  result is also dropped. The interface states it.
 - Trace flags of words whose codeword finishes more than 256 cycles after the ring's last write are not
   kept, and the 128-cycle trigger wait helps only when the other direction's markers come within it.
   The specification states both.
@@ -98,16 +150,22 @@ The test command, which `.ci/run` calls after installing what it needs:
 
     make test
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the flow
-through global placement, which fails on an unconstrained endpoint, an unmatched constraint, an
-illegal macro or a loose supply, equivalence of that netlist with the RTL, the early sign-off on the
-placed DEF, and the floorplan and scan target check.
+It runs the sign-off command's function checks of release 1.0 (lock, design, bench, coverage, mutants)
+and of release 1.1 (lock, design, bench), the flow through global placement, which fails on an
+unconstrained endpoint, an unmatched constraint, an illegal macro or a loose supply, equivalence of that
+netlist with the RTL, the early sign-off on the placed DEF, and the floorplan and scan target check.
 
     make signoff
 
-builds every stage from a clean checkout to GDS (ECO included), runs the sign-off command on it and
-then the project's own checks (`make checks`). Other targets: `synth`, `floorplan`, `place`, `cts`,
-`route`, `eco`, `final`, `gds`, `views`, `final-picture`, `unit-sizes`, `model-compare` and `checks`. `build/` may be a link to a cache folder; every result rebuilds from committed files.
+builds release 1.0 from a clean checkout to GDS and every view, runs the sign-off command and the own
+checks on it (`make signoff-release`), then builds the release 1.1 ECO on that database and does the same
+for it (`make signoff-eco`). The own checks include the timing simulations (`timing-sim`,
+`eco-timing-sim`), the reset fall report (`reset-fall`, `eco-reset-fall`), the gate-enable bench
+(`check-gate-bench`) and the release 1.1 tests on the release 1.0 RTL (`eco-tests-on-release`), which must
+fail. Other targets: `synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views`,
+`final-picture`, `unit-sizes`, `model-compare`, `checks`, and for release 1.1 `eco-synth`, `eco-layout`,
+`eco-gds`, `eco-views`, `eco-picture`, `eco-slack`, `eco-checks` and `eco-unit-stream`. `build/` may be a
+link to a cache folder; every result rebuilds from committed files.
 
 The project needs the machine's sign-off command `signoff`; only its SIGNOFF PASS counts as signed
 off. The synthesis, layout, simulation and equivalence tools, their versions and the step each one
