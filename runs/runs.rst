@@ -286,3 +286,15 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - \-
      - \-
      - ``09_release_1_1.rst``
+   * - ci-5
+     - 62aa247
+     - 8
+     - ``.ci/run`` (``make test``) in a clean clone, empty HOME, at the release 1.1 records: pass, 15 min 57 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``09_release_1_1.rst``
