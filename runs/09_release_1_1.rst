@@ -204,9 +204,10 @@ Not checked
 - The reset-gated outputs' fall is not timed by sign-off, and with the set arcs enabled it is over the 444 ps
   that the reset inputs' bound leaves after the 445 ps output delay. It is held to the interface's 0.8 ns
   by the project's own report and the timing runs only.
-- The gate-enable check reads inside the design, so it runs as an own check (``make check-gate-bench``,
-  passing in every run of both releases, and failing on lane 3's ``flush_active`` stuck at 1 from cycle 49
-  in ``make check-gate-bench-bad``). The sign-off command's mutant runs use the sign-off bench, so that mutant
+- The gate-enable check reads inside the design, so it runs as an own check (``make check-gate-bench``).
+  It passed in every run of release 1.1 in run ``release-4``. On release 1.0 it passed in every run, and
+  ``make check-gate-bench-bad`` saw it fail on lane 3's ``flush_active`` stuck at 1 from cycle 49, in a build
+  of the working tree at 23de6d1 that is not a release run (``release-3`` predates the check). The sign-off command's mutant runs use the sign-off bench, so that mutant
   stays among their survivors.
 - Two more mutants survive the release 1.1 draw with no catching test. ``discarding`` of the down stream
   stuck at 1: the flag is read only for a beat that is neither first nor inside a packet, which arrives only
