@@ -2,6 +2,9 @@ DESIGN = falsterbo_lea
 BUILD ?= build
 
 include flow/settings.mk
+# Route settings come before any stage's stamp, since the scan stitch's names the regional gates. Included
+# later, the stamp saw the setting only in a sub-make's environment and the stitch ran again there.
+include flow/route_settings.mk
 include tools/flow.mk
 
 SHELL = /bin/bash
@@ -179,12 +182,21 @@ include flow/eco.mk
 include scripts/releases.mk
 
 # every level from a clean checkout to GDS, the sign-off command on it, then the own checks
+# The layout that the command reads must not be built again by the checks after it: its hashes are written
+# before the command and after the checks, and the run fails if they differ.
+SIGNED_FILES = $(FINAL_DB) $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_DIR)/$(DESIGN).gds
+
 .PHONY: signoff
+
 signoff: gds views final-picture unit-sizes model-compare $(FROZEN_START)
 	status=0; \
+	mkdir -p $(BUILD)/signoff; \
+	sha256sum $(SIGNED_FILES) > $(BUILD)/signoff/signed_before.txt; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/full || status=$$?; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k reset-fall timing-sim || status=1; \
+	sha256sum $(SIGNED_FILES) > $(BUILD)/signoff/signed_after.txt; \
+	cmp $(BUILD)/signoff/signed_before.txt $(BUILD)/signoff/signed_after.txt || status=1; \
 	exit $$status
 
 clean:
