@@ -1,4 +1,3 @@
-include flow/route_settings.mk
 
 # clock tree, routing, ECO and final database
 ROUTE_LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
