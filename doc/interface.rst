@@ -326,6 +326,15 @@ follows:
 ``D_DROPPED_BEATS`` thus counts every data beat that is not sent, and
 ``D_DROPPED_CODEWORDS`` counts only whole drops.
 
+From release 2.1, ``CONTROL[3]`` makes every such drop a trace trigger: a beat
+that ``D_DROPPED_BEATS`` counts, and a result that ``D_DROPPED_RESULTS``
+counts, in either direction. The event is taken before the counter, so a
+saturated or just cleared counter still triggers. A trigger from a drop follows
+the freeze, wait and re-arm rules of the other trigger sources. Release 2.0
+has no such trigger, and its ``CONTROL[3]`` is not stored and reads as 0, so
+software finds the feature by writing the bit and reading it back. ``ID`` is
+the same in both releases.
+
 .. list-table:: Closing beat
    :header-rows: 1
    :widths: 14 20 66
@@ -412,7 +421,8 @@ data. Fields not listed read as 0.
      - RW
      - 0
      - [0] hold all regional gates open, [1] trigger on an uncorrectable
-       codeword, [2] trigger on a transition
+       codeword, [2] trigger on a transition, [3] trigger on stream drops
+       (from release 2.1)
    * - 0x000C
      - ``WINDOW``
      - RW
@@ -579,6 +589,17 @@ Requests that meet
    * - ``COMMAND`` clear counters and an increment of a drop or decode
        counter in the same cycle
      - The clear wins. The counter is 0 afterwards.
+   * - ``COMMAND`` clear counters and a stream drop in the same cycle, with
+       ``CONTROL[3]`` set
+     - The clear wins at the counter, and the drop still triggers the trace.
+   * - Stream drop with ``CONTROL[3]`` set and an executed re-arm command in
+       the same core cycle
+     - Taken as a re-arm followed by a trigger, as a ``COMMAND`` write that
+       sets both: an idle or frozen ring starts a new wait, and a filling ring
+       completes its window and freezes.
+   * - Stream drop and a ``CONTROL`` write that changes bit 3
+     - The drop triggers when bit 3 holds 1 in the core cycle of the drop. A
+       write takes effect from the ``clk_ctl`` edge that stores it.
    * - AXI write of a ``HIST`` bin and an increment of that bin in the same
        cycle
      - The write wins. The bin holds the written value.

@@ -635,6 +635,17 @@ the rings at these times:
      - 2 cycles after the locator result
    * - Transition marker on any lane, with ``CONTROL[2]`` set
      - 2 cycles after the marker leaves its read side
+   * - Stream drop in either direction, with ``CONTROL[3]`` set (from release
+       2.1)
+     - 1 cycle after the drop
+
+A stream drops a beat or a result in the core cycle in which the beat or the
+result reaches the stream's input and finds no room (see Drops and truncation in
+the interface specification). That cycle's event is the one that the drop
+counters take, ahead of their saturation and of a clear in the same cycle. The
+request is registered once in the trigger, so it reaches the rings in the next
+cycle, and a drop in the cycle in which a re-arm command is executed reaches
+them with the re-arm, which is taken first.
 
 A ring that is filling when the request arrives completes its window and then
 freezes. An idle ring does not freeze at once. It waits, so that the other
