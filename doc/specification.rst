@@ -938,10 +938,16 @@ hold repair small.
      - 290
      - 293.0 to the registers
      - 306.8 at most
-   * - Local level: gate and the net behind it
+   * - Local level: gate and the net behind it, the 822 gates that drive
+       their registers directly
      - 50
      - none
-     - 21.7 to 44.3, mean 35.7
+     - 23.3 to 43.7, mean 36.1 (run ``release-6``)
+   * - Local level of the 86 gates with a tree of their own
+     - 50
+     - none
+     - 43.6 to 101.7, mean 62.0, behind gate clock pins at 203.8 to 283.7
+       (run ``release-6``)
    * - Insertion delay to any register
      - 350
      - 293.0
@@ -962,8 +968,20 @@ reach the local gates later than the split assumed, because the tree builder
 balances them with the registers beside the gates, and the local level stays
 within its 50 ps. The limits that sign-off holds are the insertion delay and
 the skew of each clock, which the own clock report measures with the registers
-behind and beside the local gates shown apart. The local level figures are
-those of the gates that drive their registers without a tree, 874 of the 960.
+behind and beside the local gates shown apart.
+
+The part from the port to the local gates is over its budget by 16.8 ps in
+release 2.0, and the insertion limit still holds. The gates that drive their
+registers directly are reached last, at up to 306.8 ps, and their level takes
+at most 43.7 ps. The 86 gates whose registers are spread too far for the gate
+alone have a tree of their own, so their level takes up to 101.7 ps, over its
+50 ps, but the regional trees reach them earlier, at 203.8 to 283.7 ps. Every
+register is therefore reached by 333.9 ps, within the 350 ps limit, and the
+skew of 37.9 ps stays within 80 ps. The figures of the local level, for all 960
+gates (908 on ``clk_core`` and 13 on each rclk, whose level takes 24.9 to
+37.2 ps), are a section of the own clock report (run ``release-6``, at SS). The
+gate and level columns are measured at the gate's clock pin, and the level is
+taken from there to the earliest and the latest register behind the gate.
 
 Floorplan
 =========

@@ -171,6 +171,8 @@ set by_gate_direct {}
 set behind_local {}
 set beside_local {}
 set local_gates {}
+set local_sinks {}
+set local_clock {}
 set faults {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -212,6 +214,8 @@ foreach pin [all_registers -clock_pins] {
   if {$local ne "none"} {
     dict lappend behind_local $clock $arrival
     dict set local_gates $local 1
+    dict lappend local_sinks $local $arrival
+    dict set local_clock $local $clock
   } else {
     dict lappend beside_local $clock $arrival
   }
@@ -336,6 +340,51 @@ foreach clock [dict keys $latency_limits] {
     }
   }
   lappend lines [format "%-10s %9s %8s %8s %9s %8s %8s" {*}$row]
+}
+
+# The local level is measured from the gate's clock pin to the registers behind it. A gate drives its
+# registers directly or through a tree of its own; both kinds are given.
+proc local_kind {name} {
+  set inst [$::block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && ![[[$load getInst] getMaster] isSequential]} {
+        return tree
+      }
+    }
+  }
+  return direct
+}
+set local_rows {}
+foreach name [dict keys $local_sinks] {
+  set clock [dict get $local_clock $name]
+  set kind [local_kind $name]
+  set gate_pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/CLK"]
+  if {[llength $gate_pin] != 1} {
+    lappend faults "local gate $name has no clock pin"
+    continue
+  }
+  set gate_arrival [get_property $gate_pin arrival_max_rise]
+  lassign [spread [dict get $local_sinks $name]] count low high
+  dict lappend local_rows "$clock $kind" [list $gate_arrival [expr {$low - $gate_arrival}] [expr {$high - $gate_arrival}]]
+}
+lappend lines ""
+lappend lines "local level: port to the gate's clock pin, and gate to the registers behind it"
+lappend lines [format "%-18s %6s %9s %9s %9s %9s %9s" "clock, gate drives" gates gate_min gate_max level_min level_max level_mean]
+foreach key [lsort [dict keys $local_rows]] {
+  set rows [dict get $local_rows $key]
+  set to_gate [lmap row $rows { lindex $row 0 }]
+  set level [lmap row $rows { lindex $row 2 }]
+  set level_low [lmap row $rows { lindex $row 1 }]
+  if {$ideal} {
+    lappend lines [format "%-18s %6d %9s %9s %9s %9s %9s" $key [llength $rows] - - - - -]
+    continue
+  }
+  lassign [spread $to_gate] count to_low to_high
+  lassign [spread $level] count level_low_max level_high level_mean
+  lappend lines [format "%-18s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" $key $count $to_low $to_high \
+    [tcl::mathfunc::min {*}$level_low] $level_high $level_mean]
 }
 
 lappend lines ""
