@@ -236,16 +236,22 @@ found that catches them:
    * - ``stream_out.sv`` line 137, ``discarding`` stuck at 1
      - ``discarding`` is read only for a valid beat that is neither a first beat nor inside a packet,
        and the gearbox never sends one while ``discarding`` is 0. No output changes.
-   * - ``lane_front_end.sv`` line 195, ``candidate_count != 0`` stuck at 1 for ``aligned_good``
-     - The branch that the mutant opens assigns ``aligned_good`` only when the count is 2, so the
-       next state is the same for every input. No output changes.
+   * - ``lane_front_end.sv`` line 195, ``candidate_count != 0`` stuck at 1 (reported in the logic of
+       ``aligned_good``)
+     - The reasoning first given here covered ``aligned_good`` alone and is wrong for the mutant as
+       drawn: the condition selects the next state of nine registers. At count 0 the mutant keeps the
+       old ``lock_offset`` where the design takes the lowest good offset, which differs when two good
+       markers share one window after a dropped candidate. ``make prove-survivors`` finds the two
+       different (``runs/11_release_2_0.rst``, Surviving mutant in the lane front end). No bench run
+       sends such a window.
    * - ``deskew_fifo.sv`` line 149, lane 3's ``flush_active`` stuck at 1
      - Lane 3's read-side gate stays open, so the up stream's first packet after lane 3 locks leaves
        one core cycle earlier (9 of the 12 runs show it). The specification leaves that latency free,
        and a test pinned to it would test the gate's power saving rather than the function.
 
-The first three rest on reasoning and the simulations, not on a proof: small equivalence proofs of the
-single modules did not reach a result. They stay listed as survivors.
+The first three rested on reasoning and the simulations, not on a proof, when this record was written:
+small equivalence proofs of the single modules did not reach a result. Two were later proved equal and the
+third found different by ``make prove-survivors``. All stay listed as survivors.
 
 Views
 -----

@@ -225,7 +225,8 @@ were not compared directly.
 The surviving mutants of the draw are those of release 1.1, each at its new line: ``write_valid`` of lane
 0's error records and ``discarding`` of the down stream, both proved equal by ``make prove-survivors`` (4
 passed on the 2.0 RTL, outside the run), lane 3's ``flush_active`` (caught by the own gate-enable bench) and
-``candidate_count != 0`` in lane 2's front end (no next state changes by reasoning, without a proof).
+``candidate_count != 0`` in lane 2's front end, which changes outputs (see Surviving mutant in the lane
+front end below).
 
 Power after the change, split as the starting point was (``make power-split``):
 
@@ -366,3 +367,65 @@ Run ``rebuild-2``, ``make signoff-release-1.0`` at be055bc, ran 71bcc79's ``make
 SIGNOFF PASS, 27 passed, the lock and the frozen table not applicable, ``power_mw`` 89.832 as in that
 release's record, and its own checks passed (that commit's make signoff has no timing runs).
 
+Surviving mutant in the lane front end
+--------------------------------------
+
+The sign-off command's mutant list names this survivor as
+``rtl/lane_front_end.sv:195: 'candidate_count != 2'd0' stuck at 1, in the logic of g_lane[2].u_front_end.aligned_good``
+(mutant 97 of ``mutants/mutants.csv``, from ``signoff run signoff/falsterbo_lea.toml -j 4 --only design,mutants`` at
+28e7db9, 16 min, 27 of 30 and 19 of 20 caught, the same four survivors as run ``release-5``). The register name
+is only where the command reports the mutant. In the mutated netlist the stuck bit feeds the one condition
+of the counted marker branch, and that condition selects the next state of ``word_index``,
+``candidate_count``, ``lock_offset``, ``miss_count``, ``locked``, ``retraining``, ``aligned_write``,
+``aligned_marker`` and ``aligned_good``. The earlier reasoning covered ``aligned_good`` alone, and it does
+not hold for the mutant as drawn.
+
+The mutant opens the branch when the count is 0, at a marker slot with a good marker at ``lock_offset``.
+The design then takes the lowest good offset as the new candidate. The mutant keeps the old
+``lock_offset`` instead. The two differ when one window holds good markers at two offsets, which the
+marker check allows (offsets 5 and 38 in one 80-bit window, found by a SAT query on ``marker_good``). This
+happens after a candidate is dropped at a marker slot with no marker, because ``word_index`` then stays
+on the slot. ``word_data`` differs from the next cycle on, and the mutant locks one frame (769 words)
+earlier than the design, so ``word_valid`` differs too and the difference reaches the FIFO. A proof of
+equality is therefore not possible. The bench never sends two markers in one window, and that is why the
+mutant survives.
+
+``tests/cases/mutant_front_end_candidate.patch`` applies the mutant to the condition of line 195, as in the
+mutated netlist. ``make prove-survivors`` now expects the checker to find it different. With a patch that
+mutates the condition for ``aligned_good`` alone, the checker proved the copy equal in 1 s, so the entry
+failed (``equal, expected different``). That shows that the entry can fail. The copy of a mutant is now tied
+to 0 where a wide shifter leaves bits that nothing reads (``setundef -zero``), because the checker refused the
+front end's copy for an x there. The other four copies hold no x and are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - What it changes
+   * - ``lane_front_end.sv`` line 195, ``candidate_count != 0`` stuck at 1
+     - The counted marker branch opens at count 0, so the candidate keeps its old ``lock_offset`` where
+       the design takes the lowest good offset. The two differ when two markers share a window after a
+       dropped candidate. The checker finds ``word_data`` different in frame 1555, and the mutant locks
+       one frame early. The mutant is not equal to the design. It stays a survivor until the bench sends
+       such a window.
+
+Run of ``make prove-survivors`` on the working tree at 28e7db9, with ``PROOF_THREADS = 4`` and the run held
+to 4 cores:
+
+::
+
+    proof stream_discarding: equal, expected equal, 44 s: PASS
+    proof records_write_valid: equal, expected equal, 64 s: PASS
+    mutant equivalence: Verdict: NOT-EQUIVALENT (exit 1)
+    proof front_end_candidate: different, expected different, 255 s: PASS
+    proof stream_discarding_low: different, expected different, 3 s: PASS
+    proof records_count: different, expected different, 1 s: PASS
+    proofs: 5 passed, 0 failed
+
+The whole target took 6 min 20 s. The checker's report gives ``the designs differ at word_data[38] in
+frame 1555`` with a complete witness. A simulation of the design and the mutant side by side (the
+simulator, not kept in the project) drove a candidate at offset 38, a marker slot with no marker, and then
+the window with markers at offsets 5 and 38. ``word_data`` differed 6 cycles after that window
+(``lock_offset`` 5 against 38), and ``locked`` and ``word_valid`` differed for one frame of 769 cycles.
+No bench run was changed and the sign-off bench was not run with a new case.

@@ -1,4 +1,4 @@
-# surviving mutants proved equal to the RTL, and two mutants that must be found different
+# surviving mutants against the RTL, and two mutants that must be found different
 PROOFS_DIR = $(BUILD)/proofs
 PROOF_THREADS = 4
 

@@ -9,17 +9,21 @@ from pathlib import Path
 
 STREAM_SOURCES = ["rtl/gearbox.sv", "rtl/stream_out.sv", "tests/cases/proof_stream_scope.sv"]
 RECORDS_SOURCES = ["rtl/lea_pkg.sv", "rtl/error_records.sv"]
+FRONT_END_SOURCES = ["rtl/lea_pkg.sv", "rtl/lane_front_end.sv"]
 
 # name: top, sources, patch, expected verdict
 CASES = {
     "stream_discarding": ("stream_scope", STREAM_SOURCES, "tests/cases/mutant_stream_discarding.patch", "equal"),
     "records_write_valid": ("error_records", RECORDS_SOURCES, "tests/cases/mutant_records_write_valid.patch", "equal"),
+    # keeps an old lock_offset where two markers share one window, which the bench never sends
+    "front_end_candidate": ("lane_front_end", FRONT_END_SOURCES, "tests/cases/mutant_front_end_candidate.patch", "different"),
     "stream_discarding_low": ("stream_scope", STREAM_SOURCES, "tests/cases/mutant_stream_discarding_low.patch", "different"),
     "records_count": ("error_records", RECORDS_SOURCES, "tests/cases/mutant_records_count.patch", "different"),
 }
 
 # gate-level copy of the mutant, with no optimization beyond constants; an x of an unreachable arm is
-# given the other arm's value, because the checker reads no x in the second design
+# given the other arm's value, because the checker reads no x in the second design. The bits of a wide
+# shifter that no cell reads keep their x, so those are tied to 0 last.
 NETLIST_SCRIPT = """read_slang --top {top} {sources}
 proc
 flatten
@@ -30,6 +34,7 @@ opt_clean
 techmap
 opt_expr -mux_undef
 opt_clean
+setundef -zero
 write_verilog -noattr -noexpr {netlist}
 """
 
@@ -74,7 +79,7 @@ def run_case(name, checker, work_root, budget):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prove the surviving mutants equal to the RTL, and catch two that are not.")
+    parser = argparse.ArgumentParser(description="Compare the surviving mutants with the RTL, and catch two deliberate test bugs.")
     parser.add_argument("--checker", required=True, help="command of the sequential equivalence step")
     parser.add_argument("--work", required=True)
     parser.add_argument("--budget", type=int, default=1200, help="wall seconds for each case")

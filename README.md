@@ -108,7 +108,9 @@ Open in release 2.0:
   to the design (`make prove-survivors`). Lane 3's `flush_active` stuck at 1 changes only a latency that
   the specification leaves free, and the own gate-enable bench catches it (`make check-gate-bench-bad`),
   since the sign-off bench may not read inside the design. `candidate_count != 0` stuck at 1 in lane 2's
-  front end changes no next state by the reasoning in `runs/07_release_closure.rst`, without a proof.
+  front end changes outputs when two good markers share one window after a dropped candidate
+  (`make prove-survivors` finds it different); no bench run sends such a window, so it stays a survivor
+  and wants a better test.
 - Whole packets after dropped results, the trace limits, and the estimates of power and IR drop, as in
   release 1.1.
 
