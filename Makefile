@@ -36,7 +36,8 @@ export PLACE_DENSITY PLACE_SEED SPARE_PERCENT SPARE_CELLS SPARE_TIE_LOW SPARE_TI
 all: place picture
 
 # A stage runs again only when the content of its inputs changes, because its stamp is rewritten only
-# when the checksum over its files and settings differs from the one it holds.
+# when the checksum over its files and settings differs from the one it holds. Its output depends on the
+# stamp alone, whose own prerequisites build the inputs first, so that dates never start a stage.
 define stamp
 	@mkdir -p $(@D) $(LOG_DIR)
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
@@ -83,7 +84,7 @@ define layout_stage
 $(2)/$(1).sha: FORCE $(4)
 	$$(call stamp,$(3) $(4) flow/load.tcl $(SDC_FILE),$(5))
 
-$(2)/$(1).odb: $(2)/$(1).sha $(4)
+$(2)/$(1).odb: $(2)/$(1).sha
 	IN_DB=$(firstword $(4)) OUT_DB=$$@ STAGE_DIR=$(2) $$(LAYOUT) $(3) 2>&1 | tee $$(LOG_DIR)/$(1).log
 endef
 
