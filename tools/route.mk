@@ -37,7 +37,7 @@ define route_stage
 $(basename $(2)).sha: FORCE $(4)
 	$$(call stamp,$(3) $(4) flow/corners.tcl flow/clock_tree.tcl $(ROUTE_CONSTRAINTS),$(5) $(THREADS))
 
-$(2): $(basename $(2)).sha $(4)
+$(2): $(basename $(2)).sha
 	@mkdir -p $$(@D)/reports $(ROUTE_LOGS)
 	IN_DB=$(firstword $(4)) OUT_DB=$$@ STAGE_DIR=$$(@D) $$(ROUTE_LAYOUT) $(3) 2>&1 | tee $(ROUTE_LOGS)/$(1).log
 endef
@@ -66,8 +66,11 @@ $(eval $(call route_stage,5_2_detail_route,$(ROUTE_DIR)/5_2_detail_route.odb,flo
 # the routed stages write a DEF beside their database, and its parasitics follow
 $(ROUTE_DIR)/%.def: $(ROUTE_DIR)/%.odb ;
 
-$(ROUTE_DIR)/%.spef: $(ROUTE_DIR)/%.def flow/extract.tcl
-	IN_DEF=$< OUT_SPEF=$@ $(EXTRACT) flow/extract.tcl 2>&1 | tee $(ROUTE_LOGS)/$*_extract.log
+$(ROUTE_DIR)/%.spef.sha: FORCE $(ROUTE_DIR)/%.def
+	$(call stamp,$(ROUTE_DIR)/$*.def flow/extract.tcl,)
+
+$(ROUTE_DIR)/%.spef: $(ROUTE_DIR)/%.spef.sha
+	IN_DEF=$(ROUTE_DIR)/$*.def OUT_SPEF=$@ $(EXTRACT) flow/extract.tcl 2>&1 | tee $(ROUTE_LOGS)/$*_extract.log
 
 # ECO on the routed database
 eco: $(ROUTE_DIR)/5_3_eco.odb
