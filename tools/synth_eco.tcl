@@ -20,6 +20,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# local clock gates below the regional ones, as in the release synthesis
+set_clock_gating -cells $::env(LOCAL_GATE_CELL) -min_bits $::env(LOCAL_GATE_MIN_BITS) \
+  -max_bits $::env(LOCAL_GATE_MAX_BITS) -except $::env(LOCAL_GATE_EXCEPT)
+
 # The reference run repeats the release synthesis and records its choices. The patched RTL is then built
 # like it, so that the unchanged logic keeps the structure of the release layout and proves against it.
 if {$::env(ECO_SYNTH_MODE) eq "reference"} {
