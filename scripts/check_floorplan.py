@@ -447,7 +447,13 @@ def check_macros(report, layout, masters):
         report.item("macros", "count", False, f"{len(fifos)} FIFO and {len(traces)} trace macros (4 each)")
 
 
-def check_chains(report, layout, masters, chain_map, clock_pins, excluded):
+def read_taken(path):
+    if path is None:
+        return ()
+    return [line.split()[0] for line in open(path) if line.strip() and not line.startswith("#")]
+
+
+def check_chains(report, layout, masters, chain_map, clock_pins, excluded, taken=()):
     instances = {name: master for name, (master, _) in layout["components"].items()}
     ports = {name: pin for name, pin in layout["pins"].items()}
     drivers, loads = {}, defaultdict(list)
@@ -582,6 +588,15 @@ def check_chains(report, layout, masters, chain_map, clock_pins, excluded):
         report.item("chains", "constraints", not unlike,
                     "clocks as in the scan chain map" + (f", not: {'; '.join(unlike[:4])}" if unlike else ""))
 
+    # A spare flop that an ECO takes stays off the chains with its scan inputs on its cluster's tie-low net.
+    if taken:
+        flops = [name for name in taken if name in instances and "SI" in masters.get(instances[name], {}).get("pins", {})]
+        loose = [f"{name}/{pin}" for name in flops for pin in ("SI", "SE")
+                 if not re.fullmatch(r"spare_\d+_low", str(net_of.get((name, pin))))]
+        report.item("chains", "taken spare flops", not loose,
+                    f"{len(flops) * 2 - len(loose)} of {len(flops) * 2} scan pins of {len(flops)} taken spare flops tied low"
+                    + (f", not: {' '.join(loose[:3])}" if loose else ""))
+
     # the scan enable reaches every scan flop and clock gate
     enables = [name for name, master in instances.items()
                if master in masters and "SE" in masters[master]["pins"] and name not in spares]
@@ -645,6 +660,7 @@ def main():
     parser.add_argument("--lef-dir", help="default: the lef folder of PLATFORM_DIR")
     parser.add_argument("--only", nargs="+", choices=GROUPS, default=list(GROUPS))
     parser.add_argument("--pending", default="signoff/pending", help="list of open items")
+    parser.add_argument("--taken-spares", help="list of the spares that an ECO took")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -674,7 +690,8 @@ def main():
     if "chains" in args.only:
         excluded = settings.get("SCAN_EXCLUDE", "").split()
         chain_map = read_chain_map(args.chain_map) if args.chain_map else None
-        check_chains(report, layout, masters, chain_map, read_clock_pins(args.constraints), excluded)
+        check_chains(report, layout, masters, chain_map, read_clock_pins(args.constraints), excluded,
+                     read_taken(args.taken_spares))
     if "layers" in args.only:
         check_layers(report, layout, layers, limits, settings)
 

@@ -10,6 +10,8 @@ SCAN_NETLIST ?= $(PLACE_DIR)/3_5_detail_place.v
 SCAN_CHAIN_LIST ?= $(PLACE_DIR)/scan_chains.tsv
 FINAL_DEF ?= $(BUILD)/final/$(DESIGN).def
 FINAL_SPEF ?=
+# spares that an ECO took, which the scan and clock checks hold as registers
+TAKEN_SPARES ?=
 
 .PHONY: checks check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views check-units checks-bad
 
@@ -31,12 +33,13 @@ check-scan:
 	python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) --work $(CHECKS_DIR)/scan \
 	  --cells $(CELL_MODELS) --liberty $(CHECK_LIBS) --models $(MACRO_MODELS) \
 	  --simulator "$(SIMULATE_NETLIST)" --divided clk_ctl=2 --resets $(RESET_PORTS) \
+	  $(if $(TAKEN_SPARES),--taken-spares $(TAKEN_SPARES)) \
 	  2>&1 | tee $(CHECKS_DIR)/scan_shift.log
 
 # insertion delay and skew of every clock, and of clk_core per regional gate
 check-clocks:
 	@mkdir -p $(CHECKS_DIR)
-	IN_DEF=$(FINAL_DEF) IN_SPEF=$(FINAL_SPEF) REPORT=$(CHECKS_DIR)/clock_report.txt \
+	IN_DEF=$(FINAL_DEF) IN_SPEF=$(FINAL_SPEF) REPORT=$(CHECKS_DIR)/clock_report.txt TAKEN_SPARES=$(TAKEN_SPARES) \
 	  $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_report.log
 
 check-gated-share: $(NETLIST)

@@ -162,6 +162,21 @@ proc port_registers {block} {
 }
 set port_registers [port_registers $block]
 
+# spares that an ECO took, from the list of its stage
+set taken_spares {}
+if {[info exists ::env(TAKEN_SPARES)] && $::env(TAKEN_SPARES) ne ""} {
+  if {![file exists $::env(TAKEN_SPARES)]} {
+    cannot_run "no file $::env(TAKEN_SPARES)"
+  }
+  set in [open $::env(TAKEN_SPARES)]
+  foreach line [split [read $in] \n] {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+      dict set taken_spares [lindex $line 0] 1
+    }
+  }
+  close $in
+}
+
 # arrival of the rising edge at every register clock pin, macros left out
 set port_arrivals {}
 set arrivals {}
@@ -173,6 +188,7 @@ set beside_local {}
 set local_gates {}
 set local_sinks {}
 set local_clock {}
+set spare_rows {}
 set faults {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -192,8 +208,13 @@ foreach pin [all_registers -clock_pins] {
   set clock [lindex $clocks 0]
   set arrival [get_property $pin arrival_max_rise]
 
-  # spare flops clock nothing until an ECO takes one, so they are listed apart from the limits
+  # spare flops clock nothing until an ECO takes one, so they are listed apart from the limits; a taken
+  # one is a register like the others
   if {[string match spare_* [[$iterm getInst] getName]]} {
+    lassign [gates_above [$iterm getNet]] spare_above spare_local
+    lappend spare_rows [list [[$iterm getInst] getName] $clock $spare_above $spare_local [[$iterm getNet] getName] $arrival]
+  }
+  if {[string match spare_* [[$iterm getInst] getName]] && ![dict exists $taken_spares [[$iterm getInst] getName]]} {
     dict lappend by_gate "spare $clock" $arrival
     continue
   }
@@ -385,6 +406,14 @@ foreach key [lsort [dict keys $local_rows]] {
   lassign [spread $level] count level_low_max level_high level_mean
   lappend lines [format "%-18s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" $key $count $to_low $to_high \
     [tcl::mathfunc::min {*}$level_low] $level_high $level_mean]
+}
+
+lappend lines ""
+lappend lines "spare flops: clock, regional gate, local gate and leaf net"
+foreach row [lsort -index 0 $spare_rows] {
+  lassign $row name clock above local leaf arrival
+  set arrival [expr {$ideal ? "-" : [format %.1f $arrival]}]
+  lappend lines [format "%-20s %-8s %-14s %-28s %-36s %8s" $name $clock $above $local $leaf $arrival]
 }
 
 lappend lines ""

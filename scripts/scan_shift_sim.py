@@ -285,6 +285,7 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--period", type=float, default=10.0, help="clock period in ns")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--taken-spares", help="list of the spares that an ECO took")
     options = parser.parse_args()
 
     work = Path(options.work)
@@ -309,6 +310,16 @@ def main():
                    if "SI" in instance.pins and name not in listed and not name.startswith("spare_")]
         if missing:
             raise ParseError(f"{len(missing)} scan registers are on no chain, such as {missing[0]}")
+        # a spare flop that an ECO took stays off the chains, its scan inputs on its cluster's tie-low net
+        if options.taken_spares:
+            taken = [line.split()[0] for line in open(options.taken_spares) if line.strip() and not line.startswith("#")]
+            for name in taken:
+                instance = netlist.instances.get(name)
+                if instance is None:
+                    raise ParseError(f"taken spare {name} is not in the netlist")
+                for pin in ("SI", "SE"):
+                    if pin in instance.pins and not re.fullmatch(r"spare_\d+_low", str(instance.pins[pin][0])):
+                        raise ParseError(f"taken spare flop {name} has {pin} on {instance.pins[pin][0]}, not tied low")
         width = netlist.ranges.get(options.scan_in, (0, 0))
         if max(chains) > max(width):
             raise ParseError(f"{len(chains)} chains for {max(width) + 1} scan ports")

@@ -22,6 +22,7 @@ ORDER = [
     ("registers", "AXI registers"),
     ("shared", "logic read by several units"),
     ("spare", "spare cells for metal-only ECOs"),
+    ("taken", "spare cells taken by an ECO"),
     ("none", "tie cells and scan outputs"),
     ("clock", "clock tree buffers"),
 ]
@@ -30,7 +31,11 @@ ORDER = [
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("units")
+    parser.add_argument("--taken-spares", help="list of the spares that an ECO took")
     args = parser.parse_args()
+    taken = set()
+    if args.taken_spares:
+        taken = {line.split()[0] for line in open(args.taken_spares) if line.strip() and not line.startswith("#")}
 
     totals = {key: [0, 0, 0.0] for key, label in ORDER}
     with open(args.units, newline="") as handle:
@@ -39,6 +44,8 @@ def main():
             if kind in ("filler", "macro"):
                 continue
             key = "clock" if kind == "clock" else row["unit"]
+            if row["instance"].replace("\\", "") in taken:
+                key = "taken"
             if key not in totals:
                 sys.exit(f"unit sizes: unknown unit {key} of {row['instance']}")
             area = (float(row["x1"]) - float(row["x0"])) * (float(row["y1"]) - float(row["y0"]))
@@ -50,6 +57,8 @@ def main():
     print("   * - Unit\n     - Registers\n     - Cells\n     - Area (um2)")
     sums = [0, 0, 0.0]
     for key, label in ORDER:
+        if key == "taken" and not args.taken_spares:
+            continue
         registers, cells, area = totals[key]
         sums = [sums[0] + registers, sums[1] + cells, sums[2] + area]
         print(f"   * - {label}\n     - {registers:,}\n     - {cells:,}\n     - {area:,.0f}")
