@@ -184,7 +184,8 @@ include scripts/releases.mk
 
 # every level from a clean checkout to GDS, the sign-off command on it, then the own checks
 # The layout that the command reads must not be built again by the checks after it: its hashes are written
-# before the command and after the checks, and the run fails if they differ.
+# before the command and after the checks, and the run fails if they differ. Release 2.1, the ECO on this
+# layout, is built and signed off after it by its own configuration.
 SIGNED_FILES = $(FINAL_DB) $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_DIR)/$(DESIGN).gds
 
 .PHONY: signoff
@@ -198,6 +199,7 @@ signoff: gds views final-picture unit-sizes model-compare $(FROZEN_START)
 	$(MAKE) -k reset-fall timing-sim || status=1; \
 	sha256sum $(SIGNED_FILES) > $(BUILD)/signoff/signed_after.txt; \
 	cmp $(BUILD)/signoff/signed_before.txt $(BUILD)/signoff/signed_after.txt || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 clean:

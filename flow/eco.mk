@@ -1,5 +1,6 @@
 # A functional ECO on the routed database. The RTL and test changes in eco/ are applied to a copy, whose
-# synthesis gives the changed registers' cones. Release 1.1 was made this way on the release 1.0 layout.
+# synthesis is what the changed layout is proved against. Release 2.1 is made on the release 2.0 layout in
+# its spare cells, in the metal layers only, by the connections in eco/metal_patch.tcl.
 # While eco/ holds no patch, every target here only says so.
 
 ECO_DIR = $(BUILD)/eco
@@ -15,16 +16,9 @@ ECO_FINAL_DB = $(ECO_FINAL_DIR)/$(DESIGN).odb
 ECO_FINAL_DEF = $(ECO_FINAL_DIR)/$(DESIGN).def
 ECO_FINAL_SPEF = $(ECO_FINAL_DIR)/$(DESIGN).spef
 
-# registers whose next state the change alters, one pattern a line beside the patches (for release 1.1: bits
-# 15:0 of the stream port register and of its skid entries, and the flag of the last whole codeword)
-ECO_REGISTERS = $(shell cat eco/registers.txt 2>/dev/null)
-ECO_CELL_PREFIX = eco
-
-# The copied cones come from synthesis without placement, so they are repaired with a margin before
-# routing, in ps. With none they came within 0.4 ps of the 1.125 GHz clock.
-ECO_PATCH_SETUP_MARGIN = 40
-ECO_PATCH_HOLD_MARGIN = 5
-export ECO_PATCH_SETUP_MARGIN ECO_PATCH_HOLD_MARGIN
+# the change as connections of spare cells to nets of the release database
+ECO_METAL_PATCH = eco/metal_patch.tcl
+export ECO_METAL_PATCH
 
 ECO_TARGETS = eco-source eco-synth eco-layout eco-gds eco-views eco-picture eco-slack eco-checks eco-unit-stream \
   eco-tests-on-base eco-timing-sim eco-reset-fall signoff-eco
@@ -62,7 +56,8 @@ ECO_REFERENCE_DIR = $(ECO_DIR)/reference
 # proved in full against the same layout, and the first is taken.
 ECO_SYNTH_SEED = 1
 export ECO_SYNTH_SEED
-ECO_SYNTH_SETTINGS = $(SLOW_LIB_FILES) $(MACRO_LIBS) $(DONT_USE_CELLS) $(HIST_BINS) $(SYNTH_EFFORT) $(ECO_SYNTH_SEED)
+ECO_SYNTH_SETTINGS = $(SLOW_LIB_FILES) $(MACRO_LIBS) $(DONT_USE_CELLS) $(HIST_BINS) $(SYNTH_EFFORT) $(ECO_SYNTH_SEED) \
+  $(LOCAL_GATE_CELL) $(LOCAL_GATE_MIN_BITS) $(LOCAL_GATE_MAX_BITS) $(LOCAL_GATE_EXCEPT)
 
 eco-synth: $(ECO_NETLIST)
 
@@ -82,30 +77,47 @@ $(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha $(ECO_REFERENCE_DIR)/choices.txt
 	ECO_SYNTH_MODE=patched ECO_SYNTH_CHOICES=$(ECO_REFERENCE_DIR)/choices.txt RTL_FILES="$(ECO_RTL_FILES)" \
 	  SYNTH_DIR=$(@D) $(SYNTHESIZE_ECO) 2>&1 | tee $(LOG_DIR)/eco_1_synth.log
 
-# the changed registers' cones as layout commands
-$(ECO_DIR)/cones.tcl: $(ECO_NETLIST) flow/eco_cones.py scripts/netlist.py
-	python3 flow/eco_cones.py --netlist $(ECO_NETLIST) --liberty $(SLOW_LIB_FILES) $(MACRO_LIBS) \
-	  --registers $(foreach register,$(ECO_REGISTERS),'$(register)') --prefix $(ECO_CELL_PREFIX) --tcl $@ --report $(ECO_DIR)/cones.rpt
-
-# patch, placement of the new cells, their repair and routing, then the final database on the new extraction
+# Spares taken and nets rewired in the release database, with the touched nets' wiring removed. The
+# touched nets are then routed in a session of their own, in which every other net is held as special
+# wiring, and their wiring is spliced into the patched DEF, so that no other net changes.
 eco-layout: $(ECO_FINAL_DB) $(ECO_FINAL_SPEF)
 
-export ECO_CONES_TCL = $(ECO_DIR)/cones.tcl
+ECO_TOUCHED = $(ECO_ROUTE_DIR)/reports/7_1_touched_nets.txt
+ECO_TAKEN_SPARES = $(ECO_ROUTE_DIR)/reports/7_1_taken_spares.txt
 
-$(eval $(call route_stage,7_1_patch,$(ECO_ROUTE_DIR)/7_1_patch.odb,flow/eco_patch.tcl,$(FINAL_DB) $(FINAL_DIR)/$(DESIGN).spef $(ECO_DIR)/cones.tcl,\
-  $(ECO_PATCH_SETUP_MARGIN) $(ECO_PATCH_HOLD_MARGIN) $(FILL_CELLS) $(ROUTE_SEED) $(DETAIL_ROUTE_TOOL_ARGS)))
+$(eval $(call route_stage,7_1_metal,$(ECO_ROUTE_DIR)/7_1_metal.odb,flow/eco_metal.tcl,$(FINAL_DB) $(ECO_METAL_PATCH),))
 
-$(ECO_ROUTE_DIR)/%.def: $(ECO_ROUTE_DIR)/%.odb ;
+$(ECO_ROUTE_DIR)/7_1_metal.def $(ECO_TOUCHED) $(ECO_TAKEN_SPARES): $(ECO_ROUTE_DIR)/7_1_metal.odb ;
 
-$(ECO_ROUTE_DIR)/%.spef: $(ECO_ROUTE_DIR)/%.def flow/extract.tcl
-	IN_DEF=$< OUT_SPEF=$@ $(EXTRACT) flow/extract.tcl 2>&1 | tee $(ROUTE_LOGS)/eco_$*_extract.log
+$(ECO_ROUTE_DIR)/7_2_route.sha: FORCE $(ECO_ROUTE_DIR)/7_1_metal.def
+	$(call stamp,$(ECO_ROUTE_DIR)/7_1_metal.def $(ECO_TOUCHED) flow/eco_route_held.tcl,$(ROUTE_SEED) $(DETAIL_ROUTE_TOOL_ARGS) $(THREADS))
 
-# the release's timing ECO is left out: it pads hold on registers that the change does not touch
-$(eval $(call route_stage,7_2_final,$(ECO_FINAL_DB),flow/final.tcl,$(ECO_ROUTE_DIR)/7_1_patch.odb $(ECO_ROUTE_DIR)/7_1_patch.spef,))
+$(ECO_ROUTE_DIR)/7_2_route.def: $(ECO_ROUTE_DIR)/7_2_route.sha
+	IN_DEF=$(ECO_ROUTE_DIR)/7_1_metal.def TOUCHED_NETS=$(ECO_TOUCHED) REPORTS=$(ECO_ROUTE_DIR)/reports OUT_DEF=$@ \
+	  $(ROUTE_LAYOUT) flow/eco_route_held.tcl 2>&1 | tee $(ROUTE_LOGS)/7_2_route.log
+
+$(ECO_ROUTE_DIR)/7_3_metal.sha: FORCE $(ECO_ROUTE_DIR)/7_2_route.def
+	$(call stamp,$(ECO_ROUTE_DIR)/7_1_metal.def $(ECO_ROUTE_DIR)/7_2_route.def $(ECO_TOUCHED) flow/eco_splice.py flow/eco_read_def.tcl,)
+
+$(ECO_ROUTE_DIR)/7_3_metal.odb: $(ECO_ROUTE_DIR)/7_3_metal.sha
+	python3 flow/eco_splice.py --patched $(ECO_ROUTE_DIR)/7_1_metal.def --routed $(ECO_ROUTE_DIR)/7_2_route.def \
+	  --touched $(ECO_TOUCHED) --out $(ECO_ROUTE_DIR)/7_3_metal.def
+	IN_DEF=$(ECO_ROUTE_DIR)/7_3_metal.def OUT_DB=$@ $(ROUTE_LAYOUT) flow/eco_read_def.tcl 2>&1 | tee $(ROUTE_LOGS)/7_3_metal.log
+
+$(ECO_ROUTE_DIR)/7_3_metal.def: $(ECO_ROUTE_DIR)/7_3_metal.odb ;
+
+$(ECO_ROUTE_DIR)/7_3_metal.spef.sha: FORCE $(ECO_ROUTE_DIR)/7_3_metal.def
+	$(call stamp,$(ECO_ROUTE_DIR)/7_3_metal.def flow/extract.tcl,)
+
+$(ECO_ROUTE_DIR)/7_3_metal.spef: $(ECO_ROUTE_DIR)/7_3_metal.spef.sha
+	IN_DEF=$(ECO_ROUTE_DIR)/7_3_metal.def OUT_SPEF=$@ $(EXTRACT) flow/extract.tcl 2>&1 | tee $(ROUTE_LOGS)/eco_7_3_extract.log
+
+# the release's timing ECO is left out: it would add cells
+$(eval $(call route_stage,7_4_final,$(ECO_FINAL_DB),flow/final.tcl,$(ECO_ROUTE_DIR)/7_3_metal.odb $(ECO_ROUTE_DIR)/7_3_metal.spef,))
 
 $(ECO_FINAL_DEF): $(ECO_FINAL_DB) ;
 
-$(ECO_FINAL_SPEF): $(ECO_ROUTE_DIR)/7_1_patch.spef $(ECO_FINAL_DB)
+$(ECO_FINAL_SPEF): $(ECO_ROUTE_DIR)/7_3_metal.spef $(ECO_FINAL_DB)
 	cp $< $@
 
 eco-gds: $(ECO_FINAL_DIR)/$(DESIGN).gds
@@ -149,7 +161,8 @@ $(ECO_VIEWS_DIR)/$(DESIGN)_clocks_%.txt: $(ECO_FINAL_DEF) $(ECO_FINAL_SPEF) scri
 	IN_DEF=$(ECO_FINAL_DEF) IN_SPEF=$(ECO_FINAL_SPEF) CLOCK_CORNER=$* \
 	  CLOCK_LIB_FILES="$(call lib_files,$*)" REPORT=$@ $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(ROUTE_LOGS)/eco_7_clocks_$*.log
 
-# picture of the cells that the ECO added and removed, 900 pixels wide; doc/images/eco_1_1.png is a copy
+# picture of the spares taken and the nets routed again, over the release layout, 900 pixels wide;
+# doc/images/eco_2_1.png is a copy
 ECO_UNITS_DIR = $(ECO_FINAL_DIR)/units
 
 $(ECO_UNITS_DIR)/units.tsv: $(ECO_FINAL_DEF) flow/unit_map.tcl
@@ -158,33 +171,30 @@ $(ECO_UNITS_DIR)/units.tsv: $(ECO_FINAL_DEF) flow/unit_map.tcl
 
 eco-picture: $(ECO_FINAL_DIR)/eco_changes.png
 
-$(ECO_FINAL_DIR)/eco_changes.png: $(ECO_UNITS_DIR)/units.tsv $(UNITS_DIR)/units.tsv flow/draw_eco.py
-	$(or $(PYTHON_EXE),python3) flow/draw_eco.py --units $(ECO_UNITS_DIR) --start-units $(UNITS_DIR) \
-	  --changes $(ECO_ROUTE_DIR)/reports/7_1_changes.txt --width 900 --out $@ 2>&1 | tee $(LOG_DIR)/eco_picture.log
+$(ECO_FINAL_DIR)/eco_changes.png: $(ECO_UNITS_DIR)/units.tsv $(ECO_TAKEN_SPARES) $(ECO_TOUCHED) flow/draw_eco.py
+	$(or $(PYTHON_EXE),python3) flow/draw_eco.py --units $(ECO_UNITS_DIR) --taken $(ECO_TAKEN_SPARES) \
+	  --def $(ECO_FINAL_DEF) --touched $(ECO_TOUCHED) --width 900 --out $@ 2>&1 | tee $(LOG_DIR)/eco_picture.log
 
 # the own checks on the ECO layout, with the release's scripts and the ECO's netlists and sources
 ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_DIR)/checks SCAN_NETLIST=$(ECO_VIEWS_DIR)/$(DESIGN).v FINAL_DEF=$(ECO_FINAL_DEF) \
-  FINAL_SPEF=$(ECO_FINAL_SPEF) VIEWS_DIR=$(ECO_VIEWS_DIR)
+  FINAL_SPEF=$(ECO_FINAL_SPEF) VIEWS_DIR=$(ECO_VIEWS_DIR) TAKEN_SPARES=$(ECO_TAKEN_SPARES)
 
-eco-checks: $(ECO_NETLIST) $(ECO_VIEWS)
+eco-checks: $(ECO_NETLIST) $(ECO_VIEWS) $(ECO_UNITS_DIR)/units.tsv
 	$(MAKE) $(ECO_CHECK_SETTINGS) check-scan check-clocks check-vt-mix check-views check-units
 	$(MAKE) $(ECO_CHECK_SETTINGS) RTL_FILES="$(ECO_RTL_FILES)" check-xprop
 	$(MAKE) $(ECO_CHECK_SETTINGS) RTL_FILES="$(ECO_RTL_FILES)" GATE_BENCH=$(ECO_SRC)/tb/falsterbo_lea_tb.sv \
 	  GATE_BENCH_DESIGN=$(ECO_DIR)/design.json check-gate-bench
 	python3 scripts/check_gated_share.py $(ECO_NETLIST) --liberty $(CHECK_LIBS) --report $(ECO_DIR)/checks/gated_share.txt
 	python3 scripts/check_gate_enables.py $(ECO_NETLIST) --liberty $(CHECK_LIBS)
-	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --netlist $(ECO_NETLIST)
+	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --netlist $(ECO_NETLIST) --taken-spares $(ECO_TAKEN_SPARES)
+	python3 scripts/unit_sizes.py $(ECO_UNITS_DIR)/units.tsv --taken-spares $(ECO_TAKEN_SPARES) > $(ECO_DIR)/checks/unit_sizes.rst
 	$(MAKE) eco-unit-stream
 
-# setup and hold slack of the paths into and out of the changed registers, before and after the ECO
-eco-slack: $(ECO_DIR)/slack_release.txt $(ECO_DIR)/slack_eco.txt
+# setup and hold slack of the paths through the taken spares, on the changed layout
+eco-slack: $(ECO_DIR)/slack_eco.txt
 
-$(ECO_DIR)/slack_release.txt: $(FINAL_DB) $(FINAL_DIR)/$(DESIGN).spef $(ECO_DIR)/cones.tcl flow/eco_slack.tcl
-	IN_DB=$(FINAL_DB) IN_SPEF=$(FINAL_DIR)/$(DESIGN).spef ECO_CONES_REPORT=$(ECO_DIR)/cones.rpt REPORT=$@ \
-	  LAYOUT_NAME="before the change" $(ROUTE_LAYOUT) flow/eco_slack.tcl 2>&1 | tee $(LOG_DIR)/eco_slack_release.log
-
-$(ECO_DIR)/slack_eco.txt: $(ECO_FINAL_DB) $(ECO_FINAL_SPEF) flow/eco_slack.tcl
-	IN_DB=$(ECO_FINAL_DB) IN_SPEF=$(ECO_FINAL_SPEF) ECO_CONES_REPORT=$(ECO_DIR)/cones.rpt REPORT=$@ \
+$(ECO_DIR)/slack_eco.txt: $(ECO_FINAL_DB) $(ECO_FINAL_SPEF) $(ECO_TAKEN_SPARES) flow/eco_slack.tcl
+	IN_DB=$(ECO_FINAL_DB) IN_SPEF=$(ECO_FINAL_SPEF) TAKEN_SPARES=$(ECO_TAKEN_SPARES) REPORT=$@ \
 	  LAYOUT_NAME="after the change" $(ROUTE_LAYOUT) flow/eco_slack.tcl 2>&1 | tee $(LOG_DIR)/eco_slack_eco.log
 
 # The ECO's tests on the RTL before the change, with only the test patch applied, must fail.
@@ -218,11 +228,18 @@ eco-reset-fall: $(ECO_FINAL_DEF) $(ECO_FINAL_SPEF)
 	$(MAKE) TIMING_DEF=$(ECO_FINAL_DEF) TIMING_SPEF=$(ECO_FINAL_SPEF) TIMING_DIR=$(ECO_DIR)/timing_sim reset-fall
 
 # sign-off of the changed layout by the change's own configuration, and the own checks on it
-signoff-eco: eco-gds eco-views eco-picture eco-slack
+# as for the release, the layout that the command reads is hashed before it and after the own checks
+ECO_SIGNED_FILES = $(ECO_FINAL_DB) $(ECO_FINAL_DEF) $(ECO_FINAL_SPEF) $(ECO_FINAL_DIR)/$(DESIGN).gds
+
+signoff-eco: eco-source eco-synth eco-gds eco-views eco-picture eco-slack
 	status=0; \
+	mkdir -p $(BUILD)/signoff; \
+	sha256sum $(ECO_SIGNED_FILES) > $(BUILD)/signoff/eco_signed_before.txt; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --record --out $(BUILD)/signoff/eco || status=$$?; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-reset-fall eco-timing-sim || status=1; \
 	$(MAKE) eco-tests-on-base || status=1; \
+	sha256sum $(ECO_SIGNED_FILES) > $(BUILD)/signoff/eco_signed_after.txt; \
+	cmp $(BUILD)/signoff/eco_signed_before.txt $(BUILD)/signoff/eco_signed_after.txt || status=1; \
 	exit $$status
 endif

@@ -4,31 +4,6 @@ source flow/corners.tcl
 read_spef $::env(IN_SPEF)
 read_constraints
 
-# the registers that the ECO changes, by their names in the cone report
-set registers {}
-set in [open $::env(ECO_CONES_REPORT)]
-foreach line [split [read $in] \n] {
-  if {[lindex $line 0] eq "register"} {
-    lappend registers [lindex $line 1]
-  }
-}
-close $in
-if {[llength $registers] == 0} {
-  error "eco slack: no register in $::env(ECO_CONES_REPORT)"
-}
-
-proc pins_of {names pin} {
-  set pins {}
-  foreach name $names {
-    set found [get_pins -quiet [string map {[ \\[ ] \\]} $name]/$pin]
-    if {[llength $found] != 1} {
-      error "eco slack: no pin $name/$pin"
-    }
-    lappend pins {*}$found
-  }
-  return $pins
-}
-
 proc slack_of {args} {
   with_output_to_variable text { report_checks {*}$args -group_path_count 1 -format end }
   set slacks {}
@@ -43,15 +18,35 @@ proc slack_of {args} {
   tcl::mathfunc::min {*}$slacks
 }
 
-set inputs [pins_of $registers D]
-set clocks [pins_of $registers CLK]
+# the spares that the change takes, and the worst path through each in both modes
 set out [open $::env(REPORT) w]
-puts $out [format "%-40s %10s %10s" "paths ($::env(LAYOUT_NAME))" "setup SS" "hold FF"]
-puts $out [format "%-40s %10.1f %10.1f" "into the changed registers" \
-  [slack_of -to $inputs -path_delay max -scene slow] [slack_of -to $inputs -path_delay min -scene fast]]
-puts $out [format "%-40s %10.1f %10.1f" "from the changed registers" \
-  [slack_of -from $clocks -path_delay max -scene slow] [slack_of -from $clocks -path_delay min -scene fast]]
-puts $out [format "%-40s %10.1f %10.1f" "whole design, func" \
-  [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+puts $out [format "%-22s %-18s %10s %10s %10s" spare role "setup SS" "hold FF" "shift hold"]
+set count 0
+set in [open $::env(TAKEN_SPARES)]
+foreach line [split [read $in] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line name role
+  set inst [get_cells $name]
+  if {[get_property $inst is_sequential]} {
+    set through [list -from [get_pins $name/CLK]]
+    set into [list -to [get_pins $name/D]]
+    set setup [tcl::mathfunc::min [slack_of {*}$through -path_delay max -scene slow] [slack_of {*}$into -path_delay max -scene slow]]
+    set hold [tcl::mathfunc::min [slack_of {*}$through -path_delay min -scene fast] [slack_of {*}$into -path_delay min -scene fast]]
+    set shift [tcl::mathfunc::min [slack_of {*}$into -path_delay min -scene shift_fast] [slack_of {*}$through -path_delay min -scene shift_fast]]
+  } else {
+    set through [list -through [get_pins -filter "direction == output" $name/*]]
+    set setup [slack_of {*}$through -path_delay max -scene slow]
+    set hold [slack_of {*}$through -path_delay min -scene fast]
+    set shift [slack_of {*}$through -path_delay min -scene shift_fast]
+  }
+  puts $out [format "%-22s %-18s %10.1f %10.1f %10.1f" $name $role $setup $hold $shift]
+  incr count
+}
+close $in
+if {$count == 0} {
+  error "eco slack: no taken spare in $::env(TAKEN_SPARES)"
+}
+puts $out [format "%-41s %10.1f %10.1f %10.1f" "whole design ($::env(LAYOUT_NAME))" \
+  [worst_slack -max -scene slow] [worst_slack -min -scene fast] [worst_slack -min -scene shift_fast]]
 close $out
 puts [exec cat $::env(REPORT)]
