@@ -35,11 +35,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the patch touches 38 nets: 14 new ones between the taken spares, 16 that gain a load, 8 tie nets that lose
-# one (the ECO stage's touched-net list)
+# the patch touches 41 nets: 16 new ones between the taken spares, 16 that gain a load and 9 tie nets that
+# lose one (the ECO stage's touched-net list)
 [[goal]]
 figure = "nets_rerouted"
-max = 38
+max = 41
 
 # within 2% of release 2.0's 73.26 mW (run release-5), and below the 80.8 mW goal of release 2.0
 [[goal]]
