@@ -640,8 +640,11 @@ the rings at these times:
      - 1 cycle after the drop
 
 A stream drops a beat or a result in the core cycle in which the beat or the
-result reaches the stream's input and finds no room (see Drops and truncation in
-the interface specification). That cycle's event is the one that the drop
+result reaches the stream's input and is dropped by the rules of Drops and
+truncation in the interface specification: a first beat without room for two
+entries, a beat of a started codeword that finds only the kept entry free, every
+later beat of a codeword that was dropped whole or cut, and a result that finds
+the result queue full. That cycle's event is the one that the drop
 counters take, ahead of their saturation and of a clear in the same cycle. The
 request is registered once in the trigger, so it reaches the rings in the next
 cycle, and a drop in the cycle in which a re-arm command is executed reaches
