@@ -109,13 +109,13 @@ def main():
     left = x1 + 6
     top = y1 - 4
     legend = [(used, f"spares taken ({len(taken)})"), (route, f"nets routed ({len(touched)})"),
-              (spare, "spares left"), (other, "cells without change, none without function")]
+              (spare, "spares left"), (other, "other cells, none left without function")]
     for index, (layer, label) in enumerate(legend):
         y = top - index * 6.6
         picture.box(layer, left, y - 2.4, left + 4.8, y + 2.4)
         picture.text(text, label, left + 7, y, 3.4)
 
-    picture.save(args.out, args.width, db.DBox(x0 - 2, y0 - 2, x1 + 110, y1 + 2))
+    picture.save(args.out, args.width, db.DBox(x0 - 2, y0 - 2, x1 + 135, y1 + 2))
     print(f"draw eco: {len(taken)} spares taken, {len(wires)} wire segments of {len(touched)} nets")
 
 
