@@ -20,7 +20,7 @@ ECO_FINAL_SPEF = $(ECO_FINAL_DIR)/$(DESIGN).spef
 ECO_METAL_PATCH = eco/metal_patch.tcl
 export ECO_METAL_PATCH
 
-ECO_TARGETS = eco-source eco-synth eco-layout eco-gds eco-views eco-picture eco-slack eco-checks eco-unit-stream \
+ECO_TARGETS = eco-source eco-synth eco-layout eco-gds eco-views eco-picture eco-slack eco-checks eco-unit-stream eco-new-run \
   eco-tests-on-base eco-timing-sim eco-reset-fall signoff-eco
 .PHONY: $(ECO_TARGETS)
 
@@ -189,6 +189,7 @@ eco-checks: $(ECO_NETLIST) $(ECO_VIEWS) $(ECO_UNITS_DIR)/units.tsv
 	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --netlist $(ECO_NETLIST) --taken-spares $(ECO_TAKEN_SPARES)
 	python3 scripts/unit_sizes.py $(ECO_UNITS_DIR)/units.tsv --taken-spares $(ECO_TAKEN_SPARES) > $(ECO_DIR)/checks/unit_sizes.rst
 	$(MAKE) eco-unit-stream
+	$(MAKE) eco-new-run
 
 # setup and hold slack of the paths through the taken spares, on the changed layout
 eco-slack: $(ECO_DIR)/slack_eco.txt
@@ -200,6 +201,13 @@ $(ECO_DIR)/slack_eco.txt: $(ECO_FINAL_DB) $(ECO_FINAL_SPEF) $(ECO_TAKEN_SPARES) 
 # The ECO's tests on the RTL before the change, with only the test patch applied, must fail.
 ECO_TEST_DIR = $(BUILD)/eco_tests
 
+# The bench allows twelve runs, and the sign-off command runs an extra bench only in its coverage and mutant
+# checks, so the change's own run is judged here with the simulator. On the release RTL the twelve locked
+# runs of the patched bench must pass and the new run must fail at its read-back and trigger checks.
+ECO_NEW_RUN = +test=drop_trigger
+ECO_NEW_RUN_FAILS = 'ERROR.CONTROL.with' 'expected.every.ring.+frozen'
+
+eco-tests-on-base: GATE_BENCH = $(ECO_TEST_DIR)/src/tb/falsterbo_lea_tb.sv
 eco-tests-on-base:
 	rm -rf $(ECO_TEST_DIR)
 	mkdir -p $(ECO_TEST_DIR)/src
@@ -207,10 +215,17 @@ eco-tests-on-base:
 	patch -s -d $(ECO_TEST_DIR)/src -p1 < eco/test.patch
 	cd $(ECO_TEST_DIR)/src && python3 -m model.cases --out tests/cases > $(abspath $(ECO_TEST_DIR))/cases.log
 	python3 scripts/eco_design.py design.json $(ECO_TEST_DIR)/src $(ECO_TEST_DIR)/src/design.json > $(ECO_TEST_DIR)/design.json
-	status=0; signoff run signoff/$(DESIGN)_eco.toml -D source=eco_tests --only design,bench -j $(THREADS) \
-	  --out $(BUILD)/signoff/eco_tests 2>&1 | tee $(LOG_DIR)/eco_tests_on_release.log || status=$$?; \
-	  test $$status -eq 1 && grep -q '^FAIL  bench' $(LOG_DIR)/eco_tests_on_release.log
-	$(foreach scenario,directed stale,$(call stream_check,$(ECO_TEST_DIR)/src,$(scenario),$(ECO_TEST_DIR),!))
+	signoff run signoff/$(DESIGN)_eco.toml -D source=eco_tests --only design,bench -j $(THREADS) \
+	  --out $(BUILD)/signoff/eco_tests 2>&1 | tee $(LOG_DIR)/eco_tests_on_release.log
+	grep -q '^PASS  bench' $(LOG_DIR)/eco_tests_on_release.log
+	$(call gate_bench_run,$(ECO_TEST_DIR)/new_run_on_release,$(RTL_FILES),$(ECO_NEW_RUN)$(comma)+cases=$(ECO_TEST_DIR)/src/tests/cases,!)
+	$(foreach pattern,$(ECO_NEW_RUN_FAILS),grep -E -c $(pattern) $(ECO_TEST_DIR)/new_run_on_release.log &&) true
+
+# the new run on the patched RTL, which must pass
+eco-new-run: GATE_BENCH = $(ECO_SRC)/tb/falsterbo_lea_tb.sv
+eco-new-run: $(ECO_DIR)/design.json
+	@mkdir -p $(ECO_DIR)/checks
+	$(call gate_bench_run,$(ECO_DIR)/checks/new_run,$(ECO_RTL_FILES),$(ECO_NEW_RUN)$(comma)+cases=$(ECO_SRC)/tests/cases,)
 
 eco-unit-stream: $(ECO_DIR)/design.json
 	$(foreach scenario,$(STREAM_SCENARIOS),$(call stream_check,$(ECO_SRC),$(scenario),$(ECO_DIR),))
@@ -222,7 +237,7 @@ ECO_TIMING_INPUTS = $(ECO_DIR)/design.json $(ECO_FINAL_DEF) $(ECO_FINAL_SPEF) $(
 eco-timing-sim: $(ECO_TIMING_INPUTS)
 	$(MAKE) TIMING_DEF=$(ECO_FINAL_DEF) TIMING_SPEF=$(ECO_FINAL_SPEF) TIMING_NETLIST=$(ECO_VIEWS_DIR)/$(DESIGN).v \
 	  TIMING_CLOCKS_DIR=$(ECO_VIEWS_DIR) TIMING_DIR=$(ECO_DIR)/timing_sim TIMING_BENCH=$(ECO_SRC)/tb/falsterbo_lea_tb.sv \
-	  TIMING_CASES=$(ECO_SRC)/tests/cases timing-sim
+	  TIMING_CASES=$(ECO_SRC)/tests/cases TIMING_TESTS="$(TIMING_TESTS) $(patsubst +test=%,%,$(ECO_NEW_RUN))" timing-sim
 
 eco-reset-fall: $(ECO_FINAL_DEF) $(ECO_FINAL_SPEF)
 	$(MAKE) TIMING_DEF=$(ECO_FINAL_DEF) TIMING_SPEF=$(ECO_FINAL_SPEF) TIMING_DIR=$(ECO_DIR)/timing_sim reset-fall
