@@ -20,7 +20,7 @@ ECO_FINAL_SPEF = $(ECO_FINAL_DIR)/$(DESIGN).spef
 ECO_METAL_PATCH = eco/metal_patch.tcl
 export ECO_METAL_PATCH
 
-ECO_TARGETS = eco-source eco-synth eco-layout eco-gds eco-views eco-picture eco-slack eco-checks eco-unit-stream eco-new-run \
+ECO_TARGETS = eco-source eco-synth eco-layout eco-gds eco-views eco-picture eco-slack eco-checks eco-unit-stream eco-new-run eco-new-run-mutant \
   eco-tests-on-base eco-timing-sim eco-reset-fall signoff-eco
 .PHONY: $(ECO_TARGETS)
 
@@ -189,7 +189,7 @@ eco-checks: $(ECO_NETLIST) $(ECO_VIEWS) $(ECO_UNITS_DIR)/units.tsv
 	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --netlist $(ECO_NETLIST) --taken-spares $(ECO_TAKEN_SPARES)
 	python3 scripts/unit_sizes.py $(ECO_UNITS_DIR)/units.tsv --taken-spares $(ECO_TAKEN_SPARES) > $(ECO_DIR)/checks/unit_sizes.rst
 	$(MAKE) eco-unit-stream
-	$(MAKE) eco-new-run
+	$(MAKE) eco-new-run eco-new-run-mutant
 
 # setup and hold slack of the paths through the taken spares, on the changed layout
 eco-slack: $(ECO_DIR)/slack_eco.txt
@@ -226,6 +226,15 @@ eco-new-run: GATE_BENCH = $(ECO_SRC)/tb/falsterbo_lea_tb.sv
 eco-new-run: $(ECO_DIR)/design.json
 	@mkdir -p $(ECO_DIR)/checks
 	$(call gate_bench_run,$(ECO_DIR)/checks/new_run,$(ECO_RTL_FILES),$(ECO_NEW_RUN)$(comma)+cases=$(ECO_SRC)/tests/cases,)
+
+# a mutant of the new logic, which ignores the up direction's drops, must fail the new run
+ECO_NEW_RUN_MUTANT = tests/cases/mutant_drop_trigger_up.patch
+
+eco-new-run-mutant: GATE_BENCH = $(ECO_SRC)/tb/falsterbo_lea_tb.sv
+eco-new-run-mutant: $(ECO_DIR)/design.json
+	@mkdir -p $(ECO_DIR)/checks/mutant
+	patch -s -o $(ECO_DIR)/checks/mutant/trace_trigger.sv $(ECO_SRC)/rtl/trace_trigger.sv $(ECO_SRC)/$(ECO_NEW_RUN_MUTANT)
+	$(call gate_bench_run,$(ECO_DIR)/checks/mutant/new_run,$(subst $(ECO_SRC)/rtl/trace_trigger.sv,$(ECO_DIR)/checks/mutant/trace_trigger.sv,$(ECO_RTL_FILES)),$(ECO_NEW_RUN)$(comma)+cases=$(ECO_SRC)/tests/cases,!)
 
 eco-unit-stream: $(ECO_DIR)/design.json
 	$(foreach scenario,$(STREAM_SCENARIOS),$(call stream_check,$(ECO_SRC),$(scenario),$(ECO_DIR),))
