@@ -233,7 +233,7 @@ ECO_NEW_RUN_MUTANT = tests/cases/mutant_drop_trigger_up.patch
 eco-new-run-mutant: GATE_BENCH = $(ECO_SRC)/tb/falsterbo_lea_tb.sv
 eco-new-run-mutant: $(ECO_DIR)/design.json
 	@mkdir -p $(ECO_DIR)/checks/mutant
-	patch -s -o $(ECO_DIR)/checks/mutant/trace_trigger.sv $(ECO_SRC)/rtl/trace_trigger.sv $(ECO_SRC)/$(ECO_NEW_RUN_MUTANT)
+	patch -s -o - $(ECO_SRC)/rtl/trace_trigger.sv $(ECO_SRC)/$(ECO_NEW_RUN_MUTANT) > $(ECO_DIR)/checks/mutant/trace_trigger.sv
 	$(call gate_bench_run,$(ECO_DIR)/checks/mutant/new_run,$(subst $(ECO_SRC)/rtl/trace_trigger.sv,$(ECO_DIR)/checks/mutant/trace_trigger.sv,$(ECO_RTL_FILES)),$(ECO_NEW_RUN)$(comma)+cases=$(ECO_SRC)/tests/cases,!)
 
 eco-unit-stream: $(ECO_DIR)/design.json
