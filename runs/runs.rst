@@ -466,3 +466,45 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - \-
      - 31,072 (die)
      - ``11_release_2_0.rst``
+   * - release-6
+     - 28e7db9
+     - 8
+     - ``make signoff`` in a clean clone with the lock beside it, empty build folder and HOME: SIGNOFF PASS
+       (29 passed), every own check and both timing simulations passed, 6,840 s; the final ODB, DEF, SPEF
+       and GDS hashed alike before the command and after the own checks, and no layout stage ran after the
+       command
+     - +60.9
+     - 0
+     - +7.2
+     - 7
+     - 0
+     - 68,746
+     - 31,072 (die)
+     - ``13_release_2_1.rst``
+   * - eco-1
+     - 0e4afa0 in a working clone; own checks at 4b3062e
+     - 8
+     - Release 2.1 on the layout of ``release-6``: three layout trials of the metal-only ECO (the third
+       kept), then ``make signoff-eco``: SIGNOFF FAIL on the goal of 38 rerouted nets against 41, 27
+       checks passed; own ECO checks passed
+     - +60.9
+     - 0
+     - +7.2
+     - \-
+     - 0
+     - 68,746 (16 spares taken)
+     - 31,072 (die)
+     - ``13_release_2_1.rst``
+   * - ci-8
+     - 2a1d916
+     - 8
+     - ``.ci/run`` (``make test``) in a clean clone, empty HOME: pass, 19 min 24 s, on a machine shared with
+       two sign-off runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``13_release_2_1.rst``
