@@ -7,6 +7,32 @@ those of release 2.0. The RTL and test changes are patches in ``eco/`` that make
 sources, and the change in the layout is ``eco/metal_patch.tcl``, connections of 16 spare cells to nets of
 the release 2.0 netlist.
 
+Release 2.0 built once by make signoff
+--------------------------------------
+
+In run ``release-5`` the own checks after the sign-off command ran the scan stitch again and every layout
+stage after it. The scan stitch's stamp holds the regional gate setting, which ``flow/route_settings.mk``
+set, and that file was included after the stage's stamp rule had been expanded: the top make wrote the
+stamp with the setting empty, while a sub-make, which took the setting from its environment, found it
+changed. The Makefile now includes the route settings ahead of every stage, and layout and routed stages
+depend on their stamps alone, with the extraction of a routed DEF stamped by content, so a date never
+starts a stage. ``make signoff`` hashes the final ODB, DEF, SPEF and GDS before the command and after the
+own checks, and fails if they differ; ``make signoff-eco`` does the same for the 2.1 layout.
+
+Run ``release-6``, ``make signoff`` at 28e7db9 in a clean clone with the lock beside it, an empty build
+folder and HOME and 8 threads, took 6,840 s and exited 0: SIGNOFF PASS with 29 checks passed, every own
+check and both timing simulations passing, and the reset fall of the stream valid outputs unchanged. No
+layout stage ran after the command. The hashes before the command and after the own checks were equal::
+
+    4cc869a60d21e7f43017b50044e6b379255fb29111eef6990be69bc0960d8318  build/final/falsterbo_lea.odb
+    be9f830561f4bc0eeb6c81a30e80d94d3a794e605b26a33f588b899676a1b429  build/final/falsterbo_lea.def
+    d55d6817363b64f46249b4e31dbc1bdace866afe7cc2fd056c8e93cff03b0427  build/final/falsterbo_lea.spef
+    181b8535f9967402336889086228c9865ae0cb0ea8f06638489c2583f8024072  build/final/falsterbo_lea.gds
+
+In a copy of that build, the stage rules of 93c2a57 and 66a3512 extracted the routed DEF once to create
+the new stamp, and afterwards a ``make final`` with every flow script, constraint and check script touched
+ran no stage.
+
 The patch in spare cells
 ------------------------
 
