@@ -29,9 +29,11 @@ layout stage ran after the command. The hashes before the command and after the 
     d55d6817363b64f46249b4e31dbc1bdace866afe7cc2fd056c8e93cff03b0427  build/final/falsterbo_lea.spef
     181b8535f9967402336889086228c9865ae0cb0ea8f06638489c2583f8024072  build/final/falsterbo_lea.gds
 
-In a copy of that build, the stage rules of 93c2a57 and 66a3512 extracted the routed DEF once to create
-the new stamp, and afterwards a ``make final`` with every flow script, constraint and check script touched
-ran no stage.
+After the run, its build was given the stage rules of 93c2a57 and 66a3512 as a trial (its checkout was
+restored afterwards): the first ``make final`` extracted the routed DEF once to create the new stamp and ran
+the stages after it, and a second ``make final`` with every flow script, constraint and check script touched
+ran no stage. Before those rules, sources newer than the build started the scan stitch and every stage
+after it in a copy of the same build.
 
 The patch in spare cells
 ------------------------
