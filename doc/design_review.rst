@@ -14,7 +14,10 @@ requirements, the specification, the interface and the change. The
 architecture change of release 2.0 (trace delay lines as indexed buffers,
 local clock gates below the regional gates, a reset synchronizer of the
 stream masks' own) was reviewed in the same way, given the requirements, the
-specification and the change (rows R5-1 to R5-7).
+specification and the change (rows R5-1 to R5-7). The plan of release 2.1, a
+metal-only ECO on release 2.0 that adds ``CONTROL[3]``, was reviewed before it
+was issued (rows DR3-1 to DR3-5), and its change was reviewed given the
+requirements, the specification and the patches (rows R6-1 to R6-4).
 The runs named are those of the top-level testbench unless a unit test is
 named. A unit test result names the commit at which it passed.
 
@@ -446,6 +449,97 @@ named. A unit test result names the commit at which it passed.
        others keep the height order.
      - Own scan shift simulation; shift hold buffers of the layout
      - Fixed
+   * - DR3-1 A new ``ID`` for release 2.1
+     - Every locked run reads ``ID`` first and stops on another value, and a
+       patched bench that expects the new value fails every run on 2.0, so
+       the check that the new tests fail on the old RTL passes for the wrong
+       reason.
+     - high
+     - ``ID`` stays. Software finds ``CONTROL[3]`` by writing it and reading
+       it back, and the check on 2.0 requires the twelve locked runs to pass
+       and the new run to fail at its trigger and read-back checks.
+     - ``make eco-tests-on-base``
+     - Passed (run ``eco-1``): twelve runs pass, the new run fails with 46 errors
+   * - DR3-2 The changed register's fan-in cone copied into the layout
+     - The cone of ``s_axi_rdata[3]`` selects among about 21 inputs under a
+       14-bit decode, while the register region holds one cluster of 14
+       logic cells.
+     - high
+     - The patch is written on nets of the 2.0 netlist (a term of the read
+       data's AND5 at the ``CONTROL`` address, the write enable of
+       ``CONTROL[2:0]``, the drop events, the freeze request's next state)
+       and counted against the spare kinds before the RTL patch was fixed:
+       16 spares in 9 clusters.
+     - Sign-off ``equiv`` of release 2.1
+     - Passed, 6 of 6 (run ``eco-1``)
+   * - DR3-3 Trigger on lane word loss
+     - The core sees a lane's losses only as a new copy of a 16-bit count
+       each handshake round, so detection needs a compare of 64 bits, a lane
+       reset's clear looks like a change, and a saturated count never
+       changes.
+     - medium
+     - The trigger source is a drop of either decoded stream, a one-bit event
+       in ``clk_core`` taken before the counters' saturation. Each reset
+       alone in mid-traffic is tested with the bit set.
+     - Run ``drop_trigger`` of the patched bench
+     - Passed on 2.1, fails on 2.0 (run ``eco-1``)
+   * - DR3-4 Spare flop on the wrong leaf
+     - A register that the RTL puts behind a closed gate holds, while a spare
+       on another leaf loads on every edge (12,615 of 15,972 ``clk_core``
+       registers are behind local gates).
+     - medium
+     - ``CONTROL[3]`` takes the ``clk_ctl`` spare flop on the leaf of
+       ``CONTROL[2:0]``, which has no local gate. The specification lists
+       every spare flop's clock and gates.
+     - Sign-off ``equiv`` of release 2.1; spare flop table
+     - Passed (run ``eco-1``); table in Spare cells
+   * - DR3-5 Name of a taken spare
+     - Renamed, the frozen table counts a spare removed and a cell added;
+       kept, the own clock report and scan checks treat a working register
+       as unused.
+     - low
+     - Taken spares keep their names, and the ECO stage writes the list of
+       them, which the clock report, the scan checks and the size table read.
+     - Frozen goals of 0; own checks on the 2.1 layout
+     - Passed: 0 cells changed, own checks pass (run ``eco-1``)
+   * - R6-1 The new run cannot tell which drop fired, or when
+     - Four RTL mutants pass the ``drop_trigger`` run: no result term, no
+       first-beat term, no discarding-beat term, and the request one cycle
+       later. Each stall drops a first or cut beat and then discarding
+       beats, so any one term freezes the rings, and the bench sees the
+       freeze only by reads some 300 cycles later. The run catches a
+       missing direction, the bit ignored and the bit inverted.
+     - medium
+     - None in release 2.1. The netlist terms are proved by the sign-off
+       equivalence with the patched RTL. A test that tells the terms apart
+       needs a window start placed to the cycle against a single drop.
+     - Open
+     - Listed
+   * - R6-2 Goal on rerouted nets below the plan
+     - The goal of 38 nets was written before the two repeaters were added,
+       and the patch touches 41.
+     - medium
+     - The goal is 41: 16 new nets, 16 that gain a load and 9 tie nets.
+     - Sign-off ``frozen`` and ``goals`` of release 2.1
+     - Fixed: 41 nets, goal 41
+   * - R6-3 ``CONTROL[3]`` without scan
+     - The taken flop keeps ``SI`` and ``SE`` tied low, so it is off the
+       chains, and its AND terms in the trigger can be tested only after a
+       functional write.
+     - low
+     - Stated in the specification (Spare cells). The clock report holds the
+       taken flop to the limits by the list of taken spares.
+     - Own clock report and scan checks on the 2.1 layout
+     - Text fixed; clock report passes with it (run ``eco-1``)
+   * - R6-4 Cycle of a drop in the specification
+     - The specification said a beat is dropped when it finds no room, while
+       the later beats of a dropped or cut codeword are dropped, counted and
+       trigger with the skid buffer empty.
+     - low
+     - The specification names every kind of dropped beat, as the interface
+       does.
+     - None
+     - Text fixed
 
 The first review also checked and found sound the framing arithmetic, the
 read capacity of 45 Gb/s a lane, the FIFO entry width and its two clocks, the
@@ -455,4 +549,12 @@ release 2.0 ran the trace lane of release 1.1 and that of release 2.0 side by
 side for 200,000 cycles, with resets in mid-traffic, word densities of 10 to
 100% and window starts at transitions, and found no difference in 102,693 ring
 writes. It recomputed the gated share (98.2%) and found the flow's handling of
-the local gates' test pins and of the two tree passes sound.
+the local gates' test pins and of the two tree passes sound. The review of
+release 2.1 compared every new net of the netlist patch with the patched RTL by
+truth tables over the registers it reads, simulated the read data of bit 3 for
+every word address and state, traced the spare flop's clock to ``clk_ctl``
+without a local gate, probed the counters' regional gate in 4,609 drop cycles
+of three runs without finding it closed, and found the specification's latency
+and same-cycle rules as the RTL does them. It did not check whether a result
+can be dropped alone from the ports, or the region of the taken spares, which
+are the nearest to their pins whatever their region.
