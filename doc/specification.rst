@@ -1448,7 +1448,9 @@ the only ones on the AXI registers' clock, which has no local gates.
      - none
      - 324.3, 324.2
 
-Release 2.1 takes 16 spares: the flop and four gates of cluster 36 for
+Release 2.1 took for each gate the free spare of its kind nearest to the cells
+on its nets, whatever its region, since a metal-only change moves no cell and
+the regions only group cells for placement. It takes 16 spares: the flop and four gates of cluster 36 for
 ``CONTROL[3]`` and its read-back, and eleven gates of clusters 10, 13, 14, 22,
 26, 27, 32 and 35 for the drop events and the trigger. The list is written by
 the ECO stage, and the clock report, the scan checks and the size table read
