@@ -1450,15 +1450,15 @@ the only ones on the AXI registers' clock, which has no local gates.
 
 Release 2.1 took for each gate the free spare of its kind nearest to the cells
 on its nets, whatever its region, since a metal-only change moves no cell and
-the regions only group cells for placement. It takes 16 spares: the flop and four gates of cluster 36 for
-``CONTROL[3]`` and its read-back, and eleven gates of clusters 10, 13, 14, 22,
-26, 27, 32 and 35 for the drop events and the trigger. The list is written by
-the ECO stage, and the clock report, the scan checks and the size table read
-it. The taken flop, ``spare_36_sdfhx1_1``, stays off the scan chains with
-``SI`` and ``SE`` on its cluster's tie-low net, so the chains and their
-lengths are those of release 2.0 and the register is not scanned. No cell
-is left without function. After release 2.1 the layout holds 592 free spares
-besides the tie cells, 29 of the 38 clusters complete:
+the regions only group cells for placement. It takes 16 spares: the flop and
+four gates of cluster 36 for ``CONTROL[3]`` and its read-back, and eleven
+gates of clusters 10, 13, 14, 22, 26, 27, 32 and 35 for the drop events and
+the trigger. The list is written by the ECO stage, and the clock report, the
+scan checks and the size table read it. The taken flop, ``spare_36_sdfhx1_1``,
+stays off the scan chains with ``SI`` and ``SE`` on its cluster's tie-low net,
+so the chains and their lengths are those of release 2.0 and the register is
+not scanned. No cell is left without function. After release 2.1 the layout
+holds 592 free spares besides the tie cells, 29 of the 38 clusters complete:
 
 .. list-table:: Spares left after release 2.1
    :header-rows: 1
