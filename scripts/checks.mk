@@ -96,6 +96,8 @@ checks-bad:
 	$(call expect_fail,python3 scripts/check_gated_share.py tests/cases/checks_gated_share.v --liberty $(CHECK_LIBS))
 	$(call expect_fail,python3 scripts/check_gate_enables.py tests/cases/checks_gate_enables.v --liberty $(CHECK_LIBS))
 	$(call expect_fail,python3 scripts/check_vt_mix.py tests/cases/checks_vt_mix.def)
+	$(call expect_fail,python3 scripts/check_floorplan.py --def $(FINAL_DEF) --only chains \
+	  --taken-spares tests/cases/checks_taken_spares_bad.txt)
 	$(call expect_fail,$(VIEW_CHECK) --lef tests/cases/checks_views.lef)
 	$(call expect_fail,$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef --sdc constraints/func.sdc constraints/common.sdc)
 	$(or $(PYTHON_EXE),python3) tests/cases/checks_views_gds.py $(CHECKS_DIR)/bad/views.gds
