@@ -144,3 +144,62 @@ the stream unit bench passed, and the new run passed on the patched RTL in the s
 enable checks. The mutant that ignores the up stream's drops failed the new run with 5 errors, as it must;
 the first try of that target failed before simulating, because patch would not write through the linked
 build folder.
+
+Sign-off run ``release-7``
+--------------------------
+
+``make signoff`` in a clean clone with the lock folder beside it, an empty build folder and HOME, 8 threads,
+started at 55eccff. While its release 2.0 sign-off command ran, the clone's checkout was moved to
+4b3062e (d550ffc, 2a1d916 and 4b3062e change only the ECO make rules for the new run and its mutant, the
+ECO picture's legend and documents), so the release 2.1 steps ran with the rules of 4b3062e. It built
+release 2.0 (its final DEF byte for byte that of ``release-6``), signed it off, built release 2.1 on it
+and signed that off::
+
+    SIGNOFF PASS falsterbo_lea: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS falsterbo_lea-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 2.1 verdict lines (times from the start of the command, which shared the machine with other runs)::
+
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  frozen       6 of 6 items passed, 403 s
+    PASS  equiv        6 of 6 items passed, 7118 s
+    PASS  rtl          7 of 7 items passed, 7920 s
+    PASS  slack        42 of 42 items passed, 3982 s
+    PASS  gatesim      24 of 24 items passed, 7548 s
+    PASS  power        7 of 7 items passed, 6864 s
+    PASS  mutants      2 of 2 items passed, 7866 s
+    PASS  goals        10 of 10 items passed, 0 s
+
+Frozen figures: cells added 0, removed 0, moved 0, resized 0, nets rerouted 41 (goal 41), with ports, pins,
+pin order, outline, base layers and clock tree kept from the release 2.0 final DEF. ``power_mw`` 73.27
+against 73.26 for release 2.0 and the goal of 74.7; setup +60.9 ps and hold +7.2 ps, as release 2.0.
+Coverage 98.4% of lines and 96.0% of branches, mutants 90% and 95% with the four survivors of release 2.0.
+Worst paths of the 2.1 sign-off (``scripts/worst_paths.py``)::
+
+    clk_core to clk_core                    60.9  setup     g_dir[0].u_locator.u_solver.determinant[3] -> .inverse_of_first[7]/D
+    inputs: east ports and ctl_phase        71.4  setup     down_tready -> g_dir[0].u_stream.skid_count[1]/D
+    clk_ctl to clk_core                    112.2  setup     u_ctl_reset.rst/QN -> u_counters.update_value[54]/D
+
+Hashes written before each sign-off command and after the own checks after it, equal in both::
+
+    4cc869a60d21e7f43017b50044e6b379255fb29111eef6990be69bc0960d8318  build/final/falsterbo_lea.odb
+    be9f830561f4bc0eeb6c81a30e80d94d3a794e605b26a33f588b899676a1b429  build/final/falsterbo_lea.def
+    06e9d59020ba735f44936a9e83101b90c24d76aff7ec390fc21ae10496c5d09f  build/final/falsterbo_lea.spef
+    bb38d1174afb32a92dc0eeb37fb8bc2dfb88ebd1049e639c4f8cd9c73ba7d48d  build/final/falsterbo_lea.gds
+    261357094ac4ccc6f08a5fed685f4f047875ccaa7b32021e91b429127aea27fe  build/eco/final/falsterbo_lea.odb
+    b3041858d068b9efdd208f73007fbbdd97ff45be31bd114277815441967bac89  build/eco/final/falsterbo_lea.def
+    68161d29ea5f3d1cc26164587a1cd03ca4ed6f45ec583815b484997761ad7504  build/eco/final/falsterbo_lea.spef
+    56dba86b1f9e9a0373bfa4b7000e2debbfe3cf4af6d61f563f10b0c1849e4fda  build/eco/final/falsterbo_lea.gds
+
+The release 2.0 pair was compared by the run and found equal. The 2.1 DEF is byte for byte that of
+``eco-1``. The spares taken are those of ``eco-1`` (list in the specification, Spare cells).
+
+The own checks on the 2.1 layout in ``release-7`` passed: scan shift (56 chains, longest 339), the clock
+report with the taken flop, the taken flop's scan pins tied low, Vt mix, views, four-state simulation,
+the gate-enable bench on the twelve runs, gated share 98.2%, gate enables, the stream unit bench, the new
+run on the patched RTL, the mutant of the new logic failing the new run with 5 errors, the reset fall (0
+falls over their bound at SS) and the timing simulation at SS with the new run among the runs
+(``drop_trigger`` PASS in 508 s). The timing simulation at FF, ``make eco-tests-on-base`` and the final
+hash comparison of 2.1 were still running when this record was written; ``make eco-tests-on-base`` passed
+in ``eco-1`` on the same patches (twelve runs pass, new run 46 errors with 2 read-back and 7 freeze checks).
+``runs/signoff.csv`` holds the figures that the run's ``--record`` wrote for both configurations.

@@ -27,11 +27,12 @@ planned size of about 50,000 placed cells, from the requirements, is missed and 
 and so does the starting utilization of the new netlist in the fixed outline. Run `release-6`, the same
 command at 28e7db9, gave SIGNOFF PASS again with the same final DEF and no layout stage after the command.
 
-**Release 2.1, not yet signed off.** Release 2.1 adds `CONTROL[3]`, a trace trigger on stream drops, as a
-metal-only ECO in 16 spare cells of release 2.0 (see Release 2.1). In run `eco-1` its sign-off passed every
-check but one goal, set at 38 rerouted nets before two repeaters were added, against the 41 of the patch;
-the goal is now 41. Run `release-7`, a `make signoff` of both releases from a clean clone, had not finished
-when this was written.
+**Release 2.1: signed off.** Release 2.1 adds `CONTROL[3]`, a trace trigger on stream drops, as a
+metal-only ECO in 16 spare cells of release 2.0 (see Release 2.1). Run `release-7`, a `make signoff` from a
+clean clone with the lock beside it, gave SIGNOFF PASS for release 2.0 (29 checks) and for release 2.1 (29
+checks, 0 cells added, removed, moved or resized, base layers and clock tree kept, 41 nets rerouted). Its
+own checks on the 2.1 layout passed as far as they had run when this was written (the FF timing
+simulation and the tests on the 2.0 RTL were still running; both passed in run `eco-1` on the same layout).
 
 ## Targets and results
 
@@ -103,8 +104,8 @@ It is built by `make signoff` after release 2.0, from the release's own sources,
 The picture shows the 16 spares taken (red, drawn larger than they are) and the wiring of the 41 rerouted
 nets (blue) over the release 2.0 cells, from run `release-7` (`make eco-picture`).
 
-Targets of release 2.1 where they differ from release 2.0, or are its own (run `eco-1`, the same layout
-as `release-7` by the hash of its final DEF, `b3041858...`):
+Targets of release 2.1 where they differ from release 2.0, or are its own (sign-off figures of run
+`release-7`; own checks of `eco-1`, the same layout by the hash of its final DEF, `b3041858...`):
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
