@@ -199,7 +199,8 @@ report with the taken flop, the taken flop's scan pins tied low, Vt mix, views, 
 the gate-enable bench on the twelve runs, gated share 98.2%, gate enables, the stream unit bench, the new
 run on the patched RTL, the mutant of the new logic failing the new run with 5 errors, the reset fall (0
 falls over their bound at SS) and the timing simulation at SS with the new run among the runs
-(``drop_trigger`` PASS in 508 s). The timing simulation at FF, ``make eco-tests-on-base`` and the final
-hash comparison of 2.1 were still running when this record was written; ``make eco-tests-on-base`` passed
-in ``eco-1`` on the same patches (twelve runs pass, new run 46 errors with 2 read-back and 7 freeze checks).
+(``drop_trigger`` PASS in 508 s), the timing simulation at FF, and ``make eco-tests-on-base`` (the twelve
+locked runs of the patched bench pass on the 2.0 RTL, and the new run fails there with 46 errors, 2 at the
+read-back and 7 at the freeze checks). The 2.1 hashes were equal before the command and after the own
+checks, and ``make signoff`` exited 0 after 311 min on a machine shared with other runs.
 ``runs/signoff.csv`` holds the figures that the run's ``--record`` wrote for both configurations.

@@ -512,9 +512,8 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - 55eccff, moved to 4b3062e during the run
      - 8
      - ``make signoff`` in a clean clone with the lock beside it, empty build folder and HOME: SIGNOFF PASS for
-       release 2.0 (29) and release 2.1 (29, frozen with 0 cells changed and 41 nets rerouted); 2.1 own
-       checks, reset fall and SS timing simulation passed, FF timing simulation and tests on the 2.0 RTL
-       still running at the record
+       release 2.0 (29) and release 2.1 (29, frozen with 0 cells changed and 41 nets rerouted); every own
+       check, both timing simulations and the tests on the 2.0 RTL passed, exit 0, 311 min
      - +60.9
      - 0
      - +7.2

@@ -30,9 +30,8 @@ command at 28e7db9, gave SIGNOFF PASS again with the same final DEF and no layou
 **Release 2.1: signed off.** Release 2.1 adds `CONTROL[3]`, a trace trigger on stream drops, as a
 metal-only ECO in 16 spare cells of release 2.0 (see Release 2.1). Run `release-7`, a `make signoff` from a
 clean clone with the lock beside it, gave SIGNOFF PASS for release 2.0 (29 checks) and for release 2.1 (29
-checks, 0 cells added, removed, moved or resized, base layers and clock tree kept, 41 nets rerouted). Its
-own checks on the 2.1 layout passed as far as they had run when this was written (the FF timing
-simulation and the tests on the 2.0 RTL were still running; both passed in run `eco-1` on the same layout).
+checks, 0 cells added, removed, moved or resized, base layers and clock tree kept, 41 nets rerouted), and
+every own check, both timing simulations and the tests of the new run on the 2.0 RTL passed (exit 0).
 
 ## Targets and results
 
