@@ -129,7 +129,7 @@ floorplan-check: $(CI_DB)
 test:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 	$(MAKE) $(CI_DB)
-	$(MAKE) equivalence early floorplan-check
+	$(MAKE) equivalence early floorplan-check check-drop-trigger check-drop-trigger-mutant
 
 # clock tree, routing and the hand-off views, then the project's own checks on the final layout
 include tools/route.mk

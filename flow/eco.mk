@@ -1,6 +1,6 @@
 # A functional ECO on the routed database. The RTL and test changes in eco/ are applied to a copy, whose
 # synthesis is what the changed layout is proved against. Release 2.1 is made on the release 2.0 layout in
-# its spare cells, in the metal layers only, by the connections in eco/metal_patch.tcl.
+# its spare cells, in the metal layers only (commit 6f8557f, whose eco/ holds its patches).
 # While eco/ holds no patch, every target here only says so.
 
 ECO_DIR = $(BUILD)/eco

@@ -47,6 +47,14 @@ SHORT_RESETS = 8
 P_CLEARS = 48
 CLEARS = 8
 P_DROP_PAUSE = 56
+# lane-0 slots of the drop trigger run's phases, and its reset windows
+P_DROP_PHASES = 40
+P_DROP_CAPTURE = 42
+P_DROP_READBACK = 43
+P_DROP_CTL_RESET = 44
+P_DROP_CORE_RESET = 46
+P_DROP_LANE_RESET = 48
+P_DROP_RECOVERED = 50
 # each minimum-width reset takes four words: port and slot, then a LANE_STATUS check once traffic has recovered
 P_MIN_RESETS = 40
 MIN_RESETS = 6
@@ -333,6 +341,54 @@ def case_drop_order():
     params[P_DROP_PAUSE + 3] = link.frame_slot(UP_ORIGIN, up_skew, resume, 3)
     set_status(params, UP_ORIGIN + 300, [(2, 0, 1), (3,)])
     set_status(params, link.frame_slot(DOWN_ORIGIN, down_skew, turn + 1, 0) + 300, [(0, 1), (3, 2)], second=True)
+    return link, model, params
+
+
+def case_drop_trigger():
+    # 2+2 with transitions at the capture and held frames. Drops lead the capture frame's markers by 50 slots, so
+    # that its windows start inside the trigger wait, and the held frame's windows must then leave them in place.
+    capture = 10
+    held = 12
+    frames = 21
+    up_origin = DOWN_ORIGIN + 20
+    down_skew = {0: 2, 1: 0}
+    up_skew = {2: 4, 3: 0}
+    slots = up_origin + framing.FRAME_WORDS * frames + 64
+    link = Link("drop_trigger", slots, 1414, PERIODS_FS)
+    link.set_clock(0, 0, NOMINAL, 4)
+    link.set_clock(1, 0, NOMINAL, 8)
+    link.set_clock(2, 0, SLOW, 15)
+    link.set_clock(3, 0, FAST, 16)
+    link.error_plan = random_plan([55, 30, 15, 0])
+    link.add_direction(DOWN, DOWN_ORIGIN, down_skew, [
+        Epoch(0, capture, (0, 1)), Epoch(capture, held, (0, 1)), Epoch(held, frames, (0, 1))])
+    link.add_direction(UP, up_origin, up_skew, [
+        Epoch(0, capture, (3, 2)), Epoch(capture, held, (3, 2)), Epoch(held, frames, (3, 2))])
+    link.finish()
+
+    def frame_start(frame):
+        return link.frame_slot(DOWN_ORIGIN, down_skew, frame, 0)
+
+    capture_slot = frame_start(capture) - 50
+    ctl_reset = frame_start(15) + 300
+    core_reset = frame_start(16) + 380
+    # the lane reset is counted on lane 1 itself
+    lane_reset = link.frame_slot(DOWN_ORIGIN, down_skew, 18, 1) + 410
+    model = lea_model.BlockModel(link, core_resets=[(core_reset, core_reset + 40)],
+                                 lane_resets=[(1, lane_reset, lane_reset + 30)], drop_triggers=[capture_slot])
+    params = base_params(link, model)
+    params[P_EVENT_LANE] = 1
+    params[P_DROP_PHASES] = frame_start(1) + 100
+    params[P_DROP_PHASES + 1] = frame_start(2) + 100
+    params[P_DROP_CAPTURE] = capture_slot
+    params[P_DROP_READBACK] = frame_start(held) + 400
+    params[P_DROP_CTL_RESET] = ctl_reset
+    params[P_DROP_CTL_RESET + 1] = ctl_reset + 30
+    params[P_DROP_CORE_RESET] = core_reset
+    params[P_DROP_CORE_RESET + 1] = core_reset + 40
+    params[P_DROP_LANE_RESET] = lane_reset
+    params[P_DROP_LANE_RESET + 1] = lane_reset + 30
+    params[P_DROP_RECOVERED] = frame_start(17) + 200
     return link, model, params
 
 
@@ -676,6 +732,7 @@ CASES = {
     "trace_idle": case_trace_idle,
     "markers": case_markers,
     "drop_order": case_drop_order,
+    "drop_trigger": case_drop_trigger,
 }
 
 
@@ -747,7 +804,7 @@ def write_case(name, folder):
 
     trace = []
     for lane in range(4):
-        entries = model.trace(lane) if name.startswith("trace") else None
+        entries = model.trace(lane) if name.startswith("trace") or model.drop_triggers else None
         for entry in range(lea_model.TRACE_ENTRIES):
             item = entries[entry] if entries else None
             if item is None:

@@ -11,6 +11,8 @@ ABANDONED = 3
 
 TRACE_ENTRIES = 256
 TRACE_PRE_WORDS = 16
+# an idle ring waits 128 core cycles for a window after a trigger, about 113 lane slots
+TRIGGER_WAIT_SLOTS = 113
 
 # slots of lane time that the block may take to act on an asynchronous event
 LANE_RESET_SYNC = 4
@@ -128,13 +130,16 @@ def front_end(stream, lane_resets, core_resets):
 
 
 class BlockModel:
-    def __init__(self, link, core_resets=(), lane_resets=(), window_length=1024, trigger_slot=None, map_clears=()):
+    def __init__(self, link, core_resets=(), lane_resets=(), window_length=1024, trigger_slot=None, map_clears=(),
+                 drop_triggers=()):
         self.link = link
         self.core_resets = list(core_resets)
         self.map_clears = list(map_clears)
         self.lane_resets = list(lane_resets)
         self.window_length = window_length
         self.trigger_slot = trigger_slot
+        # slots of stream drops while CONTROL[3] is set, each a trigger like the software one
+        self.drop_triggers = list(drop_triggers)
         self.fifo = []
         self.written = []
         for lane in range(4):
@@ -297,12 +302,17 @@ class BlockModel:
             result[bin_index] = min(result[bin_index] + 1, (1 << 24) - 1)
         return result
 
+    def first_trigger(self):
+        triggers = self.drop_triggers + ([] if self.trigger_slot is None else [self.trigger_slot])
+        return min(triggers) if triggers else None
+
     def trace(self, lane):
-        # the trigger freezes the latest window that started before it
+        # the first trigger freezes the latest window that started before the end of its wait
         words = self.fifo[lane]
+        trigger = self.first_trigger()
         starts = [index for index, word in enumerate(words)
                   if word.marker_slot and word.good and marker.decode(word.word)["transition"]
-                  and (self.trigger_slot is None or word.slot < self.trigger_slot)]
+                  and (trigger is None or word.slot < trigger + TRIGGER_WAIT_SLOTS)]
         if not starts:
             return None
         start = starts[-1]

@@ -278,6 +278,23 @@ class BlockTest(unittest.TestCase):
         self.assertEqual(after, 20)
         self.assertGreater(before, 0)
 
+    def test_drop_trigger_captures_window_in_its_wait(self):
+        link, model, params = cases.case_drop_trigger()
+        capture = params[cases.P_DROP_CAPTURE]
+        for lane in range(4):
+            marker_entry = model.trace(lane)[lea_model.TRACE_PRE_WORDS]
+            self.assertTrue(marker_entry["marker"] and marker_entry["good"])
+            self.assertLess(capture, marker_entry["slot"])
+            self.assertLess(marker_entry["slot"], capture + lea_model.TRIGGER_WAIT_SLOTS)
+
+    def test_drop_trigger_keeps_the_window_ahead_of_a_late_transition(self):
+        link, model, _ = cases.case_trace()
+        early = lea_model.BlockModel(link, drop_triggers=[model.trigger_slot])
+        late = lea_model.BlockModel(link, trigger_slot=model.trigger_slot + 1000, drop_triggers=[model.trigger_slot])
+        for lane in range(4):
+            self.assertEqual(early.trace(lane), model.trace(lane))
+            self.assertEqual(late.trace(lane), model.trace(lane))
+
 
 if __name__ == "__main__":
     unittest.main()

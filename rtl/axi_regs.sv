@@ -26,6 +26,7 @@ module axi_regs #(
   output logic                  hold_all,
   output logic                  trigger_on_uncorrectable,
   output logic                  trigger_on_transition,
+  output logic                  trigger_on_drop,
   output logic [10:0]           window_length,
 
   // commands, held for the whole access
@@ -137,6 +138,7 @@ module axi_regs #(
       hold_all <= 1'b0;
       trigger_on_uncorrectable <= 1'b0;
       trigger_on_transition <= 1'b0;
+      trigger_on_drop <= 1'b0;
       window_length <= 11'd1024;
     end else begin
       case (state)
@@ -167,6 +169,7 @@ module axi_regs #(
             hold_all <= access_wdata[0];
             trigger_on_uncorrectable <= access_wdata[1];
             trigger_on_transition <= access_wdata[2];
+            trigger_on_drop <= access_wdata[3];
           end
 
           if (is_window) begin
@@ -290,7 +293,7 @@ module axi_regs #(
     case (word_address)
       14'h0000: local_rdata = ID_VALUE;
       14'h0001: local_rdata = PARAMS_VALUE;
-      14'h0002: local_rdata = {29'b0, trigger_on_transition, trigger_on_uncorrectable, hold_all};
+      14'h0002: local_rdata = {28'b0, trigger_on_drop, trigger_on_transition, trigger_on_uncorrectable, hold_all};
       14'h0003: local_rdata = {21'b0, window_length};
       14'h0005: local_rdata = {5'b0, 1'b0, up_lane_count, 1'b0, 1'b0, down_lane_count, lane_locked, lane_map_status};
       14'h0006: local_rdata = {16'b0, trace_status};

@@ -263,6 +263,7 @@ module falsterbo_lea #(
   logic [1:0][31:0] dropped_beats;
   logic [1:0][31:0] dropped_codewords;
   logic [1:0][31:0] dropped_results;
+  logic [1:0] drop_event;
 
   logic [1:0] res_valid;
   logic [1:0][15:0] res_seq;
@@ -394,6 +395,7 @@ module falsterbo_lea #(
       .dropped_beats     (dropped_beats[dir]),
       .dropped_codewords (dropped_codewords[dir]),
       .dropped_results   (dropped_results[dir]),
+      .drop_event        (drop_event[dir]),
       .busy              (stream_busy)
     );
 
@@ -421,6 +423,7 @@ module falsterbo_lea #(
   // counters and trace, gate cnt
   logic trigger_on_uncorrectable;
   logic trigger_on_transition;
+  logic trigger_on_drop;
   logic [10:0] window_length;
   logic counters_request;
   logic trace_request;
@@ -486,6 +489,8 @@ module falsterbo_lea #(
     .res_first_serial         (res_first_serial),
     .trigger_on_uncorrectable (trigger_on_uncorrectable),
     .trigger_on_transition    (trigger_on_transition),
+    .trigger_on_drop          (trigger_on_drop),
+    .drop_event               (drop_event),
     .access_request           (trace_request),
     .access_write             (access_write),
     .access_address           (access_address),
@@ -523,6 +528,7 @@ module falsterbo_lea #(
     .hold_all                 (hold_all),
     .trigger_on_uncorrectable (trigger_on_uncorrectable),
     .trigger_on_transition    (trigger_on_transition),
+    .trigger_on_drop          (trigger_on_drop),
     .window_length            (window_length),
     .clear_drop_counters      (clear_drop_counters),
     .clear_lane_map           (clear_lane_map),

@@ -42,6 +42,7 @@ module stream_out (
   output logic [31:0]     dropped_beats,
   output logic [31:0]     dropped_codewords,
   output logic [31:0]     dropped_results,
+  output logic            drop_event,
 
   output logic            busy
 );
@@ -293,6 +294,9 @@ module stream_out (
       end
     end
   end
+
+  // every beat or result that a counter takes, saturated or not
+  assign drop_event = drop_beat || (res_valid && queue_count == 2'd2);
 
   assign busy = out_valid || skid_count != 2'd0 || queue_count != 2'd0 || in_packet || err_valid;
 

@@ -22,6 +22,8 @@ module trace_trigger (
 
   input  logic                  trigger_on_uncorrectable,
   input  logic                  trigger_on_transition,
+  input  logic                  trigger_on_drop,
+  input  logic [1:0]            drop_event,
 
   input  logic                  access_request,
   input  logic                  access_write,
@@ -320,7 +322,8 @@ module trace_trigger (
       uncorrectable_seen <= |(res_valid & res_uncorrectable & ~res_abandoned);
       freeze_request <= software_trigger
                         || (trigger_on_uncorrectable && uncorrectable_seen)
-                        || (trigger_on_transition && |transition_seen);
+                        || (trigger_on_transition && |transition_seen)
+                        || (trigger_on_drop && |drop_event);
       rearm <= software_rearm;
     end
   end

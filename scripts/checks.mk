@@ -16,7 +16,7 @@ TAKEN_SPARES ?=
 .PHONY: checks check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views check-units checks-bad
 
 checks: check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views check-units \
-  check-unit-stream check-gate-bench check-gate-bench-bad
+  check-unit-stream check-gate-bench check-gate-bench-bad check-drop-trigger check-drop-trigger-mutant
 
 # four-state reset simulation of the RTL
 XPROP_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tests/xprop/BUFx4_ASAP7_75t_L.sv tests/xprop/xprop_tb.sv
@@ -135,3 +135,18 @@ check-gate-bench-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	patch -s -o - rtl/falsterbo_lea.sv tests/cases/checks_gate_flush_lane3.patch > $(CHECKS_DIR)/bad/falsterbo_lea.sv
 	$(call gate_bench_run,$(CHECKS_DIR)/bad/gate_bench,$(subst rtl/falsterbo_lea.sv,$(CHECKS_DIR)/bad/falsterbo_lea.sv,$(RTL_FILES)),+test=trace_idle,!)
+
+# The bench allows twelve runs, so the run of the stream drop trigger is an extra bench of the sign-off
+# configuration, which the command runs only for coverage and mutants. It is judged here with the simulator.
+DROP_TRIGGER_RUN = +test=drop_trigger
+
+.PHONY: check-drop-trigger check-drop-trigger-mutant
+check-drop-trigger:
+	@mkdir -p $(CHECKS_DIR)/gate_bench
+	$(call gate_bench_run,$(CHECKS_DIR)/gate_bench/drop_trigger,$(RTL_FILES),$(DROP_TRIGGER_RUN),)
+
+# a mutant of the trigger that ignores the up direction's drops must fail that run
+check-drop-trigger-mutant:
+	@mkdir -p $(CHECKS_DIR)/bad
+	patch -s -o - rtl/trace_trigger.sv tests/cases/mutant_drop_trigger_up.patch > $(CHECKS_DIR)/bad/trace_trigger.sv
+	$(call gate_bench_run,$(CHECKS_DIR)/bad/drop_trigger,$(subst rtl/trace_trigger.sv,$(CHECKS_DIR)/bad/trace_trigger.sv,$(RTL_FILES)),$(DROP_TRIGGER_RUN),!)

@@ -1,6 +1,6 @@
 TIMING_DIR ?= $(BUILD)/timing_sim
 TIMING_CORNERS = SS FF
-TIMING_TESTS ?= trace reset_min reset_core histogram reset_lane reset_ctl drop_order
+TIMING_TESTS ?= trace reset_min reset_core histogram reset_lane reset_ctl drop_order drop_trigger
 TIMING_JOBS ?= $(THREADS)
 
 # testbench and the folder of its cases

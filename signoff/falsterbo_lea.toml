@@ -65,3 +65,10 @@ reason = "every access is answered OKAY, unmapped addresses and read-only regist
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "registers are word aligned and at most 24 bits wide, so the byte offset and the top byte lane of a write are not used"
+
+# the run of the stream drop trigger, beyond the bench's twelve; the command runs it for coverage and mutants
+[[extra_bench]]
+top = "falsterbo_lea_tb"
+files = ["tb/falsterbo_lea_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=drop_trigger"]
