@@ -5,6 +5,10 @@ ROUTE_LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 # The tree builder trades skew for slack unless it is bounded.
 CTS_TOOL_ARGS = -max_skew 40
 
+# Hold repair pads only the ends under its margin. By default it also pads ends that meet the margin
+# narrowly, which in release 2.0 gave some 1,500 buffers to ends that kept 5 ps or more without them.
+HOLD_REPAIR_TOOL_ARGS = -hold_missed_only
+
 # A detailed route that has not closed after this many seconds stops with its violations left.
 DETAIL_ROUTE_TOOL_ARGS = -droute_time_limit 5400
 
@@ -22,7 +26,7 @@ FINAL_DB = $(FINAL_DIR)/$(DESIGN).odb
 ROUTE_CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
 ROUTE_LOGS = $(BUILD)/logs
 
-export FAST_LIB_FILES CTS_TOOL_ARGS DETAIL_ROUTE_TOOL_ARGS
+export FAST_LIB_FILES CTS_TOOL_ARGS DETAIL_ROUTE_TOOL_ARGS HOLD_REPAIR_TOOL_ARGS
 export CLOCK_ROOT_CELL CLOCK_ROOT_DEPTH CLOCK_TRUNK_CELL CLOCK_GATE_CELL CLOCK_REGIONAL_GATES CLOCK_TRUNK_GATES CLOCK_TRUNK_STEP
 export STREAM_RESET_PORT STREAM_RESET_SYNC STREAM_RESET_CELL STREAM_RESET_STEP STREAM_RESET_SIZES
 export CLOCK_TRUNK_NDR_LAYERS CLOCK_TRUNK_LAYERS CLOCK_WIRE_LAYER CLOCK_TREE_CELLS CLOCK_LOCAL_DIRECT CLOCK_LOCAL_SPAN CLOCK_MAX_SLEW
@@ -53,13 +57,13 @@ $(eval $(call route_stage,4_2_cts,$(CTS_DIR)/4_2_cts.odb,flow/cts.tcl,$(CTS_DIR)
   $(CLOCK_TREE_CELLS) $(CLOCK_LOCAL_DIRECT) $(CLOCK_LOCAL_SPAN) $(CLOCK_MAX_SLEW) $(CLOCK_PAD_CELL) $(CLOCK_PAD_DELAY) $(CLOCK_PAD_TOLERANCE) \
   $(CLOCK_REGIONAL_GATES) $(CTS_TOOL_ARGS)))
 $(eval $(call route_stage,4_3_repair,$(CTS_DIR)/4_3_repair.odb,flow/repair_post_cts.tcl,$(CTS_DIR)/4_2_cts.odb,\
-  $(SETUP_MARGIN) $(HOLD_MARGIN)))
+  $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_REPAIR_TOOL_ARGS)))
 
 # routing
 route: $(ROUTE_DIR)/5_2_detail_route.odb
 
 $(eval $(call route_stage,5_1_global_route,$(ROUTE_DIR)/5_1_global_route.odb,flow/global_route.tcl,$(CTS_DIR)/4_3_repair.odb,\
-  $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_OVERFLOW_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+  $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_OVERFLOW_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_REPAIR_TOOL_ARGS)))
 $(eval $(call route_stage,5_2_detail_route,$(ROUTE_DIR)/5_2_detail_route.odb,flow/detail_route.tcl,$(ROUTE_DIR)/5_1_global_route.odb,\
   $(FILL_CELLS) $(ROUTE_SEED) $(DETAIL_ROUTE_TOOL_ARGS)))
 
@@ -76,7 +80,7 @@ $(ROUTE_DIR)/%.spef: $(ROUTE_DIR)/%.spef.sha
 eco: $(ROUTE_DIR)/5_3_eco.odb
 
 $(eval $(call route_stage,5_3_eco,$(ROUTE_DIR)/5_3_eco.odb,flow/eco.tcl,$(ROUTE_DIR)/5_2_detail_route.odb $(ROUTE_DIR)/5_2_detail_route.spef,\
-  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CLOCK_PAD_CELL) $(CLOCK_PAD_DELAY) $(CLOCK_PAD_TOLERANCE) $(FILL_CELLS) $(ROUTE_SEED)))
+  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(HOLD_REPAIR_TOOL_ARGS) $(CLOCK_PAD_CELL) $(CLOCK_PAD_DELAY) $(CLOCK_PAD_TOLERANCE) $(FILL_CELLS) $(ROUTE_SEED)))
 
 # final database and DEF, with the ECO's extraction for the reports and the hand-off
 final: $(FINAL_DB) $(FINAL_DIR)/$(DESIGN).spef
