@@ -29,7 +29,7 @@ export DONT_USE_CELLS LOCAL_GATE_CELL LOCAL_GATE_MIN_BITS LOCAL_GATE_MAX_BITS LO
 export MACRO_BAND PINLESS_GAP PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export RAIL_LAYERS MACRO_STRAP_LAYERS MESH_LAYERS MESH_FEED_LAYER SUPPLY_PIN_LAYER TAP_CELL TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_MAX_LENGTH SCAN_FLOP_MAP SCAN_EXCLUDE SCAN_CHAIN_PLAN
-export PLACE_DENSITY PLACE_SEED SPARE_PERCENT SPARE_CELLS SPARE_TIE_LOW SPARE_TIE_HIGH
+export PLACE_DENSITY PLACE_SEED SPARE_PERCENT SPARE_CELLS SPARE_TIE_LOW SPARE_TIE_HIGH REGION_TREE_CELL REGION_TREE_MIN_LOADS CORE_RESET_SYNC
 
 .PHONY: all synth floorplan place picture final-picture unit-sizes power-split model-compare equivalence early floorplan-check test clean FORCE
 
@@ -57,7 +57,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 # floorplan
 floorplan: $(FLOORPLAN_DIR)/2_6_scan_swap.odb
 
-PLAN_SETTINGS = $(CORE_SIZE) $(CLOCK_PIN_X) $(CORE_MARGIN) $(SCAN_FLOP_MAP) $(FIFO_COLUMN_WIDTH) $(TRACE_CHANNEL) $(MACRO_BAND) $(REGION_FILL)
+PLAN_SETTINGS = $(CORE_SIZE) $(CLOCK_PIN_X) $(CORE_MARGIN) $(SCAN_FLOP_MAP) $(FIFO_COLUMN_WIDTH) $(TRACE_CHANNEL) $(MACRO_BAND) $(REGION_FILL) $(COUNTERS_FILL)
 
 # groups of cells for the regions, and their areas
 $(FLOORPLAN_DIR)/groups.sha: FORCE $(NETLIST)
@@ -76,7 +76,7 @@ $(FLOORPLAN_DIR)/plan.tcl: $(FLOORPLAN_DIR)/plan.sha
 	  --liberty $(filter %_SEQ_$(VT_NAME_$(firstword $(VT_FLAVOURS)))_SS_nldm_220123.lib,$(SLOW_LIB_FILES)) \
 	  --macro-lef $(MACRO_LEFS) --core-size $(CORE_SIZE) --clock-pin-x $(CLOCK_PIN_X) \
 	  --margin $(CORE_MARGIN) --twins $(SCAN_FLOP_MAP) --fifo-column-width $(FIFO_COLUMN_WIDTH) \
-	  --channel $(TRACE_CHANNEL) --band $(MACRO_BAND) --region-fill $(REGION_FILL) \
+	  --channel $(TRACE_CHANNEL) --band $(MACRO_BAND) --region-fill $(REGION_FILL) --counters-fill $(COUNTERS_FILL) \
 	  --tcl $@ --json $(FLOORPLAN_DIR)/plan.json | tee $(LOG_DIR)/2_0_plan.log
 
 # layout stages, each from the database of the one before
@@ -100,9 +100,9 @@ place: $(PLACE_DIR)/3_5_detail_place.odb
 
 $(eval $(call layout_stage,3_1_first_place,$(PLACE_DIR),flow/first_place.tcl,$(FLOORPLAN_DIR)/2_6_scan_swap.odb,$(PLACE_DENSITY) $(PLACE_SEED)))
 $(eval $(call layout_stage,3_2_scan_stitch,$(PLACE_DIR),flow/scan_stitch.tcl,$(PLACE_DIR)/3_1_first_place.odb $(SCAN_CHAIN_PLAN) flow/netlist.tcl,$(SCAN_CHAINS) $(SCAN_MAX_LENGTH) $(SCAN_EXCLUDE) $(CLOCK_REGIONAL_GATES)))
-$(eval $(call layout_stage,3_3_global_place,$(PLACE_DIR),flow/global_place.tcl,$(PLACE_DIR)/3_2_scan_stitch.odb flow/checks.tcl,$(PLACE_DENSITY) $(PLACE_SEED)))
+$(eval $(call layout_stage,3_3_global_place,$(PLACE_DIR),flow/global_place.tcl,$(PLACE_DIR)/3_2_scan_stitch.odb flow/checks.tcl flow/region_trees.tcl flow/clock_tree.tcl,$(PLACE_DENSITY) $(PLACE_SEED) $(CORE_RESET_SYNC)))
 $(eval $(call layout_stage,3_4_spare_cells,$(PLACE_DIR),flow/spare_cells.tcl,$(PLACE_DIR)/3_3_global_place.odb flow/checks.tcl flow/clock_tree.tcl,$(SPARE_PERCENT) $(SPARE_CELLS) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH)))
-$(eval $(call layout_stage,3_5_detail_place,$(PLACE_DIR),flow/detail_place.tcl,$(PLACE_DIR)/3_4_spare_cells.odb flow/checks.tcl,))
+$(eval $(call layout_stage,3_5_detail_place,$(PLACE_DIR),flow/detail_place.tcl,$(PLACE_DIR)/3_4_spare_cells.odb flow/checks.tcl flow/region_trees.tcl flow/clock_tree.tcl,$(REGION_TREE_CELL) $(REGION_TREE_MIN_LOADS) $(CORE_RESET_SYNC)))
 
 # pictures of the placed and the final design; the final one, 900 pixels wide, is doc/images/layout.png
 picture: $(PLACE_DIR)/$(DESIGN).png

@@ -1,13 +1,28 @@
 source flow/load.tcl
 source flow/checks.tcl
 
-# a buffer at every port, so that a port's drive and load meet one cell; scan_en is under case analysis,
-# which buffer_ports passes over, so its buffer goes in by hand
+# a buffer at every port, so that a port's drive and load meet one cell
 buffer_ports
-set scan_enable [get_nets scan_en]
-insert_buffer -net $scan_enable -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_buffer -net_name scan_en_buffered
 
-# slew, capacitance and fanout, the scan enable tree among them
+# The scan enable and the core reset reach every region. Each region gets its own buffer at the middle of
+# its loads, and repair builds the tree inside the region below it, so that no branch crosses the die for
+# a few pins. Placement left both nets alone.
+source flow/region_trees.tcl
+set block [ord::get_db_block]
+unset_dont_touch [get_nets scan_en]
+unset_dont_touch [get_nets [[core_reset_net] getName]]
+
+# scan_en is under case analysis, which buffer_ports passes over, so its buffer goes in by hand
+set port_buffer [insert_buffer -net [get_nets scan_en] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_buffer \
+  -net_name scan_en_buffered]
+plan_region_tree [output_net [$block findInst [get_full_name $port_buffer]]] scan_en_region
+set index 0
+foreach net [inverted_nets [core_reset_net]] {
+  plan_region_tree $net core_reset_region_$index
+  incr index
+}
+
+# slew, capacitance and fanout, the trees in each region among them
 estimate_parasitics -placement
 repair_design
 detailed_placement

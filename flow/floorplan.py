@@ -10,6 +10,7 @@ PLAN_WIDTH = 188.0
 PLAN_HEIGHT = 125.0
 
 SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
 # a macro origin on this pitch puts its M4 pins on the M4 tracks and its edges on rows
 MACRO_Y_PITCH = 2.16
 MACRO_X_PITCH = 0.432
@@ -139,8 +140,8 @@ def write_plan(args):
     # The outline was derived at RTL freeze from 54% starting utilization and is now an input, so that
     # the layout keeps its die, core and pins while the netlist changes.
     width, height = args.core_size
-    if abs(width / SITE_WIDTH - round(width / SITE_WIDTH)) > 1e-6 or abs(height / MACRO_Y_PITCH - round(height / MACRO_Y_PITCH)) > 1e-6:
-        sys.exit("floorplan: the core is off the site and macro grid")
+    if abs(width / SITE_WIDTH - round(width / SITE_WIDTH)) > 1e-6 or abs(height / ROW_HEIGHT - round(height / ROW_HEIGHT)) > 1e-6:
+        sys.exit("floorplan: the core is off the site and row grid")
     utilization = 100.0 * (cell_area + macro_area) / (width * height)
     margin = args.margin
     core = (margin, margin, margin + width, margin + height)
@@ -206,7 +207,7 @@ def write_plan(args):
     # counters above the trace SRAMs and their bands, west of the output registers
     counters_width = core[2] - ports_width - trace_west
     counters_bottom = trace_top + args.band
-    counters_height = max(group_areas.get("counters", 0.0) / (counters_width * fill), LEAST_REGION)
+    counters_height = max(group_areas.get("counters", 0.0) / (counters_width * args.counters_fill), LEAST_REGION)
     regions["counters"] = (trace_west, counters_bottom, trace_west + counters_width,
                            counters_bottom + counters_height)
 
@@ -273,6 +274,7 @@ def main():
     plan.add_argument("--trace-macro", default="fakeram_256x64")
     plan.add_argument("--core-size", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     plan.add_argument("--clock-pin-x", type=float, required=True)
+    plan.add_argument("--counters-fill", type=float, required=True)
     plan.add_argument("--margin", type=float, required=True)
     plan.add_argument("--twins", nargs="+", required=True)
     plan.add_argument("--fifo-column-width", type=float, required=True)

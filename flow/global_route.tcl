@@ -17,7 +17,7 @@ puts "global route: setup [format %.1f [worst -max {slow shift_slow}]] ps, hold 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS)
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -12,7 +12,7 @@ puts "repair: before, setup [format %.1f [worst -max {slow shift_slow}]] ps, hol
 # slew, capacitance and fanout first, then setup at the slow corner and hold at the fast one
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS)
 
 global_route -start_incremental
 detailed_placement

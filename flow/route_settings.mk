@@ -44,12 +44,11 @@ HOLD_MARGIN = 5
 
 # routing
 # The global route leaves a few tracks over the capacity adjusted by 25%, one on each of a few gcell edges,
-# and the router reports free tracks on every such edge: 9 in the release 1.x layouts (route-4), 7 to 14
-# in the release 2.0 layouts (route-8 to route-10), whose hold repair adds some 4,500 buffers, on edges
-# between the locators and the counters (x = 130 to 185 um, y = 53 to 58 um). Detailed routing has closed
-# them with no violation in every layout so far, so the limit is what the layouts reach.
+# and the router reports free tracks on every such edge. The release 2.0 layouts reached 7 to 14 on the
+# counters' multiplexer selects (runs route-8 to route-10, release-6); with the counters' region drawn at a
+# lower fill, the first release 3.0 layout reached 5 (route-12).
 ROUTE_LAYER_ADJUSTMENT = 0.25
-ROUTE_OVERFLOW_LIMIT = 15
+ROUTE_OVERFLOW_LIMIT = 9
 FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 ROUTE_SEED = 1
 

@@ -41,11 +41,12 @@ HIST_BINS ?=
 SYNTH_EFFORT = high
 
 # floorplan
-# Core and clock pin are those of release 1.1, so that the chip takes a new layout without change. The
-# core was sized at RTL freeze for 54% starting utilization at 1.5:1; the other pins follow from the core.
-CORE_SIZE = 210.384 140.4
+# Core and clock pin were fixed at the release 3.0 freeze, so that a later synthesis moves no pin. The core
+# is 201.96 x 134.73 um, 54.0% starting utilization of the 3.0 netlist at 1.5:1, with its height on the row
+# grid rather than the macro pitch; the clock pin stands 2 um east of the FIFO column's band.
+CORE_SIZE = 201.96 134.73
 CORE_MARGIN = 2.16
-CLOCK_PIN_X = 35.244
+CLOCK_PIN_X = 34.8
 MACRO_BAND = 5
 PINLESS_GAP = 14
 TRACE_CHANNEL = 20
@@ -53,6 +54,9 @@ FIFO_COLUMN_WIDTH = 9
 PIN_LAYER_HORIZONTAL = M4
 PIN_LAYER_VERTICAL = M5
 REGION_FILL = 0.55
+# The counters' wide multiplexers and their select trees overflowed the global route at this fill in the
+# release 2.0 layout, so their region is drawn for a lower one.
+COUNTERS_FILL = 0.45
 
 # power grid
 RAIL_LAYERS = M1 M2
@@ -78,6 +82,11 @@ SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 DFFLQNx1:SDFLx1 
 
 # placement
 PLACE_DENSITY = 0.62
+
+# the scan enable and core reset trees, one buffer for each region's loads
+REGION_TREE_CELL = BUFx4_ASAP7_75t_R
+REGION_TREE_MIN_LOADS = 16
+CORE_RESET_SYNC = u_core_reset.rst*
 PLACE_SEED = 1
 
 # spare cells for metal-only ECOs, in clusters of the cells below

@@ -10,8 +10,8 @@ from pathlib import Path
 
 # floorplan and scan targets of the specification, and the core fixed at RTL freeze
 UTILIZATION_PCT = 54.0
-CORE_SIZE_UM = (210.384, 140.4)
-# the outline height is rounded up to the 2.16 um macro pitch, which can take up to 0.9 points off the start
+CORE_SIZE_UM = (201.96, 134.73)
+CLOCK_PIN_X_UM = 34.8
 UTILIZATION_TOLERANCE_PCT = 1.0
 HOLD_BAND_UM = 5.0
 PINLESS_GAP_UM = 14.0
@@ -280,6 +280,9 @@ def check_settings(report, settings, limits):
     given = settings.get("CORE_SIZE", "").split()
     passed = len(given) == 2 and all(abs(float(value) - fixed) < 1e-6 for value, fixed in zip(given, CORE_SIZE_UM))
     report.item("settings", "CORE_SIZE", passed, f"{' '.join(given)} (fixed {CORE_SIZE_UM[0]:g} x {CORE_SIZE_UM[1]:g})")
+    given = settings.get("CLOCK_PIN_X")
+    passed = given is not None and abs(float(given) - CLOCK_PIN_X_UM) < 1e-6
+    report.item("settings", "CLOCK_PIN_X", passed, f"{given} (fixed {CLOCK_PIN_X_UM:g})")
     wanted = {"MACRO_BAND": HOLD_BAND_UM, "PINLESS_GAP": PINLESS_GAP_UM, "TRACE_CHANNEL": TRACE_CHANNEL_UM}
     for name, value in wanted.items():
         given = settings.get(name)

@@ -16,11 +16,12 @@ $(RELEASES_DIR)/%/Makefile:
 	git worktree prune
 	git worktree add --force --detach $(@D) $(RELEASE_COMMIT_$*)
 
-# the final DEF of release 1.0, whose ports, pins and outline release 1.1 keeps, is where the frozen check starts
-FROZEN_START = $(RELEASES_DIR)/1.0/build/final/$(DESIGN).def
+# the final DEF of release 2.1, whose ports and pin order release 3.0 keeps, is where the frozen check starts;
+# make builds it at the 2.1 commit, which makes the release 2.0 layout and the ECO on it
+FROZEN_START = $(RELEASES_DIR)/2.1/build/eco/final/$(DESIGN).def
 
-$(FROZEN_START): | $(RELEASES_DIR)/1.0/Makefile
-	$(call release_make,1.0,build/final/$(DESIGN).def)
+$(FROZEN_START): | $(RELEASES_DIR)/2.1/Makefile
+	$(call release_make,2.1,build/eco/final/$(DESIGN).def)
 
 .PHONY: frozen-start signoff-release-1.0 signoff-release-1.1 signoff-release-2.0 signoff-release-2.1
 frozen-start: $(FROZEN_START)

@@ -6,17 +6,23 @@ synth = "build/synth/falsterbo_lea.v"
 def = "build/final/falsterbo_lea.def"
 gds = "build/final/falsterbo_lea.gds"
 
-# The new layout keeps the footprint of releases 1.0 and 1.1, so that the chip takes it without change.
-# make builds the start, release 1.0's final DEF, from its commit (make frozen-start).
+# Release 3.0 is a new layout of the release 2.1 function in a smaller outline, with the same pins on the
+# same edges in the same order. make builds the start, release 2.1's final DEF, from its commit.
 [frozen]
-start = "build/releases/1.0/build/final/falsterbo_lea.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is a new layout of the release 1.1 function in the same die, core and pins"
+start = "build/releases/2.1/build/eco/final/falsterbo_lea.def"
+keep = ["ports", "pin_order"]
+reason = "release 3.0 recovers area in a new outline and keeps the ports and their order on each edge of release 2.1"
 
-# power on the workload at least 10% below release 1.1's 89.86 mW (run release-4)
+# the outline of the specification: a 201.96 x 134.73 um core with a 2.16 um margin, 54.0% at the start
+[[goal]]
+figure = "die_area_um2"
+min = 28682.7
+max = 28683.7
+
+# power on the workload at most 2% above release 2.1's 73.27 mW (run release-7)
 [[goal]]
 figure = "power_mw"
-max = 80.8
+max = 74.7
 
 [[macro]]
 name = "fakeregfile_64x64"
