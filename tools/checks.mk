@@ -13,3 +13,6 @@ TIMING_ANNOTATED = ^\[sdf\] .* cells (?P<cells>[0-9]+)/[0-9]+ matched .* IOPATH 
 
 # sequential equivalence of an RTL unit with a gate-level copy of a mutant of it
 EQUIVALENCE_MUTANT = python3 tools/eqcheck/mutant.py
+
+# the layout tool's line for the hold buffers that one repair inserted
+HOLD_REPAIR_MESSAGE = Inserted (?P<count>[0-9]+) hold buffers
