@@ -13,7 +13,7 @@ FINAL_SPEF ?=
 # spares that an ECO took, which the scan and clock checks hold as registers
 TAKEN_SPARES ?=
 
-.PHONY: checks check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views check-units checks-bad
+.PHONY: checks check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views check-units checks-bad hold-buffers
 
 checks: check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views check-units \
   check-unit-stream check-gate-bench check-gate-bench-bad check-drop-trigger check-drop-trigger-mutant
@@ -51,6 +51,41 @@ check-gate-enables: $(NETLIST)
 
 check-vt-mix:
 	python3 scripts/check_vt_mix.py $(FINAL_DEF)
+
+# Hold buffers of the final layout by stage, path, unit and cause, with estimates of what the repair
+# could leave out. It reads the stage databases, their logs and the unit map as they stand and builds none
+# of them, so that it can run on the build folder of an earlier release.
+HOLD_DIR = $(FINAL_DIR)/hold_buffers
+HOLD_STAGES = 4_3_repair:$(CTS_DIR)/4_3_repair.odb 5_1_global_route:$(ROUTE_DIR)/5_1_global_route.odb \
+  5_3_eco:$(ROUTE_DIR)/5_3_eco.odb
+HOLD_CORNERS = FF SS TT
+hold_stage_name = $(firstword $(subst :, ,$(1)))
+
+# $(1) stage lists, $(2) report
+hold_report = python3 scripts/hold_buffers.py $(1) --log-pattern '$(HOLD_REPAIR_MESSAGE)' \
+  $(foreach corner,$(HOLD_CORNERS),--timing $(corner)=$(HOLD_DIR)/final_$(corner)) \
+  --units $(UNITS_DIR)/units.tsv --margin $(HOLD_MARGIN) --out $(2)
+hold_stage_lists = $(foreach stage,$(HOLD_STAGES),--stage $(call hold_stage_name,$(stage))=$(HOLD_DIR)/$(call hold_stage_name,$(stage)).cells.tsv \
+  --log $(call hold_stage_name,$(stage))=$(LOG_DIR)/$(call hold_stage_name,$(stage)).log)
+
+define hold_stage
+	IN_DB=$(lastword $(subst :, ,$(1))) OUT_PREFIX=$(HOLD_DIR)/$(call hold_stage_name,$(1)) \
+	  $(LAYOUT) scripts/hold_buffers.tcl 2>&1 | tee $(HOLD_DIR)/$(call hold_stage_name,$(1)).log
+
+endef
+
+define hold_corner
+	IN_DEF=$(FINAL_DEF) IN_SPEF=$(FINAL_SPEF) HOLD_LIB_FILES="$(call lib_files,$(1))" OUT_PREFIX=$(HOLD_DIR)/final_$(1) \
+	  $(LAYOUT) scripts/hold_buffers.tcl 2>&1 | tee $(HOLD_DIR)/final_$(1).log
+
+endef
+
+hold-buffers:
+	@mkdir -p $(HOLD_DIR)
+	rm -f $(FINAL_DIR)/hold_buffers.rst
+	$(foreach stage,$(HOLD_STAGES),$(call hold_stage,$(stage)))
+	$(foreach corner,$(HOLD_CORNERS),$(call hold_corner,$(corner)))
+	$(call hold_report,$(hold_stage_lists),$(FINAL_DIR)/hold_buffers.rst)
 
 # outline, pin sides and supply layer of the abstract, and the empty macro cells of the GDS
 VIEW_CHECK = $(or $(PYTHON_EXE),python3) scripts/check_views.py
@@ -104,6 +139,8 @@ checks-bad:
 	$(call expect_fail,$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef --gds $(CHECKS_DIR)/bad/views.gds --empty $(MACROS))
 	$(call expect_fail,IN_DEF=tests/cases/checks_clock_skew.def SDC_FILE=tests/cases/checks_clock_skew.sdc \
 	  REPORT=$(CHECKS_DIR)/bad/clock_report.txt $(LAYOUT) scripts/clock_report.tcl)
+	head -1 $(HOLD_DIR)/4_3_repair.cells.tsv > $(CHECKS_DIR)/bad/4_3_repair.cells.tsv
+	$(call expect_fail,$(call hold_report,$(subst $(HOLD_DIR)/4_3_repair.cells.tsv,$(CHECKS_DIR)/bad/4_3_repair.cells.tsv,$(hold_stage_lists)),$(CHECKS_DIR)/bad/hold_buffers.rst))
 	patch -s -o - rtl/axi_regs.sv tests/cases/checks_xprop_bvalid_reset.patch > $(CHECKS_DIR)/bad/axi_regs.sv
 	$(call simulate,$(subst rtl/axi_regs.sv,$(CHECKS_DIR)/bad/axi_regs.sv,$(XPROP_SOURCES)),$(XPROP_CELLS),xprop_tb) \
 	  > $(CHECKS_DIR)/bad/xprop.log 2>&1 || true
