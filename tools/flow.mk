@@ -12,3 +12,6 @@ VIEW = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
 # equivalence of a netlist of the flow with the RTL
 EQUIVALENCE = python3 tools/eqcheck/run.py --threads $(THREADS)
+
+# equivalence of two synthesized netlists of the design, register by register
+EQUIVALENCE_NETLISTS = python3 tools/eqcheck/netlists.py --threads $(THREADS)
