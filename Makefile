@@ -184,8 +184,8 @@ include scripts/releases.mk
 
 # every level from a clean checkout to GDS, the sign-off command on it, then the own checks
 # The layout that the command reads must not be built again by the checks after it: its hashes are written
-# before the command and after the checks, and the run fails if they differ. Release 2.1, the ECO on this
-# layout, is built and signed off after it by its own configuration.
+# before the command and after the checks, and the run fails if they differ. An ECO in eco/ is built and
+# signed off after it by its own configuration.
 SIGNED_FILES = $(FINAL_DB) $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_DIR)/$(DESIGN).gds
 
 .PHONY: signoff
@@ -197,6 +197,7 @@ signoff: gds views final-picture unit-sizes model-compare $(FROZEN_START)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/full || status=$$?; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k reset-fall timing-sim || status=1; \
+	$(MAKE) -k prove-release-2.1 prove-release-2.1-bad hold-buffers || status=1; \
 	sha256sum $(SIGNED_FILES) > $(BUILD)/signoff/signed_after.txt; \
 	cmp $(BUILD)/signoff/signed_before.txt $(BUILD)/signoff/signed_after.txt || status=1; \
 	$(MAKE) signoff-eco || status=1; \

@@ -16,11 +16,7 @@ unset_dont_touch [get_nets [[core_reset_net] getName]]
 set port_buffer [insert_buffer -net [get_nets scan_en] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_buffer \
   -net_name scan_en_buffered]
 plan_region_tree [output_net [$block findInst [get_full_name $port_buffer]]] scan_en_region
-set index 0
-foreach net [inverted_nets [core_reset_net]] {
-  plan_region_tree $net core_reset_region_$index
-  incr index
-}
+plan_region_tree [core_reset_net] core_reset_region
 
 # slew, capacitance and fanout, the trees in each region among them
 estimate_parasitics -placement

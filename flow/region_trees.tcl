@@ -78,21 +78,3 @@ proc core_reset_net {} {
   }
   error "region tree: no output of $::env(CORE_RESET_SYNC)"
 }
-
-# the reset net and the nets behind the inverters that synthesis put on it, with their buffers taken out
-proc inverted_nets {net} {
-  set buffers [lmap inst [buffer_tree $net] { $inst getName }]
-  if {[llength $buffers] > 0} {
-    remove_buffers {*}$buffers
-  }
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match INV* [[$inst getMaster] getName]]} continue
-    set next [output_net $inst]
-    if {$next ne "NULL"} {
-      lappend nets {*}[inverted_nets $next]
-    }
-  }
-  return $nets
-}
