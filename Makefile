@@ -152,13 +152,35 @@ unit-sizes: $(UNITS_DIR)/unit_sizes.rst
 $(UNITS_DIR)/unit_sizes.rst: $(UNITS_DIR)/units.tsv scripts/unit_sizes.py
 	python3 scripts/unit_sizes.py $< > $@
 
-# power of the sign-off run by unit and class, with the unit map of the same layout
+# power of the sign-off run by unit and class, with the unit map of the same layout, against release 2.1
+# as its own checkout signed it off; with the reference variables empty, this layout alone is split
 POWER_TABLE = $(BUILD)/signoff/full/power/instances.tsv
+POWER_REPORT = $(BUILD)/signoff/full/report.json
+POWER_LABEL = release 3.0
+POWER_REFERENCE_TABLE = $(RELEASES_DIR)/2.1/build/signoff/eco/power/instances.tsv
+POWER_REFERENCE_UNITS = $(RELEASES_DIR)/2.1/build/eco/final/units/units.tsv
+POWER_REFERENCE_REPORT = $(RELEASES_DIR)/2.1/build/signoff/eco/report.json
+POWER_REFERENCE_LABEL = release 2.1
+POWER_REFERENCE_FILES = $(POWER_REFERENCE_TABLE) $(POWER_REFERENCE_UNITS) $(POWER_REFERENCE_REPORT)
+power_figure = $$(python3 -c 'import json; print(json.load(open("$(1)"))["figures"]["power_mw"])')
+
 power-split: $(UNITS_DIR)/power_split.rst
 
-$(UNITS_DIR)/power_split.rst: $(UNITS_DIR)/units.tsv scripts/power_split.py
-	python3 scripts/power_split.py --power $(POWER_TABLE) --units $< --limits signoff/$(DESIGN).limits.toml \
-	  --figure $$(python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/full/report.json"))["figures"]["power_mw"])') > $@
+$(UNITS_DIR)/power_split.sha: FORCE $(UNITS_DIR)/units.tsv
+	@for file in $(POWER_TABLE) $(POWER_REPORT); do \
+	  test -f $$file || { echo "power-split: $$file does not exist, run make signoff first" >&2; exit 1; }; \
+	done
+	@for file in $(POWER_REFERENCE_FILES); do \
+	  test -f $$file || { echo "power-split: $$file does not exist, run make signoff-release-2.1 first" >&2; exit 1; }; \
+	done
+	$(call stamp,$(UNITS_DIR)/units.tsv $(POWER_TABLE) $(POWER_REPORT) $(POWER_REFERENCE_FILES),$(POWER_LABEL) $(POWER_REFERENCE_LABEL))
+
+$(UNITS_DIR)/power_split.rst: $(UNITS_DIR)/power_split.sha scripts/power_split.py
+	python3 scripts/power_split.py --power $(POWER_TABLE) --units $(UNITS_DIR)/units.tsv \
+	  --limits signoff/$(DESIGN).limits.toml --figure $(call power_figure,$(POWER_REPORT)) --label "$(POWER_LABEL)" \
+	  $(if $(strip $(POWER_REFERENCE_FILES)),--reference-power $(POWER_REFERENCE_TABLE) \
+	  --reference-units $(POWER_REFERENCE_UNITS) --reference-figure $(call power_figure,$(POWER_REFERENCE_REPORT)) \
+	  --reference-label "$(POWER_REFERENCE_LABEL)") > $@
 
 SCAN_NETLIST = $(VIEWS_DIR)/$(DESIGN).v
 FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def

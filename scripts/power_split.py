@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import os
 import re
 import sys
 import tomllib
@@ -40,6 +41,147 @@ def cell_class(kind, master):
     return None
 
 
+class Layout:
+    def __init__(self, power_path, units_path, macro_mw):
+        units = {}
+        with open(units_path, newline="") as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                units[row["instance"]] = (row["unit"], row["kind"])
+
+        self.table = {key: {name: 0.0 for name, label in CLASSES} for key, label in ORDER}
+        self.counts = {name: 0 for name, label in CLASSES}
+        self.leakage = {name: 0.0 for name, label in CLASSES}
+        self.groups = {}
+        self.kinds = {}
+        # the specification's macro power, which sign-off adds to each macro instance
+        self.added = {key: 0.0 for key, label in ORDER}
+        self.total = 0.0
+        with open(power_path, newline="") as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                self.add(row, units, macro_mw)
+
+    def add(self, row, units, macro_mw):
+        power = float(row["total_w"]) * 1e3
+        self.total += power
+        name = row["instance"]
+        if name not in units:
+            # the power table unescapes names that the DEF escapes
+            name = re.sub(r"([\[\]])", r"\\\1", name)
+        if name not in units:
+            if power == 0.0:
+                return
+            sys.exit(f"power split: {row['instance']} is not in the unit map")
+        unit, kind = units[name]
+        category = cell_class(kind, row["cell"])
+        if category is None:
+            if power != 0.0:
+                sys.exit(f"power split: {row['instance']} of kind {kind} draws {power} mW")
+            return
+        key = "clock" if kind == "clock" else unit
+        if key not in self.table:
+            sys.exit(f"power split: unknown unit {key} of {row['instance']}")
+        self.table[key][category] += power
+        self.counts[category] += 1
+        self.leakage[category] += float(row["leakage_w"]) * 1e3
+        if category == "register":
+            group, flop = register_group(row["instance"])
+            entry = self.groups.setdefault(group, [0, 0.0, set(), unit])
+            entry[0] += 1
+            entry[1] += power
+            entry[2].add(flop)
+            kind = self.kinds.setdefault(flop, [0, 0.0])
+            kind[0] += 1
+            kind[1] += power
+        if category == "macro":
+            self.added[key] += macro_mw.get(row["cell"], 0.0)
+
+    def class_sums(self):
+        return {name: sum(values[name] for values in self.table.values()) for name, label in CLASSES}
+
+    def unit_totals(self):
+        return {key: sum(values.values()) + self.added[key] for key, values in self.table.items()}
+
+    def class_totals(self):
+        sums = self.class_sums()
+        sums["macro"] += sum(self.added.values())
+        return sums
+
+
+def split_table(layout):
+    heads = ["Unit"] + [label.capitalize() for name, label in CLASSES] + ["Total"]
+    rows = []
+    for key, label in ORDER:
+        values = layout.table[key]
+        if any(values.values()):
+            rows.append([label] + [f"{values[name]:.2f}" for name, _ in CLASSES] + [f"{sum(values.values()):.2f}"])
+    sums = layout.class_sums()
+    rows.append(["total"] + [f"{sums[name]:.2f}" for name, _ in CLASSES] + [f"{sum(sums.values()):.2f}"])
+    rows.append(["of which leakage"] + [f"{layout.leakage[name]:.2f}" for name, _ in CLASSES]
+                + [f"{sum(layout.leakage.values()):.2f}"])
+    rows.append(["cells"] + [f"{layout.counts[name]:,}" for name, _ in CLASSES] + [f"{sum(layout.counts.values()):,}"])
+    return simple_table(heads, rows)
+
+
+def reconcile(layout, figure, label):
+    sums = layout.class_sums()
+    added = sum(layout.added.values())
+    standard = sum(sums.values()) - sums["macro"]
+    text = (f"The table sums to {layout.total:.2f} mW. The sign-off figure adds the specification's macro power to "
+            f"each macro instance ({added:.2f} mW here), which gives {layout.total + added:.2f} mW")
+    if figure is not None:
+        text += f" against the figure of {figure:.2f} mW"
+        if abs(layout.total + added - figure) > 0.01:
+            sys.exit(f"power split: the table of {label} and the added macro power give {layout.total + added:.2f} mW, "
+                     f"not its figure of {figure:.2f} mW")
+    text += (f". Standard cells and the clock tree draw {standard:.2f} mW of it, the macros "
+             f"{sums['macro'] + added:.2f} mW.\n")
+    return text
+
+
+def compare_table(head, first, second, rows):
+    lines = []
+    for label, this, other in rows:
+        if this == 0.0 and other == 0.0:
+            continue
+        share = f"{(this - other) / other * 100:+.2f}" if other else "-"
+        lines.append([label, f"{this:.3f}", f"{other:.3f}", f"{this - other:+.3f}", share])
+    return simple_table([head, f"{first}, mW", f"{second}, mW", "Difference, mW", "Difference, %"], lines)
+
+
+def compare(layout, reference, label, reference_label):
+    ours = layout.unit_totals()
+    theirs = reference.unit_totals()
+    rows = [(name, ours[key], theirs[key]) for key, name in ORDER]
+    rows.append(("total", sum(ours.values()), sum(theirs.values())))
+    print(compare_table("Unit", label, reference_label, rows))
+
+    ours = layout.class_totals()
+    theirs = reference.class_totals()
+    rows = [(name.capitalize(), ours[key], theirs[key]) for key, name in CLASSES]
+    rows.append(("total", sum(ours.values()), sum(theirs.values())))
+    print(compare_table("Class", label, reference_label, rows))
+
+
+def registers(layout, count):
+    rows = [[kind, f"{number:,}", f"{power:.2f}", f"{power / number * 1e3:.2f}"]
+            for kind, (number, power) in sorted(layout.kinds.items())]
+    print("Registers by the kind that synthesis named them (E: with an enable, S: with a synchronous reset), and "
+          "the spare flops:\n")
+    print(simple_table(["Kind", "Registers", "mW", "uW a bit"], rows))
+
+    print(f"Register groups drawing the most, of {len(layout.groups):,} (the bits of one register together):\n")
+    rows = []
+    for group, (bits, power, kinds, unit) in sorted(layout.groups.items(), key=lambda item: -item[1][1])[:count]:
+        rows.append([f"``{group}``", unit, f"{bits}", " ".join(sorted(kinds)), f"{power:.3f}",
+                     f"{power / bits * 1e3:.2f}"])
+    print(simple_table(["Register", "Unit", "Bits", "Kinds", "mW", "uW a bit"], rows))
+
+
+def heading(text):
+    text = text[:1].upper() + text[1:]
+    return text + "\n" + "-" * len(text) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--power", required=True, help="the sign-off power run's per-instance table")
@@ -47,100 +189,53 @@ def main():
     parser.add_argument("--limits", required=True, help="limits file with the macro power that sign-off adds")
     parser.add_argument("--figure", type=float, help="the sign-off figure power_mw, to reconcile with")
     parser.add_argument("--title", default="")
+    parser.add_argument("--label", default="this layout", help="name of this layout in the comparison")
+    parser.add_argument("--reference-power", help="per-instance power table of the layout compared with")
+    parser.add_argument("--reference-units", help="unit map of the layout compared with")
+    parser.add_argument("--reference-figure", type=float, help="sign-off figure power_mw of the layout compared with")
+    parser.add_argument("--reference-label", default="reference", help="name of the layout compared with")
     parser.add_argument("--groups", type=int, default=25, help="register groups listed, largest first")
     args = parser.parse_args()
 
-    units = {}
-    with open(args.units, newline="") as handle:
-        for row in csv.DictReader(handle, delimiter="\t"):
-            units[row["instance"]] = (row["unit"], row["kind"])
+    reference_inputs = [args.reference_power, args.reference_units, args.reference_figure]
+    if any(value is not None for value in reference_inputs):
+        if None in reference_inputs or args.figure is None:
+            sys.exit("power split: a comparison needs --figure, --reference-power, --reference-units and "
+                     "--reference-figure")
 
-    unit_keys = [key for key, label in ORDER]
-    table = {key: {name: 0.0 for name, label in CLASSES} for key in unit_keys}
-    counts = {name: 0 for name, label in CLASSES}
-    leakage = {name: 0.0 for name, label in CLASSES}
-    groups = {}
-    kinds = {}
-    macro_cells = {}
-    total = 0.0
-    with open(args.power, newline="") as handle:
-        for row in csv.DictReader(handle, delimiter="\t"):
-            power = float(row["total_w"]) * 1e3
-            total += power
-            name = row["instance"]
-            if name not in units:
-                # the power table unescapes names that the DEF escapes
-                name = re.sub(r"([\[\]])", r"\\\1", name)
-            if name not in units:
-                if power == 0.0:
-                    continue
-                sys.exit(f"power split: {row['instance']} is not in the unit map")
-            unit, kind = units[name]
-            category = cell_class(kind, row["cell"])
-            if category is None:
-                if power != 0.0:
-                    sys.exit(f"power split: {row['instance']} of kind {kind} draws {power} mW")
-                continue
-            key = "clock" if kind == "clock" else unit
-            if key not in table:
-                sys.exit(f"power split: unknown unit {key} of {row['instance']}")
-            table[key][category] += power
-            counts[category] += 1
-            leakage[category] += float(row["leakage_w"]) * 1e3
-            if category == "register":
-                group, flop = register_group(row["instance"])
-                entry = groups.setdefault(group, [0, 0.0, set(), unit])
-                entry[0] += 1
-                entry[1] += power
-                entry[2].add(flop)
-                kind = kinds.setdefault(flop, [0, 0.0])
-                kind[0] += 1
-                kind[1] += power
-            if category == "macro":
-                macro_cells[row["cell"]] = macro_cells.get(row["cell"], 0) + 1
+    for path in [args.power, args.units, args.limits, args.reference_power, args.reference_units]:
+        if path is not None and not os.path.isfile(path):
+            sys.exit(f"power split: {path} does not exist")
 
     with open(args.limits, "rb") as handle:
         macro_mw = tomllib.load(handle).get("power", {}).get("macro_mw", {})
-    added = sum(macro_mw.get(cell, 0.0) * count for cell, count in macro_cells.items())
+    layout = Layout(args.power, args.units, macro_mw)
 
     if args.title:
         print(args.title)
         print("=" * len(args.title) + "\n")
-    heads = ["Unit"] + [label.capitalize() for name, label in CLASSES] + ["Total"]
-    rows = []
-    for key, label in ORDER:
-        values = table[key]
-        if any(values.values()):
-            rows.append([label] + [f"{values[name]:.2f}" for name, _ in CLASSES] + [f"{sum(values.values()):.2f}"])
-    sums = {name: sum(table[key][name] for key in unit_keys) for name, _ in CLASSES}
-    rows.append(["total"] + [f"{sums[name]:.2f}" for name, _ in CLASSES] + [f"{sum(sums.values()):.2f}"])
-    rows.append(["of which leakage"] + [f"{leakage[name]:.2f}" for name, _ in CLASSES]
-                + [f"{sum(leakage.values()):.2f}"])
-    rows.append(["cells"] + [f"{counts[name]:,}" for name, _ in CLASSES] + [f"{sum(counts.values()):,}"])
-    print(simple_table(heads, rows))
 
-    standard = sum(sums.values()) - sums["macro"]
-    print(f"The table sums to {total:.2f} mW. The sign-off figure adds the specification's macro power to each "
-          f"macro instance ({added:.2f} mW here), which gives {total + added:.2f} mW", end="")
-    if args.figure is not None:
-        print(f" against the figure of {args.figure:.2f} mW", end="")
-        if abs(total + added - args.figure) > 0.01:
-            sys.exit("\npower split: the table and the added macro power do not give the figure")
-    print(f". Standard cells and the clock tree draw {standard:.2f} mW of it, the macros "
-          f"{sums['macro'] + added:.2f} mW.\n")
+    if args.reference_power is None:
+        print(split_table(layout))
+        print(reconcile(layout, args.figure, args.label))
+        registers(layout, args.groups)
+        return
 
-    rows = [[kind, f"{count:,}", f"{power:.2f}", f"{power / count * 1e3:.2f}"]
-            for kind, (count, power) in sorted(kinds.items())]
-    print("Registers by the kind that synthesis named them (E: with an enable, S: with a synchronous reset), and "
-          "the spare flops:\n")
-    print(simple_table(["Kind", "Registers", "mW", "uW a bit"], rows))
+    reference = Layout(args.reference_power, args.reference_units, macro_mw)
+    text = reconcile(layout, args.figure, args.label)
+    reference_text = reconcile(reference, args.reference_figure, args.reference_label)
 
-    print(f"Register groups drawing the most, of {len(groups):,} (the bits of one register together):\n")
-    rows = []
-    for group, (bits, power, kinds, unit) in sorted(groups.items(), key=lambda item: -item[1][1])[:args.groups]:
-        rows.append([f"``{group}``", unit, f"{bits}", " ".join(sorted(kinds)), f"{power:.3f}",
-                     f"{power / bits * 1e3:.2f}"])
-    print(simple_table(["Register", "Unit", "Bits", "Kinds", "mW", "uW a bit"], rows))
+    print(heading(f"{args.label} against {args.reference_label}"))
+    print(f"The power of each unit and class counts the specification's macro power in the unit of each macro, "
+          f"so that the totals are the sign-off figures ({args.figure:.2f} and {args.reference_figure:.2f} mW). "
+          f"The difference is given as a share of {args.reference_label}.\n")
+    compare(layout, reference, args.label, args.reference_label)
+
+    for label, part, part_text in [(args.label, layout, text), (args.reference_label, reference, reference_text)]:
+        print(heading(label))
+        print(split_table(part))
+        print(part_text)
+        registers(part, args.groups)
 
 
 def simple_table(heads, rows):
