@@ -307,6 +307,28 @@ proc pad_branches {rounds tolerance remove {update {}}} {
       uplevel #0 $update
     }
   }
+
+  # A pad moves a branch by a whole pad delay, which can leave it further from the target than the
+  # tolerance on either side. The last pad of such a branch takes the size that brings it nearest.
+  foreach branch [balanced_branches] {
+    lassign [branch_chain [lindex $branch 1]] top pads entry
+    if {[llength $pads] == 0} continue
+    set pad [lindex $pads end]
+    set best [[$pad getMaster] getName]
+    set best_miss [expr {abs($target - [branch_mean $top])}]
+    if {$best_miss <= $tolerance} continue
+    foreach cell $::env(CLOCK_PAD_TRIM_CELLS) {
+      replace_cell [$pad getName] $cell
+      set miss [expr {abs($target - [branch_mean $top])}]
+      if {$miss < $best_miss} {
+        set best $cell
+        set best_miss $miss
+      }
+    }
+    replace_cell [$pad getName] $best
+    puts [format "clock balance: %-28s last pad %s, %.1f ps from the target" [lindex $branch 0] $best $best_miss]
+    incr changed
+  }
   return $changed
 }
 

@@ -35,6 +35,12 @@ CLOCK_MAX_SLEW = 60
 CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
 CLOCK_PAD_DELAY = 28
 
+# A branch left more than the tolerance from the target by whole pads takes one of these sizes for its
+# last pad. With whole pads alone, the ungated branch ended 12.8 ps late, and its local gates' clock pins
+# 13.5 ps over their budget (route-13).
+CLOCK_PAD_TRIM_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+
 # branch means kept within this many ps of the latest unpadded branch
 CLOCK_PAD_TOLERANCE = 8
 
