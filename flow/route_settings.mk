@@ -48,6 +48,12 @@ CLOCK_PAD_TOLERANCE = 8
 SETUP_MARGIN = 10
 HOLD_MARGIN = 5
 
+# scan chains stitched again after the tree
+# A scan link covers a capturing clock up to this many ps later than the launching one at FF, counted below
+# the pin where their clock paths part, before the hold repair pads it: the scan flop's clock-to-output
+# delay less the hold uncertainty and the repair margin.
+SCAN_LINK_SKEW = 10
+
 # routing
 # The global route leaves a few tracks over the capacity adjusted by 25%, one on each of a few gcell edges,
 # and the router reports free tracks on every such edge. The release 2.0 layouts reached 7 to 14 on the

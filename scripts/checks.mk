@@ -7,7 +7,7 @@ RESET_PORTS = rst_core_n rst_ctl_n rst_lane0_n rst_lane1_n rst_lane2_n rst_lane3
 
 # inputs, to be pointed at the final views once routing writes them
 SCAN_NETLIST ?= $(PLACE_DIR)/3_5_detail_place.v
-SCAN_CHAIN_LIST ?= $(PLACE_DIR)/scan_chains.tsv
+SCAN_CHAIN_LIST ?= $(BUILD)/cts/scan_chains.tsv
 FINAL_DEF ?= $(BUILD)/final/$(DESIGN).def
 FINAL_SPEF ?=
 # spares that an ECO took, which the scan and clock checks hold as registers
