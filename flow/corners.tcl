@@ -1,9 +1,42 @@
 set ::stage_start [clock milliseconds]
 
+# The kit's clock gates pass the falling edge from CLK to GCLK on an arc conditioned on (ENA) + (!ENA * SE),
+# and both edges on an arc without a condition. OpenSTA disables an arc without a condition while another arc
+# between the same pins has a true condition, so with scan_en held at 1 it passes no rising edge through a
+# gate and leaves every gated register untimed in the shift mode. Libraries with clock gates are therefore
+# read from copies without that condition, as the sign-off command reads them.
+proc clock_gate_view {file} {
+  set in [open $file]
+  if {[string match *.gz $file]} {
+    zlib push gunzip $in
+  }
+  set text [read $in]
+  close $in
+  if {![string match *clock_gating_integrated_cell* $text]} {
+    return $file
+  }
+  set arcs [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$arcs == 0} {
+    error "libraries: no conditional clock gate arc in $file"
+  }
+
+  # written under a temporary name first, since stages that run side by side may write the same copy
+  set folder [file join [file dirname $::env(IN_DB)] liberty]
+  file mkdir $folder
+  set copy [file join $folder [file tail [regsub {\.gz$} $file {}]]]
+  set out [open $copy.[pid] w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
 # libraries, the slow ones first since pins and functions come from the first read
-set slow_libraries [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS)]
-set fast_libraries [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS)]
-foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES) $::env(MACRO_LIBS)] {
+set slow_cell_libraries [lmap lib $::env(SLOW_LIB_FILES) { clock_gate_view $lib }]
+set fast_cell_libraries [lmap lib $::env(FAST_LIB_FILES) { clock_gate_view $lib }]
+set slow_libraries [concat $slow_cell_libraries $::env(MACRO_LIBS)]
+set fast_libraries [concat $fast_cell_libraries $::env(MACRO_LIBS)]
+foreach lib [concat $slow_cell_libraries $fast_cell_libraries $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 
@@ -32,6 +65,23 @@ proc worst {side scenes} {
 
 proc total {side scenes} {
   tcl::mathop::+ {*}[lmap scene $scenes { total_negative_slack $side -scene $scene }]
+}
+
+# Every endpoint that the functional mode times at the fast corner must be timed in the shift mode too. A
+# clock gate that passes no rising edge leaves its registers without a check there, unseen by the repair.
+proc check_shift_endpoints {} {
+  foreach scene {fast shift_fast} {
+    set count($scene) 0
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000000 -endpoint_path_count 1] {
+      if {![[$end pin] is_top_level_port]} {
+        incr count($scene)
+      }
+    }
+  }
+  puts "check: $count(shift_fast) endpoints timed in the shift mode, $count(fast) in the functional mode"
+  if {$count(fast) == 0 || $count(shift_fast) < $count(fast)} {
+    error "check: the shift mode times $count(shift_fast) endpoints against $count(fast) in the functional mode"
+  }
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -16,6 +16,7 @@ set antennas [check_antennas -report_file $reports/6_antennas.rpt]
 # the extraction of the same layout, written after the ECO
 read_spef [file rootname $::env(IN_DB)].spef
 read_constraints
+check_shift_endpoints
 
 report_checks -path_delay max -scene slow -group_path_count 1 -format end > $reports/6_setup_by_clock.rpt
 report_checks -path_delay max -scene slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/6_setup.rpt

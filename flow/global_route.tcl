@@ -10,6 +10,7 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 lassign [route_overflow $reports/5_1_congestion.rpt] overflow edges
 estimate_parasitics -global_routing
 read_constraints
+check_shift_endpoints
 puts "global route: overflow of $overflow tracks on $edges gcell edges"
 puts "global route: setup [format %.1f [worst -max {slow shift_slow}]] ps, hold [format %.1f [worst -min {fast shift_fast}]] ps"
 

@@ -7,6 +7,7 @@ set reports $::env(STAGE_DIR)/reports
 global_route -allow_congestion
 estimate_parasitics -global_routing
 read_constraints
+check_shift_endpoints
 puts "repair: before, setup [format %.1f [worst -max {slow shift_slow}]] ps, hold [format %.1f [worst -min {fast shift_fast}]] ps"
 
 # slew, capacitance and fanout first, then setup at the slow corner and hold at the fast one
