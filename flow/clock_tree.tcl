@@ -384,3 +384,47 @@ proc report_branches {file} {
   }
   close $out
 }
+
+# Local gates whose clock pin is reached after the latest arrival allowed move up their tree, to the net
+# ahead of the buffer that drives them. The tree builder reaches a gate whose level is quick late, to meet
+# the arrival of the other registers, which can take the gate past its budget.
+proc late_gates {latest} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate $inst] || [is_regional_gate $inst]} continue
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      lappend found [list $inst $arrival]
+    }
+  }
+  return $found
+}
+
+proc early_gates {gates} {
+  set moved 0
+  foreach entry $gates {
+    lassign $entry inst arrival
+    set clock_pin [$inst findITerm CLK]
+    set driver NULL
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [is_clock_gate $driver] || ![[lib_cell $driver] is_buffer]} continue
+    set above NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set above [$iterm getNet]
+      }
+    }
+    set name [$inst getName]
+    unset_dont_touch [get_cells $name]
+    $clock_pin disconnect
+    $clock_pin connect $above
+    set_dont_touch [get_cells $name]
+    puts [format "clock balance: %s moved ahead of %s, its clock pin at %.1f ps" $name [$driver getName] $arrival]
+    incr moved
+  }
+  return $moved
+}

@@ -10,6 +10,7 @@ set reports $::env(STAGE_DIR)/reports
 # the trunked branches 80 ps early, and extracting here would also drop the router's patches.
 read_spef [file rootname $::env(IN_DB)].spef
 read_constraints
+check_shift_endpoints
 
 proc design_rule_misses {} {
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
@@ -28,11 +29,12 @@ set setup [worst -max {slow shift_slow}]
 set hold [worst -min {fast shift_fast}]
 set rules [design_rule_misses]
 set spread [branch_spread]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d design rule misses, branch means %.1f ps apart" \
-  $setup $hold $rules $spread]
+set late [late_gates $::env(CLOCK_GATE_LATEST)]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d design rule misses, branch means %.1f ps apart, %d local gates late" \
+  $setup $hold $rules $spread [llength $late]]
 report_figures 5_3_before [list design_rule_misses $rules branch_spread_ps [format %.1f $spread]]
 
-if {$setup < 0 || $hold < 0 || $rules > 0 || $spread > $::env(CLOCK_PAD_TOLERANCE)} {
+if {$setup < 0 || $hold < 0 || $rules > 0 || $spread > $::env(CLOCK_PAD_TOLERANCE) || [llength $late] > 0} {
   # every cell as it stands, and the nets on its pins
   set before {}
   foreach inst [$block getInsts] {
@@ -49,6 +51,7 @@ if {$setup < 0 || $hold < 0 || $rules > 0 || $spread > $::env(CLOCK_PAD_TOLERANC
   global_route -start_incremental
   set pads [pad_branches 1 $::env(CLOCK_PAD_TOLERANCE) 1]
   puts "eco: $pads pad buffers"
+  puts "eco: [early_gates $late] local gates moved up their tree"
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS)
@@ -73,8 +76,14 @@ if {$setup < 0 || $hold < 0 || $rules > 0 || $spread > $::env(CLOCK_PAD_TOLERANC
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
-      lassign [dict get $before $name] master location
-      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+      lassign [dict get $before $name] master location nets
+      set now {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend now [[$iterm getNet] getName]
+        }
+      }
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $nets eq $now} continue
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
