@@ -70,8 +70,11 @@ FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_
 ROUTE_SEED = 1
 
 # ECO on the routed database, in ps
+# With hold padded only below the margin, sign-off read the worst hold end of route-13 at +0.9 ps where
+# the flow read +5.1, and on the release 2.0 layout its own extraction put single ends up to 9.7 ps below
+# the flow's. The ECO therefore pads to 10 ps on its extraction.
 ECO_SETUP_MARGIN = 0
-ECO_HOLD_MARGIN = 5
+ECO_HOLD_MARGIN = 10
 
 # hand-off views
 VIEW_CORNERS = SS TT FF
