@@ -51,7 +51,7 @@ if {$setup < 0 || $hold < 0 || $rules > 0 || $spread > $::env(CLOCK_PAD_TOLERANC
   global_route -start_incremental
   set pads [pad_branches 1 $::env(CLOCK_PAD_TOLERANCE) 1]
   puts "eco: $pads pad buffers"
-  puts "eco: [early_gates $late] local gates moved up their tree"
+  puts "eco: [early_gates [late_gates $::env(CLOCK_GATE_LATEST)]] local gates moved up their tree"
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS)

@@ -45,9 +45,9 @@ CLOCK_PAD_TRIM_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUF
 CLOCK_PAD_TOLERANCE = 8
 
 # The latest arrival at a local gate's clock pin, in ps, under the constraints' 5% late derate: the
-# specification's 290 ps to the local gates. Two gates of u_gate_cnt with a quick level were reached at
-# 302.3 and 299.6 ps (route-14), and the ECO moves such a gate up its tree.
-CLOCK_GATE_LATEST = 304
+# specification's 290 ps to the local gates less 2 ps. Two gates of u_gate_cnt with a quick level were
+# reached at 302.3 and 299.6 ps (route-14), and the ECO moves such a gate up its tree, after the pads.
+CLOCK_GATE_LATEST = 302
 
 # repair after the tree, in ps
 SETUP_MARGIN = 10
