@@ -129,7 +129,8 @@ floorplan-check: $(CI_DB)
 test:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 	$(MAKE) $(CI_DB)
-	$(MAKE) equivalence early floorplan-check check-drop-trigger check-drop-trigger-mutant
+	$(MAKE) equivalence early floorplan-check check-drop-trigger check-drop-trigger-mutant check-port-runs \
+	  check-port-runs-mutants
 
 # clock tree, routing and the hand-off views, then the project's own checks on the final layout
 include tools/route.mk

@@ -16,7 +16,8 @@ TAKEN_SPARES ?=
 .PHONY: checks check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views check-units checks-bad hold-buffers
 
 checks: check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views check-units \
-  check-unit-stream check-gate-bench check-gate-bench-bad check-drop-trigger check-drop-trigger-mutant
+  check-unit-stream check-gate-bench check-gate-bench-bad check-drop-trigger check-drop-trigger-mutant \
+  check-port-runs check-port-runs-mutants
 
 # four-state reset simulation of the RTL
 XPROP_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tests/xprop/BUFx4_ASAP7_75t_L.sv tests/xprop/xprop_tb.sv
@@ -187,3 +188,45 @@ check-drop-trigger-mutant:
 	@mkdir -p $(CHECKS_DIR)/bad
 	patch -s -o - rtl/trace_trigger.sv tests/cases/mutant_drop_trigger_up.patch > $(CHECKS_DIR)/bad/trace_trigger.sv
 	$(call gate_bench_run,$(CHECKS_DIR)/bad/drop_trigger,$(subst rtl/trace_trigger.sv,$(CHECKS_DIR)/bad/trace_trigger.sv,$(RTL_FILES)),$(DROP_TRIGGER_RUN),!)
+
+# Runs of the port testbench, which sees the design at its ports only: single stream drops placed to the cycle
+# against the trace windows on the 3+1 and the 1+3 link, and a pair of good markers in one window after a dropped
+# candidate on every lane. The sign-off command takes them as an extra bench, for coverage and mutants.
+PORT_BENCH = tb/falsterbo_lea_port_tb.sv
+PORT_DROP_RUNS = drop_cycle drop_cycle_turned
+PORT_RUNS = $(PORT_DROP_RUNS) marker_pair
+port_bench_sources = $(1) $(MACRO_MODELS) tb/BUFx4_ASAP7_75t_L.sv tb/ICGx1_ASAP7_75t_R.sv $(PORT_BENCH)
+
+# $(1) log, $(2) RTL files, $(3) run, $(4) FAIL where the run must end in BENCH FAIL
+define port_run
+	$(call simulate,$(call port_bench_sources,$(2)) +test=$(3),,falsterbo_lea_port_tb) > $(1).log 2>&1 || true
+	tail -1 $(1).log
+	grep -q '^BENCH $(or $(4),PASS)' $(1).log
+
+endef
+
+# $(1) mutant, a patch in tests/cases, $(2) the RTL file that it changes
+define port_drop_mutant
+	patch -s -o - rtl/$(2) tests/cases/$(1).patch > $(CHECKS_DIR)/bad/port/$(1).sv
+	$(foreach run,$(PORT_DROP_RUNS),$(call port_run,$(CHECKS_DIR)/bad/port/$(1)_$(run),$(subst rtl/$(2),$(CHECKS_DIR)/bad/port/$(1).sv,$(RTL_FILES)),$(run),FAIL))
+endef
+
+# the drop event without one of its terms, and the drop's freeze request a cycle late
+PORT_DROP_MUTANTS = mutant_drop_result:stream_out.sv mutant_drop_first_beat:stream_out.sv \
+  mutant_drop_discarding:stream_out.sv mutant_drop_request_late:trace_trigger.sv
+LANE2_MUTANT_FILES = $(subst rtl/falsterbo_lea.sv,$(CHECKS_DIR)/bad/port/falsterbo_lea.sv,$(subst \
+  rtl/lane_front_end.sv,$(CHECKS_DIR)/bad/port/lane_front_end.sv,$(RTL_FILES)))
+
+.PHONY: check-port-runs check-port-runs-mutants
+check-port-runs:
+	@mkdir -p $(CHECKS_DIR)/port
+	$(foreach run,$(PORT_RUNS),$(call port_run,$(CHECKS_DIR)/port/$(run),$(RTL_FILES),$(run),))
+
+# Each drop mutant must fail both drop runs, and the candidate survivor in lane 2's front end alone the marker run.
+check-port-runs-mutants:
+	@mkdir -p $(CHECKS_DIR)/bad/port
+	$(foreach mutant,$(PORT_DROP_MUTANTS),$(call port_drop_mutant,$(word 1,$(subst :, ,$(mutant))),$(word 2,$(subst :, ,$(mutant)))))
+	patch -s -o - rtl/lane_front_end.sv tests/cases/mutant_front_end_candidate_lane2.patch > $(CHECKS_DIR)/bad/port/lane_front_end.sv
+	patch -s -o - rtl/falsterbo_lea.sv tests/cases/mutant_front_end_candidate_lane2_select.patch \
+	  > $(CHECKS_DIR)/bad/port/falsterbo_lea.sv
+	$(call port_run,$(CHECKS_DIR)/bad/port/front_end_candidate_lane2,$(LANE2_MUTANT_FILES),marker_pair,FAIL)

@@ -78,3 +78,11 @@ top = "falsterbo_lea_tb"
 files = ["tb/falsterbo_lea_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=drop_trigger"]
+
+# the port testbench, whose runs place single stream drops to the cycle against the trace windows and send two
+# markers in one window after a dropped candidate on every lane
+[[extra_bench]]
+top = "falsterbo_lea_port_tb"
+files = ["tb/falsterbo_lea_port_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=drop_cycle", "+test=drop_cycle_turned", "+test=marker_pair"]

@@ -1,0 +1,1298 @@
+`timescale 1ns/1ps
+
+module falsterbo_lea_port_tb;
+
+  localparam int MAX_SLOTS = 32768;
+  localparam int MAX_CODEWORDS = 2048;
+  localparam int BEATS = 15;
+  localparam int FRAME_WORDS = 769;
+  localparam int WAIT_CYCLES = 128;
+  localparam int ERROR_PRINTS = 30;
+
+  localparam int P_MAGIC = 0;
+  localparam int P_SLOTS = 1;
+  localparam int P_DOWN_CODEWORDS = 2;
+  localparam int P_UP_CODEWORDS = 3;
+  localparam int P_PERIODS = 16;
+  localparam int P_FRAME_CYCLES = 32;
+  localparam int P_DOWN_MARKER = 34;
+  localparam int P_UP_MARKER = 35;
+  localparam int P_CALIBRATION = 36;
+  localparam int P_FIRST_EPISODE = 37;
+  localparam int P_PAIR_FRAME = 40;
+  localparam int P_PAIR_STATUS = 41;
+  localparam int P_PAIR_OFFSETS = 44;
+  localparam logic [31:0] MAGIC = 32'h1EA0_0000;
+
+  localparam logic [15:0] A_ID = 16'h0000;
+  localparam logic [15:0] A_CONTROL = 16'h0008;
+  localparam logic [15:0] A_COMMAND = 16'h0010;
+  localparam logic [15:0] A_LANE_STATUS = 16'h0014;
+  localparam logic [15:0] A_TRACE_STATUS = 16'h0018;
+  localparam logic [15:0] A_DROPPED_BEATS = 16'h0040;
+  localparam logic [15:0] A_DROPPED_CODEWORDS = 16'h0048;
+  localparam logic [15:0] A_DROPPED_RESULTS = 16'h0050;
+  localparam logic [15:0] A_TRACE = 16'h8000;
+  localparam logic [31:0] ID_VALUE = 32'h4C45_4101;
+  localparam logic [31:0] COMMAND_TRIGGER = 32'h1;
+  localparam logic [31:0] COMMAND_REARM = 32'h2;
+  localparam logic [31:0] COMMAND_CLEAR_COUNTERS = 32'h8;
+  localparam logic [31:0] CONTROL_DROP = 32'h8;
+
+  // A result comes 10 cycles after the codeword's last chunk, which reaches the locator 2 cycles after its
+  // words leave the read sides. The stream and event outputs are registers one cycle behind the stream's
+  // input, and the synchronized core reset holds through the second clk_core edge after its release.
+  localparam int RESULT_AFTER_LAST_WORD = 12;
+  localparam int PORT_REGISTER = 1;
+  localparam int RESET_RELEASE_EDGES = 2;
+
+  logic         clk_core = 1'b0;
+  logic         rst_core_n = 1'b1;
+  logic         rst_ctl_n = 1'b1;
+  logic         rclk [4] = '{default: 1'b0};
+  logic         rst_lane_n [4] = '{default: 1'b1};
+  logic [39:0]  lane_data [4] = '{default: '0};
+  logic         lane_valid [4] = '{default: 1'b0};
+
+`ifdef PORT_LATENCY
+  // For a netlist with the layout's delays, the clock ports lead the bench's clocks by the mean insertion delay
+  // to the port registers, so that the bench drives and samples where the constraints place the outside registers.
+  logic         clk_core_port = 1'b0;
+  logic         rclk_port [4] = '{default: 1'b0};
+  real          core_latency_ns = 0.0;
+  real          lane_latency_ns = 0.0;
+  real          lane_input_ns = 0.0;
+  `define CORE_CLOCK clk_core_port
+  `define LANE_CLOCK rclk_port
+  `define LANE_INPUT_DELAY #(lane_input_ns)
+`else
+  `define CORE_CLOCK clk_core
+  `define LANE_CLOCK rclk
+  `define LANE_INPUT_DELAY
+`endif
+
+  logic [127:0] tdata [2];
+  logic         tvalid [2];
+  logic         tready [2] = '{default: 1'b1};
+  logic         tlast [2];
+  logic [1:0]   tuser [2];
+  logic         err_valid [2];
+  logic [3:0]   err_lanes [2];
+  logic [1:0]   err_count [2];
+  logic         err_uncorrectable [2];
+
+  logic         ctl_phase;
+  logic [15:0]  awaddr = '0;
+  logic         awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [31:0]  wdata = '0;
+  logic [3:0]   wstrb = '0;
+  logic         wvalid = 1'b0;
+  logic         s_axi_wready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_bvalid;
+  logic         bready = 1'b0;
+  logic [15:0]  araddr = '0;
+  logic         arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rvalid;
+  logic         rready = 1'b0;
+
+  falsterbo_lea dut (
+    .clk_core               (`CORE_CLOCK),
+    .rst_core_n             (rst_core_n),
+    .rst_ctl_n              (rst_ctl_n),
+    .rclk0                  (`LANE_CLOCK[0]),
+    .rst_lane0_n            (rst_lane_n[0]),
+    .lane0_data             (lane_data[0]),
+    .lane0_valid            (lane_valid[0]),
+    .rclk1                  (`LANE_CLOCK[1]),
+    .rst_lane1_n            (rst_lane_n[1]),
+    .lane1_data             (lane_data[1]),
+    .lane1_valid            (lane_valid[1]),
+    .rclk2                  (`LANE_CLOCK[2]),
+    .rst_lane2_n            (rst_lane_n[2]),
+    .lane2_data             (lane_data[2]),
+    .lane2_valid            (lane_valid[2]),
+    .rclk3                  (`LANE_CLOCK[3]),
+    .rst_lane3_n            (rst_lane_n[3]),
+    .lane3_data             (lane_data[3]),
+    .lane3_valid            (lane_valid[3]),
+    .down_tdata             (tdata[0]),
+    .down_tvalid            (tvalid[0]),
+    .down_tready            (tready[0]),
+    .down_tlast             (tlast[0]),
+    .down_tuser             (tuser[0]),
+    .down_err_valid         (err_valid[0]),
+    .down_err_lanes         (err_lanes[0]),
+    .down_err_count         (err_count[0]),
+    .down_err_uncorrectable (err_uncorrectable[0]),
+    .up_tdata               (tdata[1]),
+    .up_tvalid              (tvalid[1]),
+    .up_tready              (tready[1]),
+    .up_tlast               (tlast[1]),
+    .up_tuser               (tuser[1]),
+    .up_err_valid           (err_valid[1]),
+    .up_err_lanes           (err_lanes[1]),
+    .up_err_count           (err_count[1]),
+    .up_err_uncorrectable   (err_uncorrectable[1]),
+    .ctl_phase              (ctl_phase),
+    .s_axi_awaddr           (awaddr),
+    .s_axi_awvalid          (awvalid),
+    .s_axi_awready          (s_axi_awready),
+    .s_axi_wdata            (wdata),
+    .s_axi_wstrb            (wstrb),
+    .s_axi_wvalid           (wvalid),
+    .s_axi_wready           (s_axi_wready),
+    .s_axi_bresp            (s_axi_bresp),
+    .s_axi_bvalid           (s_axi_bvalid),
+    .s_axi_bready           (bready),
+    .s_axi_araddr           (araddr),
+    .s_axi_arvalid          (arvalid),
+    .s_axi_arready          (s_axi_arready),
+    .s_axi_rdata            (s_axi_rdata),
+    .s_axi_rresp            (s_axi_rresp),
+    .s_axi_rvalid           (s_axi_rvalid),
+    .s_axi_rready           (rready),
+    .scan_en                (1'b0),
+    .scan_in                ('0),
+    .scan_out               ()
+  );
+
+  // case data
+  string        test_name;
+  string        case_folder;
+  logic [40:0]  lane_memory [4 * MAX_SLOTS];
+  logic [255:0] codeword_memory [2 * MAX_CODEWORDS];
+  logic [31:0]  params [64];
+  logic [31:0]  clock_program [64];
+  int           slots = 0;
+  int           codewords [2] = '{default: 0};
+  int           clock_changes = 0;
+  string        direction_name [2] = '{"down", "up"};
+
+  // run state
+  int           errors = 0;
+  bit           finished = 1'b0;
+  bit           case_loaded = 1'b0;
+  bit           lanes_started = 1'b0;
+  real          core_period_ns = 0.88889;
+  real          lane_period_ns [4] = '{default: 1.0};
+  real          lane_phase_ns [4] = '{0.137, 0.274, 0.411, 0.548};
+  int           lane_offset [4] = '{default: 0};
+  int           lane_slot [4] = '{default: 0};
+  logic [39:0]  previous_word [4] = '{default: '0};
+  longint       cycle = 0;
+  longint       release_cycle = 0;
+  longint       stamp_offset = 0;
+  int           settled_cycles = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= ERROR_PRINTS) begin
+      $display("[%0t] ERROR %s", $time, message);
+    end
+  endtask
+
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      $display("checks done at %0t ns, %0d errors", $time, errors);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d errors", errors);
+      end
+      $finish;
+    end
+  endtask
+
+  // clocks
+  initial begin : core_clock
+    real next_edge;
+    wait (case_loaded);
+    next_edge = 0.0;
+    forever begin
+      next_edge = next_edge + core_period_ns / 2.0;
+      #(next_edge - $realtime);
+      `CORE_CLOCK = ~`CORE_CLOCK;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_clock
+    initial begin
+      real next_edge;
+      wait (case_loaded);
+      #(lane_phase_ns[lane]);
+      next_edge = $realtime;
+      forever begin
+        next_edge = next_edge + lane_period_ns[lane] / 2.0;
+        #(next_edge - $realtime);
+        `LANE_CLOCK[lane] = ~`LANE_CLOCK[lane];
+      end
+    end
+  end
+
+`ifdef PORT_LATENCY
+  initial begin : port_latency
+    void'($value$plusargs("core_latency_ns=%f", core_latency_ns));
+    void'($value$plusargs("lane_latency_ns=%f", lane_latency_ns));
+    void'($value$plusargs("lane_input_ns=%f", lane_input_ns));
+    $display("port latency: clk_core %0.3f ns, lane clocks %0.3f ns, lane inputs %0.3f ns after the lane clock",
+             core_latency_ns, lane_latency_ns, lane_input_ns);
+  end
+
+  always @(clk_core_port) begin
+    clk_core <= #(core_latency_ns) clk_core_port;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_latency
+    always @(rclk_port[lane]) begin
+      rclk[lane] <= #(lane_latency_ns) rclk_port[lane];
+    end
+  end
+
+  // the timing checks are judged with the reset assertion times
+  always @(negedge rst_core_n) begin
+    $display("reset: rst_core_n asserted at %0.3f ns", $realtime);
+  end
+
+  always @(negedge rst_ctl_n) begin
+    $display("reset: rst_ctl_n asserted at %0.3f ns", $realtime);
+  end
+`endif
+
+  // lane drivers
+  function automatic real period_of(input int code);
+    return real'(params[P_PERIODS + code]) / 1.0e6;
+  endfunction
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_driver
+    always @(posedge rclk[lane]) begin
+      logic [40:0] entry;
+      logic [79:0] joined;
+      int slot;
+      slot = lanes_started ? lane_slot[lane] : -1;
+      entry = (slot >= 0 && slot < slots) ? lane_memory[lane * MAX_SLOTS + slot] : 41'h0;
+      joined = {entry[39:0], previous_word[lane]} >> (40 - lane_offset[lane]);
+      lane_data[lane] <= `LANE_INPUT_DELAY joined[39:0];
+      lane_valid[lane] <= `LANE_INPUT_DELAY entry[40];
+      if (entry[40]) begin
+        previous_word[lane] = entry[39:0];
+      end
+      if (lanes_started) begin
+        lane_slot[lane] = slot + 1;
+      end
+    end
+  end
+
+  task automatic wait_slot(input int lane, input int slot);
+    while (lane_slot[lane] < slot) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  function automatic logic [39:0] lane_word(input int lane, input int slot);
+    logic [40:0] entry;
+    entry = lane_memory[lane * MAX_SLOTS + slot];
+    return entry[39:0];
+  endfunction
+
+  // codeword expectations
+  function automatic logic [255:0] record_of(input int direction, input int index);
+    return codeword_memory[direction * MAX_CODEWORDS + index];
+  endfunction
+
+  function automatic int lanes_of(input int direction);
+    logic [255:0] record;
+    record = record_of(direction, 0);
+    return int'(record[23:22]);
+  endfunction
+
+  function automatic logic [7:0] codeword_symbol(input int direction, input int index, input int symbol);
+    logic [255:0] record;
+    int count;
+    int position;
+    int stream_symbol;
+    logic [40:0] entry;
+    record = record_of(direction, index);
+    count = int'(record[23:22]);
+    position = symbol % count;
+    stream_symbol = symbol / count;
+    entry = lane_memory[int'(record[26 + 2 * position +: 2]) * MAX_SLOTS + int'(record[32 + 16 * position +: 16])
+                        + stream_symbol / 5];
+    return entry[8 * (stream_symbol % 5) +: 8];
+  endfunction
+
+  function automatic bit beat_matches(input int direction, input int index, input int beat, input logic [127:0] data);
+    for (int symbol = 0; symbol < 16; symbol++) begin
+      if (data[8 * symbol +: 8] !== codeword_symbol(direction, index, 16 * beat + symbol)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // stream and event log, by codeword; a codeword's sequence number is its index, as every codeword is decoded
+  localparam longint NEVER = -1;
+
+  longint      beat_cycle [2][MAX_CODEWORDS][BEATS];
+  int          beats_sent [2][MAX_CODEWORDS];
+  int          cut_beat [2][MAX_CODEWORDS];
+  bit          result_seen [2][MAX_CODEWORDS];
+  bit          result_truncated [2][MAX_CODEWORDS];
+  longint      result_cycle [2][MAX_CODEWORDS];
+  longint      event_cycle [2][MAX_CODEWORDS];
+  int          event_total [2] = '{default: 0};
+  int          next_codeword [2] = '{default: 0};
+  bit          results_by_index = 1'b1;
+  int          match_span = 8;
+  int          packet_codeword [2] = '{default: -1};
+  bit          in_packet [2] = '{default: 1'b0};
+
+  task automatic clear_log();
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int index = 0; index < MAX_CODEWORDS; index++) begin
+        for (int beat = 0; beat < BEATS; beat++) begin
+          beat_cycle[direction][index][beat] = NEVER;
+        end
+        beats_sent[direction][index] = 0;
+        cut_beat[direction][index] = -1;
+        result_seen[direction][index] = 1'b0;
+        result_truncated[direction][index] = 1'b0;
+        result_cycle[direction][index] = NEVER;
+        event_cycle[direction][index] = NEVER;
+      end
+    end
+  endtask
+
+  function automatic int match_codeword(input int direction, input logic [127:0] data);
+    for (int index = next_codeword[direction];
+         index < codewords[direction] && index < next_codeword[direction] + match_span; index++) begin
+      if (beat_matches(direction, index, 0, data)) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic take_beat(input int direction, input logic [127:0] data, input logic last, input logic [1:0] user);
+    int index;
+    int number;
+    if (user == 2'b01) begin
+      number = int'(data[15:0]);
+      if (!last || data[127:82] !== '0) begin
+        fail($sformatf("%s: malformed result beat for seq %0d", direction_name[direction], number));
+      end else if (in_packet[direction]) begin
+        fail($sformatf("%s: result beat inside a data packet", direction_name[direction]));
+      end else if (!results_by_index) begin
+        return;
+      end else if (number >= codewords[direction] || result_seen[direction][number]) begin
+        fail($sformatf("%s: unexpected result for seq %0d", direction_name[direction], number));
+      end else begin
+        result_seen[direction][number] = 1'b1;
+        result_truncated[direction][number] = data[19];
+        result_cycle[direction][number] = cycle;
+        if (data[18] || data[20] || data[17:16] != 2'd1) begin
+          fail($sformatf("%s: seq %0d decoded as count %0d uncorrectable %b abandoned %b, expected one error",
+                         direction_name[direction], number, data[17:16], data[18], data[20]));
+        end
+      end
+      return;
+    end
+    if (user == 2'b10) begin
+      number = int'(data[15:0]);
+      if (!last || !in_packet[direction] || (results_by_index && number != packet_codeword[direction])
+          || data[127:16] !== '0) begin
+        fail($sformatf("%s: closing beat for seq %0d does not close codeword %0d", direction_name[direction], number,
+                       packet_codeword[direction]));
+      end else begin
+        cut_beat[direction][packet_codeword[direction]] = beats_sent[direction][packet_codeword[direction]];
+      end
+      in_packet[direction] = 1'b0;
+      return;
+    end
+    if (!in_packet[direction]) begin
+      index = match_codeword(direction, data);
+      if (index < 0) begin
+        fail($sformatf("%s: data packet matches no codeword after #%0d", direction_name[direction],
+                       next_codeword[direction]));
+        return;
+      end
+      packet_codeword[direction] = index;
+      next_codeword[direction] = index + 1;
+      in_packet[direction] = 1'b1;
+    end
+    index = packet_codeword[direction];
+    if (beats_sent[direction][index] >= BEATS || !beat_matches(direction, index, beats_sent[direction][index], data)) begin
+      fail($sformatf("%s: codeword #%0d beat %0d differs from the lane words", direction_name[direction], index,
+                     beats_sent[direction][index]));
+    end else begin
+      beat_cycle[direction][index][beats_sent[direction][index]] = cycle;
+    end
+    beats_sent[direction][index]++;
+    if (last != (beats_sent[direction][index] == BEATS)) begin
+      fail($sformatf("%s: tlast on beat %0d of codeword #%0d", direction_name[direction], beats_sent[direction][index] - 1,
+                     index));
+    end
+    if (last) begin
+      in_packet[direction] = 1'b0;
+    end
+  endtask
+
+  // The port is sampled at each clk_core edge for the cycle that the edge ends, and cycles are counted from the
+  // first edge. A timestamp read back is a cycle count since the core reset, RESET_RELEASE_EDGES edges after the
+  // release.
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        if (tvalid[direction] === 1'b1 && tready[direction]) begin
+          take_beat(direction, tdata[direction], tlast[direction], tuser[direction]);
+        end
+        if (err_valid[direction] === 1'b1) begin
+          if (err_count[direction] !== 2'd1 || err_uncorrectable[direction] !== 1'b0 || !$onehot(err_lanes[direction])) begin
+            fail($sformatf("%s: error event {lanes %b, count %0d, uncorrectable %b}, every codeword holds one error",
+                           direction_name[direction], err_lanes[direction], err_count[direction],
+                           err_uncorrectable[direction]));
+          end
+          if (event_total[direction] < MAX_CODEWORDS) begin
+            event_cycle[direction][event_total[direction]] = cycle;
+          end
+          event_total[direction]++;
+        end
+      end
+      settled_cycles++;
+      if (settled_cycles > 40 && $isunknown({tvalid[0], tvalid[1], err_valid[0], err_valid[1], ctl_phase,
+                                              s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid,
+                                              s_axi_rvalid})) begin
+        fail("a valid or ready output, or ctl_phase, is unknown after reset");
+      end
+    end
+    cycle++;
+  end
+
+  // back-pressure: each direction's tready is low over one window of cycles
+  longint      stall_from [2] = '{default: NEVER};
+  longint      stall_to [2] = '{default: NEVER};
+
+  always @(negedge clk_core) begin
+    for (int direction = 0; direction < 2; direction++) begin
+      tready[direction] = !(cycle >= stall_from[direction] && cycle <= stall_to[direction]);
+    end
+  end
+
+  // axi4-lite master: inputs change while clk_ctl is high and outputs are sampled just before it rises
+  longint      write_stored = 0;
+
+  task automatic to_drive_point();
+    int guard;
+    guard = 0;
+    do begin
+      @(negedge clk_core);
+      guard++;
+      if (guard > 2000) begin
+        fail("clk_ctl does not run (ctl_phase stuck)");
+        finish_run();
+      end
+    end while (ctl_phase !== 1'b1);
+  endtask
+
+  task automatic to_sample_point();
+    do begin
+      @(negedge clk_core);
+    end while (ctl_phase !== 1'b0);
+  endtask
+
+  // The register is stored at the clk_ctl edge that raises bvalid, which begins the cycle before the sample point.
+  task automatic axi_write_now(input logic [15:0] address, input logic [31:0] value);
+    bit aw_take;
+    bit w_take;
+    bit b_take;
+    int cycles;
+    awaddr = address;
+    awvalid = 1'b1;
+    wdata = value;
+    wstrb = 4'hF;
+    wvalid = 1'b1;
+    bready = 1'b1;
+    cycles = 0;
+    while (awvalid || wvalid || bready) begin
+      to_sample_point();
+      aw_take = awvalid && s_axi_awready === 1'b1;
+      w_take = wvalid && s_axi_wready === 1'b1;
+      b_take = bready && s_axi_bvalid === 1'b1;
+      if (b_take) begin
+        write_stored = cycle - 1;
+        if (s_axi_bresp !== 2'b00) begin
+          fail($sformatf("write 0x%04h: bresp %b", address, s_axi_bresp));
+        end
+      end
+      to_drive_point();
+      awvalid = awvalid && !aw_take;
+      wvalid = wvalid && !w_take;
+      bready = bready && !b_take;
+      cycles++;
+      if (cycles > 400) begin
+        fail($sformatf("write 0x%04h did not complete", address));
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        bready = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] value);
+    to_drive_point();
+    axi_write_now(address, value);
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] value);
+    bit ar_take;
+    bit r_take;
+    int cycles;
+    to_drive_point();
+    araddr = address;
+    arvalid = 1'b1;
+    rready = 1'b1;
+    cycles = 0;
+    value = 32'hDEAD_DEAD;
+    while (arvalid || rready) begin
+      to_sample_point();
+      ar_take = arvalid && s_axi_arready === 1'b1;
+      r_take = rready && s_axi_rvalid === 1'b1;
+      if (r_take) begin
+        value = s_axi_rdata;
+        if (s_axi_rresp !== 2'b00) begin
+          fail($sformatf("read 0x%04h: rresp %b", address, s_axi_rresp));
+        end
+      end
+      to_drive_point();
+      arvalid = arvalid && !ar_take;
+      rready = rready && !r_take;
+      cycles++;
+      if (cycles > 400) begin
+        fail($sformatf("read 0x%04h did not complete", address));
+        arvalid = 1'b0;
+        rready = 1'b0;
+      end
+    end
+  endtask
+
+  function automatic logic [15:0] trace_address(input int lane, input int entry, input int word);
+    return A_TRACE + 16'(4096 * lane + 16 * entry + 4 * word);
+  endfunction
+
+  // run phases
+  task automatic load_case();
+    string cases;
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases";
+    end
+    case_folder = {cases, "/", test_name};
+    $readmemh({case_folder, "/params.hex"}, params);
+    if (params[P_MAGIC] !== MAGIC) begin
+      $display("cannot read %s/params.hex", case_folder);
+      fail("case data missing");
+      finish_run();
+    end
+    slots = int'(params[P_SLOTS]);
+    codewords[0] = int'(params[P_DOWN_CODEWORDS]);
+    codewords[1] = int'(params[P_UP_CODEWORDS]);
+    for (int lane = 0; lane < 4; lane++) begin
+      $readmemh($sformatf("%s/lane%0d.hex", case_folder, lane), lane_memory, lane * MAX_SLOTS);
+    end
+    $readmemh({case_folder, "/down.hex"}, codeword_memory, 0);
+    $readmemh({case_folder, "/up.hex"}, codeword_memory, MAX_CODEWORDS);
+    for (int index = 0; index < 64; index++) begin
+      clock_program[index] = 32'hFFFF_FFFF;
+    end
+    $readmemh({case_folder, "/clock.hex"}, clock_program);
+    while (clock_changes < 64 && clock_program[clock_changes] !== 32'hFFFF_FFFF) begin
+      clock_changes++;
+    end
+
+    // each lane keeps the period and bit offset of its first clock entry
+    for (int change = clock_changes - 1; change >= 0; change--) begin
+      if (clock_program[change][15:0] == 16'd0) begin
+        lane_period_ns[clock_program[change][31:28]] = period_of(int'(clock_program[change][27:24]));
+        lane_offset[clock_program[change][31:28]] = int'(clock_program[change][23:16]);
+      end
+    end
+
+    // A frame-locked case runs clk_core at FRAME_WORDS lane periods over the given cycle count, so that every frame
+    // repeats the timing of the one before to the picosecond.
+    if (params[P_FRAME_CYCLES] != 0) begin
+      core_period_ns = real'(FRAME_WORDS) * lane_period_ns[0] / real'(params[P_FRAME_CYCLES]);
+    end else if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.88889;
+    end
+    case_loaded = 1'b1;
+  endtask
+
+  task automatic release_resets();
+    logic [31:0] value;
+    repeat (24) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_ctl_n = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      rst_lane_n[lane] = 1'b1;
+    end
+    release_cycle = cycle;
+    stamp_offset = release_cycle + RESET_RELEASE_EDGES;
+    axi_read(A_ID, value);
+    if (value !== ID_VALUE) begin
+      fail($sformatf("ID reads 0x%08h", value));
+    end
+  endtask
+
+  // cycle of a timestamp read back, unwrapped around the current cycle
+  function automatic longint stamp_cycle(input logic [17:0] stamp);
+    longint now_stamp;
+    now_stamp = cycle - stamp_offset;
+    return now_stamp - longint'(18'(now_stamp[17:0] - stamp)) + stamp_offset;
+  endfunction
+
+  // stream drops placed to the cycle
+  localparam int KIND_FIRST = 0;
+  localparam int KIND_CUT = 1;
+  localparam int KIND_DISCARDING = 2;
+  localparam int KIND_RESULT = 3;
+  localparam int KIND_NONE = 4;
+  localparam int RING_DOWN = 0;
+  localparam int RING_UP = 3;
+  // a ring takes a word in the cycle after its read side stamps it, so a window starts one cycle after its marker
+  localparam int START_AFTER_STAMP = 1;
+  localparam int PLAN_CYCLES = 64;
+  localparam int PUSH_NONE = 0;
+  localparam int PUSH_FIRST = 1;
+  localparam int PUSH_MIDDLE = 2;
+  localparam int PUSH_LAST = 3;
+  localparam int PUSH_RESULT = 4;
+
+  string       kind_name [5] = '{"first beat", "cut beat", "discarding beat", "result", "no drop"};
+  int          per_frame [2];
+  longint      frame_cycles = 0;
+  int          calibration_frame = 0;
+  int          calibrated_first [2];
+  longint      window_start [2];
+  longint      cal_beat [2][64][BEATS];
+  longint      cal_result [2][64];
+  longint      cal_push [2][64];
+  longint      write_latency = 0;
+  int          ctl_parity = 0;
+
+  function automatic int marker_slot(input int direction, input int frame);
+    return int'(params[direction == 0 ? P_DOWN_MARKER : P_UP_MARKER]) + FRAME_WORDS * frame;
+  endfunction
+
+  function automatic int ring_lane(input int direction);
+    return direction == 0 ? RING_DOWN : RING_UP;
+  endfunction
+
+  // schedule of a codeword, from the calibration frame moved by whole frames
+  function automatic int calibrated_index(input int direction, input int index, output longint shift);
+    int offset;
+    int frames;
+    offset = index - calibrated_first[direction];
+    frames = offset >= 0 ? offset / per_frame[direction] : -((per_frame[direction] - 1 - offset) / per_frame[direction]);
+    shift = longint'(frames) * frame_cycles;
+    return offset - frames * per_frame[direction];
+  endfunction
+
+  function automatic longint beat_arrival(input int direction, input int index, input int beat);
+    longint shift;
+    int calibrated;
+    calibrated = calibrated_index(direction, index, shift);
+    return cal_beat[direction][calibrated][beat] + shift;
+  endfunction
+
+  function automatic longint result_arrival(input int direction, input int index);
+    longint shift;
+    int calibrated;
+    calibrated = calibrated_index(direction, index, shift);
+    return cal_result[direction][calibrated] + shift;
+  endfunction
+
+  function automatic longint result_push(input int direction, input int index);
+    longint shift;
+    int calibrated;
+    calibrated = calibrated_index(direction, index, shift);
+    return cal_push[direction][calibrated] + shift;
+  endfunction
+
+  function automatic longint window_of(input int direction, input int frame);
+    return window_start[direction] + longint'(frame - calibration_frame) * frame_cycles;
+  endfunction
+
+  // first codeword whose first beat arrives at or after a cycle
+  function automatic int codeword_at(input int direction, input longint at);
+    int index;
+    index = calibrated_first[direction]
+            + int'((at - window_start[direction]) / frame_cycles) * per_frame[direction] - per_frame[direction];
+    if (index < 0) begin
+      index = 0;
+    end
+    while (index < codewords[direction] - 1 && beat_arrival(direction, index, 0) < at) begin
+      index++;
+    end
+    return index;
+  endfunction
+
+  // A planner of the back-pressure only: it follows the stream rules of the interface with the clean arrivals of
+  // the calibration frame. What dropped is read from the ports afterwards.
+  task automatic plan_first_drop(input int direction, input longint from, input longint to, output longint at,
+                                 output int kind);
+    int occupancy;
+    int first_index;
+    longint cycle_of;
+    int push [PLAN_CYCLES];
+    at = NEVER;
+    kind = KIND_NONE;
+    for (int offset = 0; offset < PLAN_CYCLES; offset++) begin
+      push[offset] = PUSH_NONE;
+    end
+    first_index = codeword_at(direction, from - 120);
+    for (int index = first_index; index < codewords[direction] && index < first_index + 8; index++) begin
+      for (int beat = 0; beat < BEATS; beat++) begin
+        cycle_of = beat_arrival(direction, index, beat) - from + 1;
+        if (cycle_of >= 0 && cycle_of < PLAN_CYCLES) begin
+          push[cycle_of] = beat == 0 ? PUSH_FIRST : beat == BEATS - 1 ? PUSH_LAST : PUSH_MIDDLE;
+        end
+      end
+      cycle_of = result_push(direction, index) - from + 1;
+      if (cycle_of >= 0 && cycle_of < PLAN_CYCLES) begin
+        push[cycle_of] = PUSH_RESULT;
+      end
+    end
+
+    // with tready high the port holds only what was pushed in the cycle before
+    occupancy = push[0] != PUSH_NONE ? 1 : 0;
+    for (longint now = from; now <= to; now++) begin
+      case (push[now - from + 1])
+        PUSH_FIRST, PUSH_MIDDLE: begin
+          if (occupancy > 2) begin
+            at = now;
+            kind = push[now - from + 1] == PUSH_FIRST ? KIND_FIRST : KIND_CUT;
+            return;
+          end
+          occupancy++;
+        end
+        PUSH_LAST, PUSH_RESULT: begin
+          if (occupancy < 4) begin
+            occupancy++;
+          end
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  // shortest stall that ends at a drop of the given kind in the given cycle
+  task automatic plan_stall(input int direction, input longint drop, input int kind, output longint from);
+    longint at;
+    int found;
+    from = NEVER;
+    for (longint start = drop; start > drop - 40; start--) begin
+      plan_first_drop(direction, start, drop, at, found);
+      if (at == drop && found == kind) begin
+        from = start;
+        return;
+      end
+      if (at != NEVER) begin
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit ctl_edge(input longint at);
+    return int'(at % 2) == ctl_parity;
+  endfunction
+
+  // cycles in which no beat, or no beat and no result, of the direction arrives
+  function automatic bit beat_free(input int direction, input longint at, input int near);
+    for (int index = near - 3; index <= near + 3; index++) begin
+      if (index >= 0 && index < codewords[direction]) begin
+        for (int beat = 0; beat < BEATS; beat++) begin
+          if (beat_arrival(direction, index, beat) == at) begin
+            return 1'b0;
+          end
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit quiet(input int direction, input longint at, input int near);
+    for (int index = near - 3; index <= near + 3; index++) begin
+      if (index >= 0 && index < codewords[direction] && result_arrival(direction, index) == at) begin
+        return 1'b0;
+      end
+    end
+    return beat_free(direction, at, near);
+  endfunction
+
+  // episode plan
+  int          plan_codeword;
+  longint      plan_drop;
+  longint      plan_gate;
+  longint      plan_from;
+  longint      plan_to;
+
+  // one candidate drop: its stall and gate, or NEVER where it cannot be placed
+  task automatic try_drop(input int direction, input int kind, input int index, input int beat, output bit placed);
+    longint drop;
+    longint gate;
+    longint stall;
+    placed = 1'b0;
+    plan_gate = NEVER;
+    case (kind)
+      KIND_FIRST, KIND_CUT: begin
+        drop = beat_arrival(direction, index, beat);
+        plan_stall(direction, drop, kind, stall);
+        plan_from = stall;
+        plan_to = drop;
+        placed = stall != NEVER;
+      end
+      KIND_DISCARDING: begin
+        // the codeword is dropped whole while CONTROL[3] is clear, and the bit rises among its later beats
+        drop = beat_arrival(direction, index, beat);
+        gate = drop;
+        while (!ctl_edge(gate)) begin
+          gate--;
+        end
+        plan_stall(direction, beat_arrival(direction, index, 0), KIND_FIRST, stall);
+        plan_from = stall;
+        plan_to = beat_arrival(direction, index, 0);
+        plan_gate = gate;
+        placed = stall != NEVER && gate > beat_arrival(direction, index, beat - 1);
+      end
+      default: begin
+        // a long stall fills the skid and the result queue, and CONTROL[3] rises just ahead of one result
+        drop = result_arrival(direction, index);
+        gate = drop;
+        placed = beat_free(direction, drop, index);
+        while (placed && !ctl_edge(gate)) begin
+          gate--;
+          placed = quiet(direction, gate, index);
+        end
+        plan_from = beat_arrival(direction, index - 3, 0);
+        plan_to = drop + 1;
+        plan_gate = gate;
+      end
+    endcase
+    if (placed) begin
+      plan_codeword = index;
+      plan_drop = drop;
+    end
+  endtask
+
+  // a placeable drop of a kind in exactly the target cycle
+  task automatic plan_exact(input int direction, input int kind, input longint target, output bit placed);
+    int first;
+    longint drop;
+    placed = 1'b0;
+    first = codeword_at(direction, target - 160);
+    if (first < 4) begin
+      first = 4;
+    end
+    for (int index = first; index < codewords[direction] && index < first + per_frame[direction]; index++) begin
+      for (int beat = kind == KIND_CUT || kind == KIND_DISCARDING ? 1 : 0;
+           beat < (kind == KIND_CUT ? BEATS - 1 : kind == KIND_DISCARDING ? BEATS : 1); beat++) begin
+        drop = kind == KIND_RESULT ? result_arrival(direction, index) : beat_arrival(direction, index, beat);
+        if (drop == target) begin
+          try_drop(direction, kind, index, beat, placed);
+          if (placed) begin
+            return;
+          end
+        end
+      end
+    end
+  endtask
+
+  // the placeable drop nearest to the given lead on either ring's window
+  int          plan_ring;
+  int          plan_lead;
+
+  task automatic plan_episode(input int direction, input int kind, input int frame, input int lead);
+    bit placed;
+    plan_drop = NEVER;
+    for (int distance = 0; distance < 60; distance++) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int ring = 0; ring < 2; ring++) begin
+          plan_lead = side == 0 ? lead + distance : lead - distance;
+          plan_ring = ring;
+          plan_exact(direction, kind, window_of(ring, frame) - longint'(plan_lead), placed);
+          if (placed) begin
+            return;
+          end
+        end
+      end
+    end
+    plan_drop = NEVER;
+  endtask
+
+  // drops of one direction, read from the ports: cycle and kind of the earliest at or after a cycle
+  int          found_beats;
+  int          found_codewords;
+  int          found_results;
+
+  task automatic earliest_drop(input int direction, input int first, input int last, input longint after,
+                               output longint at, output int kind, output int index_at);
+    longint drop;
+    at = NEVER;
+    kind = KIND_NONE;
+    index_at = -1;
+    found_beats = 0;
+    found_codewords = 0;
+    found_results = 0;
+    for (int index = first; index <= last; index++) begin
+      if (event_cycle[direction][index] == NEVER) begin
+        fail($sformatf("%s: no error event for codeword #%0d", direction_name[direction], index));
+      end else if (event_cycle[direction][index] != result_arrival(direction, index) + PORT_REGISTER) begin
+        fail($sformatf("%s: error event of codeword #%0d in cycle %0d, the calibrated schedule gives %0d",
+                       direction_name[direction], index, event_cycle[direction][index],
+                       result_arrival(direction, index) + PORT_REGISTER));
+      end
+      if (beats_sent[direction][index] != 0 && beats_sent[direction][index] != BEATS && cut_beat[direction][index] < 0) begin
+        fail($sformatf("%s: codeword #%0d left %0d beats without a closing beat", direction_name[direction], index,
+                       beats_sent[direction][index]));
+      end
+      if (result_seen[direction][index] && result_truncated[direction][index] != (beats_sent[direction][index] != BEATS)) begin
+        fail($sformatf("%s: codeword #%0d sent %0d beats, its result has truncated %b", direction_name[direction],
+                       index, beats_sent[direction][index], result_truncated[direction][index]));
+      end
+      if (beats_sent[direction][index] == 0) begin
+        found_codewords++;
+      end
+      for (int beat = 0; beat < BEATS; beat++) begin
+        int beat_kind;
+        beat_kind = KIND_NONE;
+        if (cut_beat[direction][index] >= 0 && beat >= cut_beat[direction][index]) begin
+          beat_kind = beat == cut_beat[direction][index] ? KIND_CUT : KIND_DISCARDING;
+        end else if (beats_sent[direction][index] == 0) begin
+          beat_kind = beat == 0 ? KIND_FIRST : KIND_DISCARDING;
+        end
+        if (beat_kind != KIND_NONE) begin
+          found_beats++;
+          drop = beat_arrival(direction, index, beat);
+          if (drop >= after && (at == NEVER || drop < at)) begin
+            at = drop;
+            kind = beat_kind;
+            index_at = index;
+          end
+        end
+      end
+      if (!result_seen[direction][index]) begin
+        found_results++;
+        drop = event_cycle[direction][index] - PORT_REGISTER;
+        if (drop >= after && (at == NEVER || drop < at)) begin
+          at = drop;
+          kind = KIND_RESULT;
+          index_at = index;
+        end
+      end
+    end
+  endtask
+
+  task automatic read_counters(input int direction, output int beats, output int codewords_dropped,
+                               output int results);
+    logic [31:0] value;
+    axi_read(A_DROPPED_BEATS + 16'(4 * direction), value);
+    beats = int'(value);
+    axi_read(A_DROPPED_CODEWORDS + 16'(4 * direction), value);
+    codewords_dropped = int'(value);
+    axi_read(A_DROPPED_RESULTS + 16'(4 * direction), value);
+    results = int'(value);
+  endtask
+
+  // window start of a ring from its marker entry, and the first word after the marker
+  task automatic read_window(input int lane, output longint start, output logic [31:0] word);
+    logic [31:0] value;
+    axi_read(trace_address(lane, 16, 2), value);
+    start = stamp_cycle(value[17:0]) + START_AFTER_STAMP;
+    axi_read(trace_address(lane, 17, 0), word);
+  endtask
+
+  function automatic logic [31:0] frame_word(input int direction, input int frame);
+    logic [39:0] word;
+    word = lane_word(ring_lane(direction), marker_slot(direction, frame) + 1);
+    return word[31:0];
+  endfunction
+
+  task automatic calibrate();
+    longint present;
+    longint stamp_last;
+    logic [31:0] value;
+    logic [31:0] word;
+    int last;
+    int triple;
+    calibration_frame = int'(params[P_CALIBRATION]);
+    frame_cycles = longint'(params[P_FRAME_CYCLES]);
+    for (int direction = 0; direction < 2; direction++) begin
+      per_frame[direction] = 16 * lanes_of(direction);
+      calibrated_first[direction] = calibration_frame * per_frame[direction];
+    end
+
+    // clk_ctl phase and the cycles from a write's presentation to the edge that stores it
+    to_drive_point();
+    ctl_parity = int'(cycle % 2);
+    present = cycle;
+    axi_write_now(A_CONTROL, CONTROL_DROP);
+    write_latency = write_stored - present;
+    if (!ctl_edge(write_stored)) begin
+      fail($sformatf("CONTROL stored in cycle %0d, which does not begin with clk_ctl", write_stored));
+    end
+
+    // both windows of the calibration frame, captured by a software trigger while they fill
+    wait_slot(3, marker_slot(1, calibration_frame) + 150);
+    axi_write(A_COMMAND, COMMAND_TRIGGER);
+    wait_slot(3, marker_slot(1, calibration_frame) + 300);
+    for (int direction = 0; direction < 2; direction++) begin
+      read_window(ring_lane(direction), window_start[direction], word);
+      if (word !== frame_word(direction, calibration_frame)) begin
+        fail($sformatf("%s ring holds word 0x%08h after its marker, not that of frame %0d", direction_name[direction],
+                       word, calibration_frame));
+      end
+    end
+
+    // At three lanes the 16 words before a marker are the whole last codeword of the frame before, so its error
+    // event ties the timestamps to the ports.
+    triple = lanes_of(0) == 3 ? 0 : 1;
+    axi_read(trace_address(ring_lane(triple), 15, 2), value);
+    stamp_last = stamp_cycle(value[17:0]);
+    last = calibrated_first[triple] - 1;
+    if (lanes_of(triple) != 3 || event_cycle[triple][last] != stamp_last + RESULT_AFTER_LAST_WORD + PORT_REGISTER) begin
+      fail($sformatf("event of %s codeword #%0d in cycle %0d, its last word is stamped for cycle %0d",
+                     direction_name[triple], last, event_cycle[triple][last], stamp_last));
+    end
+    axi_write(A_COMMAND, COMMAND_REARM);
+
+    // clean arrivals of every codeword of the frame
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int index = 0; index < per_frame[direction]; index++) begin
+        int codeword;
+        codeword = calibrated_first[direction] + index;
+        while (!result_seen[direction][codeword]) begin
+          @(posedge clk_core);
+        end
+        for (int beat = 0; beat < BEATS; beat++) begin
+          cal_beat[direction][index][beat] = beat_cycle[direction][codeword][beat] - PORT_REGISTER;
+        end
+        cal_result[direction][index] = event_cycle[direction][codeword] - PORT_REGISTER;
+        cal_push[direction][index] = result_cycle[direction][codeword] - PORT_REGISTER;
+        if (beats_sent[direction][codeword] != BEATS) begin
+          fail($sformatf("%s: codeword #%0d of the calibration frame is not whole", direction_name[direction],
+                         codeword));
+        end
+      end
+    end
+    $display("calibration: clk_ctl edges begin cycles of parity %0d, CONTROL stored %0d cycles after the write, timestamps count from cycle %0d",
+             ctl_parity, write_latency, stamp_offset);
+    $display("calibration: frame %0d windows start in cycle %0d (down) and %0d (up)", calibration_frame,
+             window_start[0], window_start[1]);
+  endtask
+
+  // one drop of the given kind and direction, the given number of cycles ahead of one ring's window start
+  int          episodes_run = 0;
+
+  task automatic drop_episode(input int frame, input int direction, input int kind, input int lead);
+    longint at;
+    longint request;
+    longint start;
+    longint arm;
+    int found;
+    int index_at;
+    int beats;
+    int whole;
+    int results;
+    int first;
+    int last;
+    logic [31:0] value;
+    logic [31:0] word;
+    string what;
+    string outcome;
+
+    // setup after the windows of the frame before, which the rings take
+    wait_slot(3, marker_slot(1, frame - 1) + 320);
+    plan_episode(direction, kind, frame, lead);
+    what = $sformatf("episode %0d: %s %s", episodes_run, direction_name[direction], kind_name[kind]);
+    if (plan_drop == NEVER) begin
+      fail({what, ": cannot be placed"});
+      return;
+    end
+    what = $sformatf("%s of codeword #%0d, %0d cycles ahead of the %s window", what, plan_codeword, plan_lead,
+                     direction_name[plan_ring]);
+    axi_write(A_CONTROL, kind == KIND_DISCARDING || kind == KIND_RESULT ? 32'h0 : CONTROL_DROP);
+    arm = cycle;
+    if (plan_from <= cycle) begin
+      fail({what, ": the stall is planned too early"});
+    end
+    stall_from[direction] = plan_from;
+    stall_to[direction] = plan_to;
+
+    // CONTROL[3] rises at a planned clk_ctl edge
+    if (plan_gate != NEVER) begin
+      if (plan_gate - write_latency <= cycle + 4) begin
+        fail({what, ": the gate write is planned too early"});
+      end
+      do begin
+        @(negedge clk_core);
+      end while (cycle < plan_gate - write_latency);
+      if (ctl_phase !== 1'b1) begin
+        fail({what, ": the gate write does not fall on a drive point"});
+      end
+      axi_write_now(A_CONTROL, CONTROL_DROP);
+      arm = write_stored;
+      if (write_stored != plan_gate) begin
+        fail($sformatf("%s: CONTROL[3] stored in cycle %0d, planned for %0d", what, write_stored, plan_gate));
+      end
+    end
+
+    // read back once both windows are complete
+    wait_slot(3, marker_slot(1, frame) + 300);
+    first = codeword_at(direction, plan_from - 120);
+    last = codeword_at(direction, window_of(0, frame) - 40);
+    earliest_drop(direction, first, last, arm, at, found, index_at);
+    read_counters(direction, beats, whole, results);
+    if (beats != found_beats || whole != found_codewords || results != found_results) begin
+      fail($sformatf("%s: drop counters %0d beats, %0d codewords, %0d results, the ports show %0d, %0d, %0d", what,
+                     beats, whole, results, found_beats, found_codewords, found_results));
+    end
+    read_counters(1 - direction, beats, whole, results);
+    if (beats != 0 || whole != 0 || results != 0) begin
+      fail($sformatf("%s: the %s stream dropped %0d beats and %0d results", what, direction_name[1 - direction], beats,
+                     results));
+    end
+    if (found != kind || at != plan_drop) begin
+      fail($sformatf("%s: first drop with CONTROL[3] set: %s of codeword #%0d in cycle %0d, planned for cycle %0d", what,
+                     kind_name[found], index_at, at, plan_drop));
+    end
+
+    // The request reaches the rings in the cycle after the drop, and an idle ring takes a window that starts
+    // within the wait that it begins.
+    request = at == NEVER ? NEVER : at + 1;
+    axi_read(A_TRACE_STATUS, value);
+    if (request != NEVER && (value & 32'h2222) != 32'h2222) begin
+      fail($sformatf("%s: TRACE_STATUS 0x%08h, every ring should be frozen", what, value));
+    end
+    outcome = "";
+    for (int ring = 0; ring < 2; ring++) begin
+      int expected;
+      string held;
+      expected = request == NEVER || window_of(ring, frame) <= request + WAIT_CYCLES - 1 ? frame : frame - 1;
+      read_window(ring_lane(ring), start, word);
+      if (start != window_of(ring, expected) || word !== frame_word(ring, expected)) begin
+        fail($sformatf("%s: the %s ring holds the window of cycle %0d (word 0x%08h), expected frame %0d from cycle %0d",
+                       what, direction_name[ring], start, word, expected, window_of(ring, expected)));
+      end
+      if (expected == frame) begin
+        held = "captured";
+      end else begin
+        held = "frozen out";
+      end
+      outcome = $sformatf("%s; %s window %0d cycles after the request %s", outcome, direction_name[ring],
+                          window_of(ring, frame) - request, held);
+    end
+    $display("%s: dropped in cycle %0d (timestamp %0d)%s", what, at, at - stamp_offset, outcome);
+
+    // counters cleared and the rings re-armed ahead of the next frame's windows
+    axi_write(A_COMMAND, COMMAND_CLEAR_COUNTERS);
+    axi_write(A_COMMAND, COMMAND_REARM);
+    stall_from[direction] = NEVER;
+    stall_to[direction] = NEVER;
+    episodes_run++;
+  endtask
+
+  task automatic run_drop_cycle();
+    int frame;
+    int single;
+    calibrate();
+    frame = int'(params[P_FIRST_EPISODE]);
+    single = lanes_of(0) == 1 ? 0 : 1;
+
+    // Each kind in both directions, a result only on the one-lane direction, whose results arrive between beats.
+    // A drop 129 cycles ahead of a window start sends the request 128 cycles ahead, so the wait ends as that window
+    // starts and freezes it out, while a drop one cycle later captures it.
+    drop_episode(frame, 0, KIND_FIRST, 129);
+    drop_episode(frame + 2, 1, KIND_FIRST, 129);
+    drop_episode(frame + 4, 0, KIND_CUT, 129);
+    drop_episode(frame + 6, 1, KIND_CUT, 128);
+    drop_episode(frame + 8, 0, KIND_DISCARDING, 129);
+    drop_episode(frame + 10, 1, KIND_DISCARDING, 128);
+    drop_episode(frame + 12, single, KIND_RESULT, 129);
+  endtask
+
+  // two good markers in one window after a dropped candidate
+  task automatic expect_lanes(input int frame, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    wait_slot(0, marker_slot(0, frame) + 200);
+    axi_read(A_LANE_STATUS, value);
+    if ((value & 32'h077F_FFFF) !== expected) begin
+      fail($sformatf("after the markers of frame %0d: LANE_STATUS 0x%08h, expected 0x%08h (%s)", frame, value, expected,
+                     what));
+    end else begin
+      $display("after the markers of frame %0d: LANE_STATUS 0x%08h, %s", frame, value, what);
+    end
+  endtask
+
+  task automatic run_marker_pair();
+    int pair;
+    pair = int'(params[P_PAIR_FRAME]);
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("lane %0d: words at bit offset %0d, the pair's lower marker at offset %0d", lane,
+               params[P_PAIR_OFFSETS + lane][15:8], params[P_PAIR_OFFSETS + lane][7:0]);
+    end
+
+    // The lowest offset of the pair's window starts a candidate that misses at the next marker, where the
+    // alignment marker starts the one that locks, so every lane stays unlocked until its third marker after that.
+    expect_lanes(1, params[P_PAIR_STATUS], "every lane locked and mapped before it retrains");
+    expect_lanes(pair - 1, 32'h0, "every lane retrained, on a candidate one word ahead of this marker");
+    expect_lanes(pair, 32'h0, "every lane on the candidate of the pair's lower marker, after the first one missed");
+    expect_lanes(pair + 1, 32'h0, "every lane on a new candidate at its alignment marker");
+    expect_lanes(pair + 2, 32'h0, "every lane two alignment markers into that candidate");
+    expect_lanes(pair + 3, params[P_PAIR_STATUS], "every lane locked at its third alignment marker and the map rebuilt");
+  endtask
+
+  // watchdog
+  initial begin : watchdog
+    real limit_ns;
+    wait (slots > 0);
+    limit_ns = 1.2 * real'(slots) + 40000.0;
+    #(limit_ns);
+    fail($sformatf("watchdog after %0.0f ns", limit_ns));
+    finish_run();
+  end
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "drop_cycle";
+    end
+    clear_log();
+    load_case();
+
+    // the marker pair run loses frames, so sequence numbers no longer follow the codewords of the case
+    if (test_name == "marker_pair") begin
+      results_by_index = 1'b0;
+      match_span = 4 * MAX_CODEWORDS;
+    end
+    $display("test %s, clk_core period %0.6f ns", test_name, core_period_ns);
+    #0.2;
+    rst_core_n = 1'b0;
+    rst_ctl_n = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      rst_lane_n[lane] = 1'b0;
+    end
+    release_resets();
+    @(posedge rclk[0]);
+    lanes_started = 1'b1;
+    case (test_name)
+      "drop_cycle", "drop_cycle_turned": run_drop_cycle();
+      "marker_pair": run_marker_pair();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
