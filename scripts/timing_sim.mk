@@ -3,7 +3,7 @@ TIMING_CORNERS = SS FF
 TIMING_TESTS ?= trace reset_min reset_core histogram reset_lane reset_ctl drop_order drop_trigger
 TIMING_JOBS ?= $(THREADS)
 
-# testbench and the folder of its cases
+# testbench and the folder of its cases; the port testbench's runs follow the main ones
 TIMING_BENCH ?= tb/falsterbo_lea_tb.sv
 TIMING_CASES ?= tests/cases
 
@@ -50,6 +50,8 @@ timing_args = --netlist $(TIMING_NETLIST) --sdf $(2) --corner $(1) --delays $(TI
 
 $(foreach corner,$(TIMING_CORNERS),timing-sim-$(corner)): timing-sim-%: $(TIMING_DIR)/$(DESIGN)_%.sdf $(TIMING_DIR)/cells.v
 	python3 scripts/timing_sim.py $(call timing_args,$*,$<,$(TIMING_ASYNCHRONOUS)) 2>&1 | tee $(LOG_DIR)/timing_sim_$*.log
+	python3 scripts/timing_sim.py $(subst $(TIMING_DIR)/$*,$(TIMING_DIR)/port_$*,$(subst --bench $(TIMING_BENCH) --tests $(TIMING_TESTS),--bench $(PORT_BENCH) --top falsterbo_lea_port_tb --tests $(PORT_RUNS),$(call timing_args,$*,$<,$(TIMING_ASYNCHRONOUS)))) \
+	  2>&1 | tee $(LOG_DIR)/timing_sim_port_$*.log
 
 # The SS logs judged again must fail with the reset synchronizers as the only asynchronous registers, and
 # against the FF file, whose path count differs.

@@ -10,8 +10,6 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-BENCH_TOP = "falsterbo_lea_tb"
-DUT_SCOPE = "falsterbo_lea_tb.dut"
 
 
 def port_latencies(path):
@@ -49,7 +47,7 @@ def run_test(test, options, files, work):
     log = work / f"{test}.log"
     report = work / f"{test}_checks.tsv"
     report.unlink(missing_ok=True)
-    command = options.simulator.format(files=files, top=BENCH_TOP, scope=DUT_SCOPE, sdf=Path(options.sdf).resolve(),
+    command = options.simulator.format(files=files, top=options.top, scope=f"{options.top}.dut", sdf=Path(options.sdf).resolve(),
                                        delays=options.delays, report=report.resolve())
     command += f" +test={test} +core_latency_ns={options.core_latency:.4f}"
     command += f" +lane_latency_ns={options.lane_latency:.4f} +lane_input_ns={options.lane_input:.4f}"
@@ -111,7 +109,7 @@ def judge(test, status, seconds, log, report, options, expected):
         with open(report) as rows:
             for row in csv.DictReader(rows, delimiter="\t"):
                 violations += 1
-                name = row["instance"].removeprefix(DUT_SCOPE + ".")
+                name = row["instance"].removeprefix(f"{options.top}.dut.")
                 if any(fnmatch.fnmatchcase(name, pattern) for pattern in options.asynchronous.split()):
                     continue
                 if any(start <= float(row["t"]) <= end for start, end in windows):
@@ -142,6 +140,7 @@ def main():
     parser.add_argument("--cells", required=True, help="cell models written for the netlist")
     parser.add_argument("--models", nargs="+", required=True, help="macro models")
     parser.add_argument("--bench", nargs="+", required=True)
+    parser.add_argument("--top", default="falsterbo_lea_tb", help="the testbench's top module, whose dut instance is timed")
     parser.add_argument("--tests", nargs="+", required=True)
     parser.add_argument("--simulator", required=True,
                         help="command with {files}, {top}, {scope}, {sdf}, {delays} and {report}")
