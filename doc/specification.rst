@@ -991,11 +991,15 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide as it is high, sized for 54%
 utilization at the start of placement (see Size and outline). It is fixed at
-RTL freeze. From release 2.0 the core size and the ``clk_core`` pin position
-are inputs of the floorplan script, set to the values of releases 1.0 and 1.1,
-so that a changed netlist keeps the die, the core and every pin. The regions follow the data flow from west to east. The floorplan
-script places them relative to the outline and sizes each region from the
-synthesized logic that it holds, at a fill of 55%.
+RTL freeze. The core size and the ``clk_core`` pin position are inputs of the
+floorplan script and of the floorplan check, so that a changed netlist keeps
+the die, the core and every pin. Releases 2.0 and 2.1 keep the outline of
+release 1.0, and release 3.0 has its own, derived from its netlist. The
+regions follow the data flow from west to east. The floorplan script places
+them relative to the outline and sizes each region from the synthesized logic
+that it holds, at a fill of 55%, and the error counters' region at 45%. The
+counters' wide multiplexers and their select trees overflowed the global route
+at 55% in release 2.0, on M4 above the trace macros.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -1169,6 +1173,18 @@ invert. After a first global placement the chains are stitched by location.
 The reset synchronizers, the first stages of the clock-domain synchronizers
 and the divider register are left off the chains. A scan shift simulation
 runs through every chain.
+
+From release 3.0 the chains are stitched a second time after the clock tree
+and before its repair. Each clock's registers are taken in the order of its
+tree, so that the registers of one leaf follow each other, and a chain goes
+on to the nearest group whose link needs at most 10 ps of skew, counted below
+the pin where the two clock paths part. The chains keep their ports, clocks
+and lengths, and a register may move to another chain of its clock. A scan
+link within one leaf needs no hold buffer. In release 2.0 every hold buffer
+on a scan link joined two leaves or two local gate groups (3,354 of 3,474),
+or came from a ``scan_in`` port, and the skew on those links was the 5%
+derate on the clock paths below the point where they part, 8 to 12 ps, more
+than the order of the leaves' arrivals.
 
 
 Spare cells
@@ -1872,8 +1888,44 @@ FIFO macro. The four trace macros and their two 20 um channels take 106.9 um
 of the south edge from the east corner, which leaves 103.5 um to the west for
 the FIFO column, its band and the registers.
 
+Release 3.0 recovers the area that releases 2.0 and 2.1 left in this outline.
+Its outline is computed once from the release 3.0 netlist, which is the
+release 2.1 function, by the same rule: 57,641 cells and 17,982 flops, whose
+area at the scan twin's is 10,948.0 um2, and 3,745.3 um2 of macros, 14,693.3
+um2 in all. At 54% and 1.5:1 this gives a core of 202.03 x 134.68 um. The
+height is rounded to the 0.27 um row grid and the width to the 0.054 um site,
+at the pair nearest 54%, and not up to the macro pitch, which would have
+given 136.08 um and 53.4%.
+
+.. list-table:: Outline of release 3.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 2.1
+     - Release 3.0
+   * - Core (um)
+     - 210.384 x 140.4
+     - 201.96 x 134.73
+   * - Die (um), with the 2.16 um margin
+     - 214.704 x 144.72
+     - 206.28 x 139.05
+   * - Die area (um2)
+     - 31,072
+     - 28,683.2
+   * - Start of placement
+     - 49.64%
+     - 54.0%
+   * - ``clk_core`` pin, x (um)
+     - 35.244
+     - 34.8
+
+The die is 7.7% smaller. The macros keep their place on the 2.16 um pitch from
+the core's south-west corner, and the ``clk_core`` pin stays 2 um east of the
+FIFO column's band. The RTL of release 3.0 is frozen with this outline.
+
 The pins are spread evenly over the stretches of edge that the floorplan
-gives them, each stretch 1 um short of its ends. For the core above:
+gives them, each stretch 1 um short of its ends. For the core of release 1.0:
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -1898,6 +1950,37 @@ gives them, each stretch 1 um short of its ends. For the core above:
      - 230
      - 101.5
      - 0.44
+   * - ``clk_core``, north
+     - 1
+     -
+     -
+
+In release 3.0 the same pins on the same edges, in the same order, take
+these stretches:
+
+.. list-table:: Pins per edge in release 3.0
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Stretch (um)
+     - Mean pitch (um)
+   * - Lanes, west, four strips
+     - 172
+     - 126.7
+     - 0.74
+   * - ``down_``, east, north half
+     - 141
+     - 65.4
+     - 0.46
+   * - ``up_``, east, from the trace macros to the middle
+     - 141
+     - 23.4
+     - 0.17
+   * - South, west of the trace macros
+     - 230
+     - 93.0
+     - 0.40
    * - ``clk_core``, north
      - 1
      -
@@ -1979,3 +2062,82 @@ The layout also gains spare cells (see Spare cells). A later change on
 release 2.0 is made as an ECO on its routed database, in the same way as
 release 1.1 was made on release 1.0.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of the release 2.1 function in a smaller outline
+(see Size and outline), with the same pins on the same edges in the same
+order. Its ports, registers, testbench and timing at the ports are those of
+release 2.1. ``CONTROL[3]`` is an ordinary register of the RTL and is on a scan
+chain. The equivalence checker proves the synthesized netlist equal to the
+synthesis of release 2.1's patched RTL, register by register.
+
+The layout changes where release 2.0 left area, hold buffers and routing
+tracks:
+
+.. list-table:: Changes of release 3.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Change
+   * - Outline
+     - 201.96 x 134.73 um of core, 54.0% at the start of placement, 7.7%
+       less die area
+   * - Error counters
+     - Their region is drawn at a 45% fill, since their multiplexer selects
+       overflowed the global route of release 2.0
+   * - Scan enable and core reset
+     - One buffer for each region's loads at their middle, with the tree of
+       each region built below it. The core reset is planned at the
+       synchronizer's output only: planned through every inverter behind it,
+       the region buffers stood in series across the die.
+   * - Scan chains
+     - Stitched again after the clock tree (see Scan)
+   * - Hold repair
+     - Pads only the ends below its 5 ps margin, in the repair after the
+       tree, at global route and in the ECO stage
+   * - Clock balance
+     - The last pad of a branch takes the buffer size that brings the branch
+       nearest its target, and a local gate whose clock pin is reached after
+       290 ps moves up its tree
+
+The hold buffers of release 2.0 were counted by ``make hold-buffers`` on the
+database of run ``release-7``: 5,493 in all, 3,415 in the repair after the
+tree, 1,149 at global route and 929 in the ECO stage. They feed 2,951 scan
+inputs, 802 data inputs, 481 macro inputs and 3 clock gate enables.
+
+.. list-table:: Hold buffers of release 2.0 by cause (run ``release-7``)
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - Cause
+     - Links
+     - With buffers
+     - Hold buffers
+   * - Scan link within one leaf net or one local gate
+     - 12,008
+     - 0
+     - 0
+   * - Scan link between leaves or local gate groups
+     - 5,821
+     - 2,900
+     - 3,354
+   * - Scan link from a ``scan_in`` port
+     - 56
+     - 51
+     - 120
+   * - Functional paths, and paths that are both
+     - \-
+     - \-
+     - 2,019
+
+The script also estimated on that database what each fix removes, by taking
+a buffer's delay off every path through it, one buffer at a time, at FF, SS
+and TT, with loads and wires as they were. Without padding past the 5 ps
+margin at global route and in the ECO stage, 1,985 of the 2,078 buffers of
+those stages go. Without such padding after the tree, a further 1,429 go.
+A second stitch that keeps each leaf's registers together on the chains of
+release 2.0 removes about 1,700 alone, from the count of joins between leaves
+that goes and the 0.48 buffers that a remaining join carries. The goal of
+release 3.0 is at most 2,746 hold buffers, half of release 2.0's.
