@@ -17,7 +17,9 @@ stream masks' own) was reviewed in the same way, given the requirements, the
 specification and the change (rows R5-1 to R5-7). The plan of release 2.1, a
 metal-only ECO on release 2.0 that adds ``CONTROL[3]``, was reviewed before it
 was issued (rows DR3-1 to DR3-5), and its change was reviewed given the
-requirements, the specification and the patches (rows R6-1 to R6-4).
+requirements, the specification and the patches (rows R6-1 to R6-4). The
+plan of release 3.0, a new layout of the 2.1 function in an outline at 54%,
+was reviewed before it was issued (rows DR4-1 to DR4-5).
 The runs named are those of the top-level testbench unless a unit test is
 named. A unit test result names the commit at which it passed.
 
@@ -510,11 +512,12 @@ named. A unit test result names the commit at which it passed.
        freeze only by reads some 300 cycles later. The run catches a
        missing direction, the bit ignored and the bit inverted.
      - medium
-     - None in release 2.1. The netlist terms are proved by the sign-off
-       equivalence with the patched RTL. A test that tells the terms apart
-       needs a window start placed to the cycle against a single drop.
-     - Open
-     - Listed
+     - None in release 2.1. From release 3.0 the port testbench places
+       single drops of each kind to the cycle and reads which drop froze the
+       rings, and when, through the trace read-back.
+     - Port testbench runs ``drop_cycle`` and ``drop_cycle_turned``; make
+       check-port-runs-mutants
+     - Fixed in release 3.0: the four mutants fail both runs
    * - R6-2 Goal on rerouted nets below the plan
      - The goal of 38 nets was written before the two repeaters were added,
        and the patch touches 41.
@@ -530,7 +533,8 @@ named. A unit test result names the commit at which it passed.
      - Stated in the specification (Spare cells). The clock report holds the
        taken flop to the limits by the list of taken spares.
      - Own clock report and scan checks on the 2.1 layout
-     - Text fixed; clock report passes with it (run ``eco-1``)
+     - Text fixed; clock report passes with it (run ``eco-1``). In release
+       3.0 ``CONTROL[3]`` is an RTL register on a chain.
    * - R6-4 Cycle of a drop in the specification
      - The specification said a beat is dropped when it finds no room, while
        the later beats of a dropped or cut codeword are dropped, counted and
@@ -540,6 +544,53 @@ named. A unit test result names the commit at which it passed.
        does.
      - None
      - Text fixed
+   * - DR4-1 Outline computed again while the RTL may change
+     - Any later synthesis moves the core, the die and every pin, and the
+       release 1.0 rounding of the height up to the 2.16 um macro pitch gives
+       a 136.08 um core and 53.4% for a 14,663 um2 netlist.
+     - high
+     - The outline is computed once, with the height on the row grid at the
+       pair nearest 54%, and fixed with the clock pin as inputs of the
+       floorplan script and check. The configuration holds the die area to
+       1 um2 inside the locked band.
+     - Own floorplan check; sign-off ``goals``
+     - Fixed: 201.96 x 134.73 um core, 54.00% at the start (route-12 on)
+   * - DR4-2 Overflow limit with no fallback
+     - The global route stage stops above its limit, so a limit of 9 that the
+       denser outline misses leaves nothing to sign off.
+     - medium
+     - After three different, well-founded attempts the limit would be set
+       to the best figure reached, with a pending row.
+     - Global route of each 3.0 layout
+     - Not needed: 5, 9, 8 and 7 tracks in route-12 to route-15, limit 9
+   * - DR4-3 Chains already ordered by local gate
+     - Removing every hold buffer that guards 5 ps or more leaves about
+       3,000, above the goal of 2,746, and the leaves that the links join
+       were never measured.
+     - medium
+     - The hold buffer script splits release 2.0's buffers by cause, a
+       second stitch after the tree keeps each leaf's registers together,
+       and hold repair pads only the ends below its margin.
+     - make hold-buffers on release 2.0 and 3.0
+     - Fixed: 5,493 in release 2.0, 1,264 in route-15
+   * - DR4-4 Survivor in lane 2 alone
+     - The project's mutant copy changes all four lanes, so a run that
+       exercises lane 0 alone fails it and leaves the survivor standing.
+     - medium
+     - The marker run sends the window on every lane, and a copy that
+       changes lane 2's instance alone must fail it. The runs are an extra
+       bench of the main configuration.
+     - Port testbench run ``marker_pair``; make check-port-runs-mutants;
+       sign-off ``mutants``
+     - Fixed: the lane 2 copy fails the run
+   * - DR4-5 Unit bench of the trigger in the timing simulations
+     - A unit bench cannot run on the flat hand-off netlist, which has no
+       freeze request net.
+     - low
+     - The new runs are a top-level testbench that sees the freeze through
+       the trace read-back at the ports.
+     - Timing simulations at SS and FF
+     - Fixed: the port runs are among the timing simulations
 
 The first review also checked and found sound the framing arithmetic, the
 read capacity of 45 Gb/s a lane, the FIFO entry width and its two clocks, the

@@ -189,6 +189,38 @@ foreach anchor $anchors {
   }
 }
 
+# the buffer trees of the scan enable and of the core reset, counted apart
+proc buffer_tree {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [dict exists $::clock_cells [$inst getName]]} continue
+      lappend found [$inst getName]
+      set out [output_net $inst]
+      if {$out ne "NULL"} {
+        lappend pending $out
+      }
+    }
+  }
+  return $found
+}
+
+set tree_units {}
+foreach name [buffer_tree [[$block findBTerm scan_en] getNet]] {
+  dict set tree_units $name scan_tree
+}
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset.rst* [$inst getName]] && [output_net $inst] ne "NULL"} {
+    foreach name [buffer_tree [output_net $inst]] {
+      dict set tree_units $name reset_tree
+    }
+  }
+}
+
 # one line an instance
 set table [open $out_dir/units.tsv w]
 puts $table "instance\tmaster\tunit\tkind\tx0\ty0\tx1\ty1"
@@ -213,6 +245,8 @@ foreach inst [$block getInsts] {
     set kind logic
     if {[string match spare_* $name]} {
       set unit spare
+    } elseif {[dict exists $tree_units $name]} {
+      set unit [dict get $tree_units $name]
     } elseif {![dict exists $owners $name]} {
       set unit none
     } elseif {[llength [dict get $owners $name]] == 1} {
@@ -230,4 +264,4 @@ set die [$block getDieArea]
 set outline [open $out_dir/outline.tsv w]
 puts $outline "die\t[microns [$die xMin]]\t[microns [$die yMin]]\t[microns [$die xMax]]\t[microns [$die yMax]]"
 close $outline
-puts "unit map: [dict size $owners] logic cells owned, [dict size $clock_cells] clock cells"
+puts "unit map: [dict size $owners] logic cells owned, [dict size $clock_cells] clock cells, [dict size $tree_units] in the scan enable and core reset trees"

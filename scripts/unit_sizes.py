@@ -21,6 +21,8 @@ ORDER = [
     ("trace", "trace and trigger"),
     ("registers", "AXI registers"),
     ("shared", "logic read by several units"),
+    ("scan_tree", "scan enable tree"),
+    ("reset_tree", "core reset tree"),
     ("spare", "spare cells for metal-only ECOs"),
     ("taken", "spare cells taken by an ECO"),
     ("none", "tie cells and scan outputs"),
