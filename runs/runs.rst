@@ -522,3 +522,99 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - 68,746 (16 spares taken)
      - 31,072 (die)
      - ``13_release_2_1.rst``
+   * - route-12
+     - working tree of 442d5de
+     - 8
+     - global route, stopped there with the limit raised for the trial; 3.0 outline, counters at 45%, hold padded below the margin only
+     - +41.4
+     - 0
+     - +5.0
+     - 5
+     - \-
+     - 65,752
+     - 28,683 (die)
+     - ``14_release_3_0.rst``
+   * - route-13
+     - d914774
+     - 8
+     - final; scan enable and core reset by region; sign-off slack, clocks and electrical pass, hold +0.9 ps; five local gates over 290 ps
+     - +63.2
+     - 0
+     - +0.9
+     - 9
+     - 0
+     - 65,836
+     - 28,683 (die)
+     - ``14_release_3_0.rst``
+   * - route-14
+     - 2b832f5, with the shift-mode library copies from the tree repair on
+     - 8
+     - final; reset tree at its first level, pad trim; 2,764 hold buffers, two local gates at 302.3 ps
+     - +64.5 (flow)
+     - 0
+     - +5.1 (flow)
+     - 8
+     - 0
+     - 65,705
+     - 28,683 (die)
+     - ``14_release_3_0.rst``
+   * - route-15
+     - 53c3047 and the working tree
+     - 8
+     - final; second scan stitch, 1,264 hold buffers; late gates moved before the pads, one left at 290.6 ps
+     - +30.1 (flow)
+     - 0
+     - +3.7 (flow)
+     - 7
+     - 0
+     - 64,170
+     - 28,683 (die)
+     - ``14_release_3_0.rst``
+   * - route-16
+     - b9ed61b
+     - 8
+     - ECO and final stages again on route-15: gates moved after the pads, ECO hold margin 10 ps; sign-off slack, clocks and electrical pass
+     - +29.5
+     - 0
+     - +2.3
+     - 7
+     - 0
+     - 64,459
+     - 28,683 (die)
+     - ``14_release_3_0.rst``
+   * - ci-9
+     - e21808b
+     - 8
+     - ``.ci/run`` (``make test``) in a clean clone, empty HOME: pass, 54 min on a machine shared with two sign-off runs; mutants 90% and 100%, the lane 2 survivor caught
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``14_release_3_0.rst``
+   * - rebuild-3
+     - 9bbaa7e (release 2.1 at 6f8557f)
+     - 8
+     - ``make signoff-release-2.1``: SIGNOFF PASS for release 2.0 (28) and release 2.1 (28) at 6f8557f, lock not compared in the worktree; final DEFs equal to release-7's; own checks of both releases passed up to the tests on the 2.0 RTL, which were running when this row was written
+     - +60.9
+     - 0
+     - +7.2
+     - \-
+     - 0
+     - 68,746 (16 spares taken)
+     - 31,072 (die)
+     - ``14_release_3_0.rst``
+   * - release-8
+     - 43af169
+     - 8
+     - ``make -j2 signoff`` in a clean clone with the lock beside it, empty build folder and HOME: SIGNOFF PASS for release 3.0 (29, frozen ports and pin order, die area and power goals); every own check passed but the stream valid fall (447.2 ps against 443.9 ps), exit 2, 165 min; 1,553 hold buffers
+     - +29.5
+     - 0
+     - +2.3
+     - 7
+     - 0
+     - 64,459
+     - 28,683 (die)
+     - ``14_release_3_0.rst``

@@ -10,7 +10,7 @@ transition behind an AXI4-Lite register port.
 
 ![Final layout](doc/images/layout.png)
 
-The picture is the final layout of release 2.0 (run `release-5`), drawn by `make final-picture` with each
+The picture is the final layout of release 3.0 (run `release-8`), drawn by `make final-picture` with each
 unit in its own colour: lane front ends and the FIFO column in the west, the lane map and the seven
 regional gates at the clock root in the north-west, the reassembly and locators of both directions in the
 north-east, the counters across the middle, the trace SRAMs and their logic in the south, the stream
@@ -18,60 +18,133 @@ outputs along the east edge, and the spare cells for metal-only ECOs in cyan. Th
 regional gates are drawn over it, and `doc/images/clock_structure.png` shows the clock tree alone with its
 960 local gates.
 
-**Status: signed off, release 2.0.** Release 2.0 is a new layout of the release 1.1 function that draws
-73.26 mW on the sign-off workload against release 1.1's 89.86 mW (18.5% less; the goal was at most
-80.8 mW), in the same die, core and pins. Run `release-5`, a `make signoff` from a clean checkout at commit
-56e8b2c with the lock beside it, empty build folder and HOME and 8 threads, gave SIGNOFF PASS (29 checks
-passed, the lock, the frozen footprint and the power goal among them), and every own check passed. The
-planned size of about 50,000 placed cells, from the requirements, is missed and stands in `signoff/pending`,
-and so does the starting utilization of the new netlist in the fixed outline. Run `release-6`, the same
-command at 28e7db9, gave SIGNOFF PASS again with the same final DEF and no layout stage after the command.
+**Status: release 3.0 is not signed off.** Release 3.0 is a new layout of the release 2.1 function in the outline
+that 54% starting utilization gives, 7.7% smaller than that of releases 1.0 to 2.1, with the same pins on
+the same edges in the same order (see Release 3.0). Run `release-8`, a `make -j2 signoff` from a clean clone at
+commit 43af169 with the lock beside it, empty build folder and HOME and 8 threads, gave SIGNOFF PASS (29
+checks passed, the lock, the frozen ports and pin order, the die area goal and the power goal among them),
+and every own check passed but one: the stream valid fall after `rst_core_n` is 447.2 ps on `down_tvalid`
+against 443.9 ps, so the run ended with exit 2, and the miss stands in `signoff/pending`. The planned
+size of about 50,000 placed cells, from the requirements, is missed and stands in `signoff/pending`.
 
-**Release 2.1: signed off.** Release 2.1 adds `CONTROL[3]`, a trace trigger on stream drops, as a
-metal-only ECO in 16 spare cells of release 2.0 (see Release 2.1). Run `release-7`, a `make signoff` from a
-clean clone with the lock beside it, gave SIGNOFF PASS for release 2.0 (29 checks) and for release 2.1 (29
-checks, 0 cells added, removed, moved or resized, base layers and clock tree kept, 41 nets rerouted), and
-every own check, both timing simulations and the tests of the new run on the 2.0 RTL passed (exit 0).
+Releases 2.0 and 2.1 stay signed off at their commits: run `release-5` gave SIGNOFF PASS for release 2.0 at
+56e8b2c, and run `rebuild-3`, `make signoff-release-2.1` at 6f8557f, gave SIGNOFF PASS for release 2.0
+(28 checks) and for release 2.1 (28 checks; no lock beside its worktree) with the final DEFs of run
+`release-7`, and passed every own check of both that had ended when this was written (see
+`runs/14_release_3_0.rst`).
 
 ## Targets and results
 
-Each figure is of release 2.0 and comes from run `release-5` (`runs/11_release_2_0.rst`) and the report or
+Each figure is of release 3.0 and comes from run `release-8` (`runs/14_release_3_0.rst`) and the report or
 check that the last column names. Timing is with extracted parasitics, 5% OCV and the specification's
-uncertainties. The figures of releases 1.0 and 1.1 are in `runs/08_release_1_0.rst` and
-`runs/09_release_1_1.rst`.
+uncertainties. The figures of release 2.0 are in `runs/11_release_2_0.rst`, and those of releases 1.0 and
+1.1 in `runs/08_release_1_0.rst` and `runs/09_release_1_1.rst`.
 
-| Target (specification) | Limit | Measured | Source in `release-5` |
+| Target (specification) | Limit | Measured | Source in `release-8` |
 |---|---|---|---|
 | Clock | 1.125 GHz (888.89 ps) at SS | met | sign-off `period_clk_core_ns`, `slack` |
-| Setup slack, both modes, SS, TT and FF | >= 0 | +60.9 ps (func, SS); +435.2 ps (scan_shift, SS) | sign-off `setup_slack_func_SS_ns`, `setup_slack_scan_shift_SS_ns` |
-| Hold slack, both modes, SS, TT and FF | >= 0 | +7.2 ps (FF), +14.2 ps (TT), +27.1 ps (SS) | sign-off `hold_slack_func_FF_ns`, `_TT_ns`, `_SS_ns` |
-| Power on the workload (release 2.0 goal) | <= 80.8 mW | 73.26 mW, of which 31.23 mW standard cells and clock tree (release 1.1: 89.86 and 47.85) | sign-off `power_mw`, `make power-split` |
-| clk_core insertion delay | <= 350 ps | 333.9 ps max, 315.7 ps mean (SS) | own clock report (`make checks`) |
-| rclk insertion delay | <= 350 ps | 122.3 ps max (SS) | own clock report |
-| clk_ctl insertion delay (from the clk_core port) | <= 420 ps | 313.5 ps max (SS) | own clock report |
-| Skew within each clock | <= 80 ps | clk_core 37.9 ps, clk_ctl 1.0 ps, rclks 13.1 ps (SS) | own clock report |
+| Setup slack, both modes, SS, TT and FF | >= 0 | +29.5 ps (func, SS), +165.0 (TT), +228.2 (FF); +452.0 ps (scan_shift, SS) | sign-off `setup_slack_*` |
+| Hold slack, both modes, SS, TT and FF | >= 0 | +2.3 ps (SS), +4.5 ps (TT), +2.9 ps (FF), in both modes, on the link from `scan_in[16]` | sign-off `hold_slack_*` |
+| Power on the workload (release 3.0 goal) | <= 74.7 mW (release 2.1 plus 2%) | 72.99 mW (release 2.1: 73.27) | sign-off `power_mw`, `make power-split` |
+| clk_core insertion delay | <= 350 ps | 329.5 ps max, 314.5 ps mean (SS) | own clock report (`make checks`) |
+| Port to the local gates' clock pins (specification's budget) | <= 290 ps | 287.6 ps (SS) | own clock report |
+| rclk insertion delay | <= 350 ps | 126.3 ps max (SS) | own clock report |
+| clk_ctl insertion delay (from the clk_core port) | <= 420 ps | 314.8 ps max (SS) | own clock report |
+| Skew within each clock | <= 80 ps | clk_core 26.7 ps, clk_ctl 1.4 ps, rclks 11.2 ps (SS) | own clock report |
 | clk_core registers behind the regional gates | >= 85% | 98.2% of 15,973 | own gated-share check |
 | Gate enables from the lane-map register | one cycle, <= 3 levels | 1 to 2 levels, and equal to the decode in every cycle of every run | own gate-enable check and gate-enable bench |
-| Local gate enables | timed in both modes | met, clock gating checks among the slack items | sign-off `slack` |
 | SLVT share of cells | <= 35% | 0% | own Vt-mix check |
-| Static IR drop per rail | <= 3% | 1.54%; an estimate, the macros have typical views only | sign-off `ir_drop_pct` |
-| Die, core and pins of release 1.1 | unchanged | ports, pins, pin order and outline equal to release 1.0's final DEF | sign-off `frozen` |
-| Die area, fixed at RTL freeze | 31,071 to 31,073 um2 | 31,072 um2 (214.704 x 144.72 um) | sign-off `die_area_um2` |
-| Utilization at placement start | 54% +/- 1 | 49.64% (missed, listed in `signoff/pending`) | own floorplan check (`make floorplan-check`) |
-| Stream valid fall after `rst_core_n` | <= 443.9 ps at SS | 431 ps (`down_tvalid`), 435 ps (`up_tvalid`) | own reset fall report (`make reset-fall`) |
-| Scan chains, at most 400 registers, shift simulation | all pass | 56 chains, longest 339, all shift | own scan shift simulation |
+| Static IR drop per rail | <= 3% | 1.50%; an estimate, the macros have typical views only | sign-off `ir_drop_pct` |
+| Ports and pin order of release 2.1 | unchanged | ports and pin order equal to release 2.1's final DEF, made at its commit (0 changes) | sign-off `frozen` |
+| Die area (release 3.0 goal inside the locked band of 27,800 to 29,450 um2) | 28,682.7 to 28,683.7 um2 | 28,683.2 um2 (206.28 x 139.05 um) | sign-off `die_area_um2`, `goals` |
+| Utilization at placement start | 54% +/- 1 | 54.00% | own floorplan check (`make floorplan-check`) |
+| Global route overflow | <= 9 tracks | 7 | flow, stage `5_1_global_route` |
+| Hold buffers (release 3.0 goal, half of release 2.0's 5,493) | <= 2,746 | 1,553 | `make hold-buffers` |
+| Stream valid fall after `rst_core_n` | <= 443.9 ps at SS | 447.2 ps (`down_tvalid`, missed, listed in `signoff/pending`), 422.7 ps (`up_tvalid`) | own reset fall report (`make reset-fall`) |
+| Scan chains, at most 400 registers, shift simulation | all pass | 56 chains, longest 339, all shift (17,886 registers, CONTROL[3] among them) | own scan shift simulation |
 | Four-state reset simulation, no unknown control output | pass | pass | own four-state simulation |
+| Timing simulations at SS and FF, port testbench runs included | pass | pass: the eight runs of the main bench (`drop_trigger` among them) and the three port runs, at SS and FF | `make timing-sim` |
 | Throughput on the 3+1 link | >= 159.5 Gb/s | 159.96 Gb/s (workload run) | sign-off `bench_link_gbps` |
 | Dropped words in the workload run | 0 | 0 | sign-off `bench_dropped_words` |
 | Steering latency, marker to first word | <= 6 core cycles | 4 (steering unit test) | unit test (`make check-units`) |
-| Coverage, lines and branches | >= 90% | 98.4%, 96.0% | sign-off `lines_percent`, `branches_percent` |
-| Mutants caught with the locked bench, all and control | >= 85%, >= 70% | 90% (27 of 30), 95% (19 of 20) | sign-off `mutants_percent`, `control_mutants_percent` |
-| Placed cells | about 50,000 in the requirements | 68,746 with 684 spare cells (missed, listed in `signoff/pending`) | sign-off `placed_cells` |
+| Coverage, lines and branches | >= 90% | 98.7%, 96.4% | sign-off `lines_percent`, `branches_percent` |
+| Mutants caught with the locked bench, all and control | >= 85%, >= 70% | 90% (27 of 30), 100% (20 of 20) | sign-off `mutants_percent`, `control_mutants_percent` |
+| Placed cells | about 50,000 in the requirements | 64,459 with 703 spare cells (missed, listed in `signoff/pending`) | sign-off `placed_cells` |
 
-The planned size cannot be reached: the RTL synthesizes to some 57,000 cells at the smallest histogram
+The planned size cannot be reached: the RTL synthesizes to some 57,600 cells at the smallest histogram
 size in range (`HIST_BINS` = 8), because the trace delay lines and error record tables were specified
 after the estimate. The specification's section Size and outline gives the size of each unit. No function
 was cut.
+
+## Release 3.0
+
+Release 3.0 is a new layout of the release 2.1 function, with the same pins on the same edges in the same
+order, in the outline that 54% starting utilization gives for its netlist. Releases 2.0 and 2.1 kept the
+outline of release 1.0 while the netlist shrank, so placement started at 49.64%. The ports, registers,
+testbench and timing at the ports are those of release 2.1, and `CONTROL[3]` is now an ordinary register
+of the RTL, on a scan chain. `make prove-release-2.1` proves the synthesized netlist equal to the synthesis
+of release 2.1's patched RTL, register by register (18,963 registers paired).
+
+| | Release 2.1 | Release 3.0 |
+|---|---|---|
+| Core (um) | 210.384 x 140.4 | 201.96 x 134.73 |
+| Die (um2) | 31,072 | 28,683.2 (7.7% less) |
+| Placement start | 49.64% | 54.00% |
+| Hold buffers | 5,493 | 1,553 |
+| Global route overflow (limit) | 7 (15) | 7 (9) |
+| Scan enable tree | 812 rebuffer cells | 486 cells |
+| Placed cells | 68,746 | 64,459 |
+| Power on the workload | 73.27 mW | 72.99 mW |
+
+What changed in the layout, each from a report of release 2.0 (`runs/12_hold_and_congestion.rst`) or of a
+3.0 trial (`runs/14_release_3_0.rst`):
+
+- The outline is computed once from the 3.0 netlist, with the height on the row grid at the pair nearest
+  54%, and fixed with the clock pin as inputs of the floorplan script and check (specification, Size and
+  outline).
+- The error counters' region is drawn at a 45% fill, because their multiplexer selects overflowed the
+  global route of release 2.0. The overflow limit is back at 9.
+- The scan chains are stitched a second time after the clock tree, keeping each leaf's registers together:
+  in release 2.0 every hold buffer on a scan link joined two leaves or local gate groups.
+- Hold repair pads only the ends below its margin. The ECO stage pads to 10 ps on its extraction, since
+  sign-off read single hold ends below the flow.
+- The scan enable and the core reset get one buffer for each region's loads, with the tree built inside the
+  region.
+- The last pad of a clock branch takes the size that brings the branch nearest its target, and a local gate
+  reached after the 290 ps budget moves up its tree in the ECO stage.
+
+`make hold-buffers` counts the hold buffers of a layout by stage, path, unit and cause. On release 2.0
+(run `release-7`) it gives 5,493, of which 3,474 serve scan inputs alone, and on release 3.0 (run
+`release-8`) 1,553, of which 285 serve scan inputs alone: 1,194 in the repair after the tree, 39 at global
+route and 320 in the ECO stage.
+
+The port testbench (`tb/falsterbo_lea_port_tb.sv`) sees the design at its ports only. Its runs place single
+stream drops of each kind to the cycle and read from the trace which drop froze the rings and when, and
+send two good markers in one window after a dropped candidate on every lane. They are an extra bench of the
+sign-off configuration, run in the timing simulations, and `make check-port-runs-mutants` shows the four
+drop mutants that passed `drop_trigger` and the survivor in lane 2's front end failing them.
+
+Closed in release 3.0: the starting utilization (54.00%, its pending row removed); the overflow limit back
+at 9; the hold buffers at 1,553 against the goal of 2,746; the scan enable and core reset trees planned by
+region and counted apart in the size table; the 290 ps budget to the local gates (287.6 ps); R6-1 and the
+lane 2 survivor, each with a run of the port testbench that its mutants fail, and `candidate_count != 0`
+caught by the sign-off draw in run `ci-9`; `CONTROL[3]` scanned (R6-3); the flow's shift-mode timing of the
+gated registers, with a check of the endpoint count; the records of the hold analysis and of the SPEF and
+GDS of two builds of one DEF, which differ only in their dates (`runs/14_release_3_0.rst`).
+
+Open in release 3.0:
+
+- The stream valid fall after `rst_core_n` is 447.2 ps on `down_tvalid` against 443.9 ps, so the own
+  checks of `release-8` failed on it and release 3.0 is not signed off. Both streams' paths reach the stream
+  reset synchronizer in 311.9 ps, and the down mask gate then drives 7.2 fF of wire to its output buffer
+  (`signoff/pending`). The path is planned by the same rules as in release 2.0, and no change to it was
+  tried for the new outline.
+- The placed size, 64,459 cells against about 50,000, stays in `signoff/pending`.
+- Three mutants of the sign-off draw survive, as in release 2.0: the records' `write_valid` and the stream's
+  `discarding` stuck at 1, which `make prove-survivors` proves equal to the design, and lane 3's
+  `flush_active` stuck at 1, which the own gate-enable bench catches (`make check-gate-bench-bad`).
+- Setup slack is +29.5 ps against +60.9 ps in release 2.0, and hold +2.3 ps against +7.2 ps.
+- Power and IR drop are estimates, because the SRAM macros have typical views only and no layout.
 
 ## Release 2.1
 
@@ -119,9 +192,12 @@ Targets of release 2.1 where they differ from release 2.0, or are its own (sign-
 | The new run on the release 2.0 RTL | fails at read-back and trigger | 46 errors, 2 read-back and 7 freeze checks among them; the twelve locked runs pass | `make eco-tests-on-base` |
 | The new run on the 2.1 RTL, and a mutant of the new logic | pass; fail | pass; 5 errors | `make eco-new-run`, `make eco-new-run-mutant` |
 
-Release 2.0 is the main sources: `make signoff` builds it, signs it off with `signoff/falsterbo_lea.toml`
-and then builds and signs off 2.1 on it (`make signoff-eco`), so 2.0 is rebuilt by the same command. The
-hand-off views of 2.1 are in `build/eco/views`.
+Release 2.1 is commit 6f8557f, whose `make signoff` builds release 2.0 from its sources, signs it off with
+its own configuration and then builds and signs off 2.1 on it (`make signoff-eco`). From this checkout,
+`make signoff-release-2.1` does that in a worktree of its own at that commit, and
+`make signoff-release-2.0` signs off release 2.0 at 56e8b2c. Run `release-7` started at 55eccff and its
+checkout moved to 4b3062e while it ran; run `rebuild-3` (`make signoff-release-2.1` at 6f8557f) is the record
+of release 2.1 at a single commit (`runs/14_release_3_0.rst`).
 
 Closed in release 2.1: the feature; the make rule that built the layout a second time after the sign-off
 command (runs `release-5` and `release-6`, `runs/13_release_2_1.rst`); the clock budget text for the local
@@ -299,16 +375,21 @@ The test command, which `.ci/run` calls after installing what it needs:
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the flow
 through global placement, which fails on an unconstrained endpoint, an unmatched constraint, an illegal
 macro or a loose supply, equivalence of that netlist with the RTL, the early sign-off on the placed DEF,
-and the floorplan and scan target check.
+the floorplan and scan target check, and the drop trigger and port testbench runs with their mutants.
 
     make signoff
 
-builds the design from a clean checkout to GDS and every view, and release 1.0's final DEF for the frozen
-footprint (`make frozen-start`), runs the sign-off command and the own checks on it. The own checks include the timing simulations (`timing-sim`), the reset fall report
-(`reset-fall`), the gate-enable bench (`check-gate-bench`) and the unit benches. Other targets: `synth`,
+builds the design from a clean checkout to GDS and every view, and release 2.1's final DEF for the frozen
+ports and pin order (`make frozen-start`, at the release 2.1 commit), runs the sign-off command and the own
+checks on it. The own checks include the timing simulations (`timing-sim`), the reset fall report
+(`reset-fall`), the gate-enable bench (`check-gate-bench`), the drop trigger and port testbench runs with
+their mutants (`check-drop-trigger`, `check-port-runs`, `check-port-runs-mutants`), the unit benches, the
+proof against release 2.1 (`prove-release-2.1`) and the hold buffer count (`hold-buffers`). Other targets: `synth`,
 `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views`, `final-picture`, `unit-sizes`,
-`model-compare`, `checks`, `power-split` (the sign-off power by unit and class), `prove-survivors` (proofs
-of the surviving mutants), `signoff-release-1.0` and `signoff-release-1.1`, and the ECO stage's targets
+`model-compare`, `checks`, `power-split` (the sign-off power by unit and class, against release 2.1 once
+`make signoff-release-2.1` has run), `prove-survivors` (proofs
+of the surviving mutants), `signoff-release-1.0`, `signoff-release-1.1`, `signoff-release-2.0` and
+`signoff-release-2.1`, and the ECO stage's targets
 (`eco-source`, `eco-layout`, `signoff-eco` and the rest in `flow/eco.mk`), which do nothing while `eco/`
 holds no patch. `build/` may be a link to a cache folder; every result rebuilds from committed files.
 
@@ -331,8 +412,9 @@ runs are listed in `tools/README.rst`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 51cd3f1. The outline that 54% starting utilization gives, with every flop
-counted at its scan twin's area and a 1.5:1 core, is a core of 210.384 x 140.4 um (29,538 um2) in a die
-of 214.704 x 144.72 um (31,072 um2). After the freeze an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
-
+The RTL of release 1.0 was frozen at commit 51cd3f1 with a core of 210.384 x 140.4 um in a die of 214.704
+x 144.72 um (31,072 um2), which releases 1.1, 2.0 and 2.1 keep. The RTL of release 3.0 is that of release
+2.1, and it was frozen with its own outline: a core of 201.96 x 134.73 um (27,209.6 um2) in a die of
+206.28 x 139.05 um (28,683.2 um2), 54.0% at the start of placement with every flop counted at its scan
+twin's area. After the freeze an RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
