@@ -165,13 +165,38 @@ and FF: eight runs of the main bench, ``drop_trigger`` among them, and the three
 Both paths take 311.9 ps from the port to the stream reset synchronizer at the east edge (y = 61 um), over
 the port's buffer and the five planned buffers. The down mask gate, a ``NOR2x2``, then drives 7.2 fF of wire
 to its output buffer in 47.9 ps, where the up one drives 1.0 fF in 29.2 ps. The miss is listed in
-``signoff/pending``; no change to the stream reset path was tried in the new outline.
+``signoff/pending``; two later attempts are below.
 
 The proof against the synthesis of release 2.1 passed, and its bad copy was found different. ``make
 hold-buffers`` counted 1,553 hold buffers (1,194, 39 and 320 by stage), 285 of them on scan inputs alone
 against 3,474 in release 2.0, and 1,268 on functional paths, 821 of those on SRAM inputs alone. The hashes of
 the signed files were equal before the command and after the own checks. ``make signoff`` ended at 02:47,
 after 165 minutes, with exit 2, on the stream valid fall alone.
+
+Attempts at the stream valid fall
+---------------------------------
+
+Two layouts after ``release-8`` changed the planned stream reset path in the working tree, and neither was
+committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change to the planned path
+     - Result
+   * - route-17
+     - a planned buffer of the path's size at the ``rst_core_n`` port, in place of the repair's ``BUFx4f``
+     - final; ``down_tvalid`` falls at 445.5 ps (``up_tvalid`` 416 ps): 303.8 ps to the synchronizer, 8 ps
+       better, but the down mask gate took 52.3 ps on 8.2 fF; setup +57.1 ps and hold +8.2 ps in the flow,
+       1,568 hold buffers
+   * - route-18
+     - as route-17, and the two mask gates placed beside their port buffers
+     - stopped at global route with an overflow of 10 tracks, over the limit of 9
+
+The overflow of the 3.0 layouts ranged from 5 to 10 tracks with changes far from the counters, so the limit
+of 9, which ``release-8`` meets with 7, has little margin. The target stays in ``signoff/pending`` after these
+two attempts.
 
 Release 2.1 at its commit, rebuild-3
 ------------------------------------

@@ -618,3 +618,27 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - 64,459
      - 28,683 (die)
      - ``14_release_3_0.rst``
+   * - route-17
+     - working tree of 55ae267, not committed
+     - 8
+     - final; a planned buffer at the ``rst_core_n`` port; stream valid fall 445.5 ps (bound 443.9), 1,568 hold buffers
+     - +57.1 (flow)
+     - 0
+     - +8.2 (flow)
+     - 6
+     - 0
+     - \-
+     - 28,683 (die)
+     - ``14_release_3_0.rst``
+   * - route-18
+     - working tree of 55ae267, not committed
+     - 8
+     - global route, stopped: as route-17 with the mask gates beside their port buffers; overflow 10 over the limit of 9
+     - +48.0 (flow, before repair)
+     - \-
+     - \-
+     - 10
+     - \-
+     - \-
+     - 28,683 (die)
+     - ``14_release_3_0.rst``

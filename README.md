@@ -137,8 +137,9 @@ Open in release 3.0:
 - The stream valid fall after `rst_core_n` is 447.2 ps on `down_tvalid` against 443.9 ps, so the own
   checks of `release-8` failed on it and release 3.0 is not signed off. Both streams' paths reach the stream
   reset synchronizer in 311.9 ps, and the down mask gate then drives 7.2 fF of wire to its output buffer
-  (`signoff/pending`). The path is planned by the same rules as in release 2.0, and no change to it was
-  tried for the new outline.
+  (`signoff/pending`). Two changes to the planned path were tried after the run and not committed: a
+  planned buffer at the port gave 445.5 ps (route-17), and placing the mask gates beside their port buffers
+  as well overflowed the global route (route-18).
 - The placed size, 64,459 cells against about 50,000, stays in `signoff/pending`.
 - Three mutants of the sign-off draw survive, as in release 2.0: the records' `write_valid` and the stream's
   `discarding` stuck at 1, which `make prove-survivors` proves equal to the design, and lane 3's
