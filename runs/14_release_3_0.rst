@@ -210,10 +210,11 @@ start of its frozen check::
     SIGNOFF PASS falsterbo_lea: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS falsterbo_lea-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-Its own checks on release 2.0 (scan shift, clock reports, four-state, gated share, gate enables, Vt mix,
-views, unit benches, gate-enable bench, timing simulations at SS and FF, reset fall) and on release 2.1 up to
-its timing simulations passed. Its last step, the patched bench on the 2.0 RTL (``make eco-tests-on-base``),
-was still running when this record was written, so the run's exit status is not recorded here.
+Its own checks on release 2.0 and on release 2.1 passed (scan shift, clock reports, four-state, gated share,
+gate enables, Vt mix, views, unit benches, gate-enable bench, timing simulations at SS and FF, reset fall, and
+for 2.1 the patched bench on the 2.0 RTL), the hashes of the signed files of both were equal before the
+command and after the own checks, and the run ended with exit 0 after 323 minutes on a machine shared with
+the layouts and sign-off of release 3.0.
 
 SPEF and GDS of one final DEF
 -----------------------------

@@ -597,7 +597,7 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
    * - rebuild-3
      - 9bbaa7e (release 2.1 at 6f8557f)
      - 8
-     - ``make signoff-release-2.1``: SIGNOFF PASS for release 2.0 (28) and release 2.1 (28) at 6f8557f, lock not compared in the worktree; final DEFs equal to release-7's; own checks of both releases passed up to the tests on the 2.0 RTL, which were running when this row was written
+     - ``make signoff-release-2.1``: SIGNOFF PASS for release 2.0 (28) and release 2.1 (28) at 6f8557f, lock not compared in the worktree; final DEFs equal to release-7's; every own check of both releases passed, exit 0, 323 min
      - +60.9
      - 0
      - +7.2

@@ -30,8 +30,7 @@ size of about 50,000 placed cells, from the requirements, is missed and stands i
 Releases 2.0 and 2.1 stay signed off at their commits: run `release-5` gave SIGNOFF PASS for release 2.0 at
 56e8b2c, and run `rebuild-3`, `make signoff-release-2.1` at 6f8557f, gave SIGNOFF PASS for release 2.0
 (28 checks) and for release 2.1 (28 checks; no lock beside its worktree) with the final DEFs of run
-`release-7`, and passed every own check of both that had ended when this was written (see
-`runs/14_release_3_0.rst`).
+`release-7`, every own check of both passed, and it ended with exit 0 (`runs/14_release_3_0.rst`).
 
 ## Targets and results
 
