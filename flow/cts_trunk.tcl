@@ -164,23 +164,27 @@ set port_box [$reset_port getBBox]
 set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 
-# north from the port to the height of the synchronizer, then east to it
+# North from the port to the height of the synchronizer, then east to it, in legs of equal length. The first
+# buffer stands at the port, inside the core by the root depth, so that no repair buffer of the port's drive
+# stands on the path (left to repair, a BUFx4f there took 43.6 ps in run release-8), and the last one drives
+# the synchronizer's pins over the last leg itself, since a buffer beside them only adds its own delay.
 set leg_up [expr {abs($target_y - $port_y)}]
 set length [expr {$leg_up + abs($target_x - $port_x)}]
 set count [expr {max(1, int(ceil($length / $::env(STREAM_RESET_STEP))))}]
-set next [add_buffer $::env(STREAM_RESET_CELL) [lmap iterm $reset_pins { pin_name $iterm }] \
-  [list $target_x $target_y] stream_reset_path]
-lappend planned $next
-for {set step [expr {$count - 1}]} {$step >= 1} {incr step -1} {
+set loads [lmap iterm $reset_pins { pin_name $iterm }]
+for {set step [expr {$count - 1}]} {$step >= 0} {incr step -1} {
   set distance [expr {$length * $step / $count}]
-  if {$distance <= $leg_up} {
+  if {$step == 0} {
+    set location [list $port_x [expr {$port_y + ($target_y < $port_y ? -$::env(CLOCK_ROOT_DEPTH) : $::env(CLOCK_ROOT_DEPTH))}]]
+  } elseif {$distance <= $leg_up} {
     set location [list $port_x [expr {$port_y + ($target_y < $port_y ? -$distance : $distance)}]]
   } else {
     set rest [expr {$distance - $leg_up}]
     set location [list [expr {$port_x + ($target_x < $port_x ? -$rest : $rest)}] $target_y]
   }
-  set next [add_buffer $::env(STREAM_RESET_CELL) [pin_name [$next findITerm A]] $location stream_reset_path]
+  set next [add_buffer $::env(STREAM_RESET_CELL) $loads $location stream_reset_path]
   lappend planned $next
+  set loads [pin_name [$next findITerm A]]
 }
 # the path's nets keep their planned buffers through repair
 foreach inst $planned {

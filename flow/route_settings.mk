@@ -16,8 +16,12 @@ CLOCK_TRUNK_LAYERS = M6-M7
 # planned path from the core reset port to the stream valid masks' own reset synchronizer
 STREAM_RESET_PORT = rst_core_n
 STREAM_RESET_SYNC = u_stream_reset.*
-STREAM_RESET_CELL = BUFx12_ASAP7_75t_L
-STREAM_RESET_STEP = 60
+# The legs are as long as the step or shorter. A leg of length L at 0.19 fF and 20 ohm per um on M4 adds
+# about 0.31 ps/fF x 0.19 L to the BUFx16f's 25 ps, and 0.0015 L^2 + 0.03 L ps of wire: over the 258 um to
+# the east edge, three legs of 86 um come to some 125 ps, two of 129 um to as much with slower edges, where
+# six BUFx12 legs of 43 um took 223 ps, 33 ps each at 5 to 9 fF (route-17).
+STREAM_RESET_CELL = BUFx16f_ASAP7_75t_L
+STREAM_RESET_STEP = 90
 STREAM_RESET_SIZES = INV*:4 NOR2*:2 NAND2*:2 AND2*:4 OR2*:4
 
 # Tree estimates take M5, on which most of the tree is routed, rather than the platform's mean clock wire.
