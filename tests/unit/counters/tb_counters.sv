@@ -129,6 +129,10 @@ module tb_counters;
 
   logic        trigger_on_uncorrectable;
   logic        trigger_on_transition;
+  logic        trigger_on_drop;
+  // No stream drops in this bench: the drop trigger is judged by the drop_trigger run of the main bench
+  // and by the port testbench runs.
+  logic [1:0]  drop_event = 2'b00;
   logic [10:0] window_length;
   logic        clear_drop_counters;
   logic        clear_lane_map;
@@ -178,6 +182,7 @@ module tb_counters;
     .hold_all                 (hold_all),
     .trigger_on_uncorrectable (trigger_on_uncorrectable),
     .trigger_on_transition    (trigger_on_transition),
+    .trigger_on_drop          (trigger_on_drop),
     .window_length            (window_length),
     .clear_drop_counters      (clear_drop_counters),
     .clear_lane_map           (clear_lane_map),
@@ -249,6 +254,8 @@ module tb_counters;
     .res_first_serial         (res_first_serial),
     .trigger_on_uncorrectable (trigger_on_uncorrectable),
     .trigger_on_transition    (trigger_on_transition),
+    .trigger_on_drop          (trigger_on_drop),
+    .drop_event               (drop_event),
     .access_request           (trace_request),
     .access_write             (access_write),
     .access_address           (access_address),
@@ -848,6 +855,8 @@ module tb_counters;
     expect_read(16'h0100 + 16'(4 * HIST_BINS), 32'h0, "bin past HIST_BINS");
     axi_write(ADDR_CONTROL, 32'h0000_0006);
     expect_read(ADDR_CONTROL, 32'h6, "CONTROL");
+    axi_write(ADDR_CONTROL, 32'h0000_000E);
+    expect_read(ADDR_CONTROL, 32'hE, "CONTROL with the drop trigger bit");
     axi_write(ADDR_CONTROL, 32'h0000_0000);
     axi_write(ADDR_WINDOW, 32'h0000_0234, 4'b0001);
     expect_read(ADDR_WINDOW, 32'h0000_0434, "WINDOW byte 0 only");
