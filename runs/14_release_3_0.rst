@@ -153,9 +153,13 @@ The own checks after the command: the scan shift simulation passed on all 56 cha
 ``CONTROL[3]`` on chain 8 of ``clk_ctl``); the clock reports at SS, TT and FF passed (insertion at most 94%,
 69% and 55% of the limits, skew at most 27, 18 and 19 ps); the four-state reset simulation, the gated share
 (98.2% of 15,973), the gate enables (at most 2 levels), the Vt mix (0% SLVT of 64,459 cells), the view check,
-the unit benches, the gate-enable bench with its bad input, the drop trigger run with its mutant and the port
-testbench runs with their five mutants passed, and so did the timing simulations on the hand-off netlist at SS
-and FF: eight runs of the main bench, ``drop_trigger`` among them, and the three port runs. The stream valid fall failed::
+the stream unit benches, the gate-enable bench with its bad input, the drop trigger run with its mutant and the
+port testbench runs with their five mutants passed, and so did the timing simulations on the hand-off netlist
+at SS and FF: eight runs of the main bench, ``drop_trigger`` among them, and the three port runs. Two own
+checks failed. The counters unit bench timed out (``check-units``): since 442d5de it left the drop trigger
+ports of the register block and the trigger open, so the trigger's freeze request was unknown. This record
+first gave the unit benches as passed, which the run's log does not bear out; the bench is mended in 82311fa
+(see run ``release-10``). The stream valid fall failed::
 
     port         output            fall_ns   bound_ns
     rst_core_n   down_tvalid         0.447      0.444
@@ -171,13 +175,13 @@ The proof against the synthesis of release 2.1 passed, and its bad copy was foun
 hold-buffers`` counted 1,553 hold buffers (1,194, 39 and 320 by stage), 285 of them on scan inputs alone
 against 3,474 in release 2.0, and 1,268 on functional paths, 821 of those on SRAM inputs alone. The hashes of
 the signed files were equal before the command and after the own checks. ``make signoff`` ended at 02:47,
-after 165 minutes, with exit 2, on the stream valid fall alone.
+after 165 minutes, with exit 2, on the stream valid fall and the counters unit bench.
 
 Attempts at the stream valid fall
 ---------------------------------
 
-Two layouts after ``release-8`` changed the planned stream reset path in the working tree, and neither was
-committed:
+Three layouts after ``release-8`` changed the planned stream reset path in the working tree. The first two
+were not committed; the third is dc4c9a6:
 
 .. list-table::
    :header-rows: 1
@@ -193,10 +197,113 @@ committed:
    * - route-18
      - as route-17, and the two mask gates placed beside their port buffers
      - stopped at global route with an overflow of 10 tracks, over the limit of 9
+   * - route-19
+     - three ``BUFx16f`` legs of up to 90 um from a buffer at the port, the last driving the synchronizer's
+       pins itself, in place of six ``BUFx12`` legs of up to 60 um and a buffer beside the synchronizer
+     - final; ``down_tvalid`` falls at 351.1 ps (``up_tvalid`` 321 ps): 133.0 ps to the synchronizer's set
+       pin; overflow 8; setup +67.0 ps and hold +8.9 ps in the flow; 1,573 hold buffers
+
+Route-17's report showed where the time went: each ``BUFx12`` leg of 43 um cost 33 to 38 ps, almost all of
+it the cell's own delay at 5 to 9 fF, and 4 ps or less of wire. With the platform's M4 figures (20 ohm and
+0.19 fF per um), a ``BUFx16f`` whose delay rises about 0.31 ps per fF from 25 ps, and the wire's distributed
+delay, the 258 um from the port to the synchronizer cost least in two or three legs (some 125 ps), and three
+keep the edges faster. Route-19 reached the set pin at 133.0 ps, 170.8 ps earlier than route-17; the mask
+gates are unchanged (the down one 50.4 ps on 8.5 fF). The mask gates were not moved, since route-18 did that
+and overflowed.
 
 The overflow of the 3.0 layouts ranged from 5 to 10 tracks with changes far from the counters, so the limit
-of 9, which ``release-8`` meets with 7, has little margin. The target stays in ``signoff/pending`` after these
-two attempts.
+of 9, which ``release-8`` meets with 7 and route-19 with 8, has little margin.
+
+Sign-off run release-9
+----------------------
+
+``make -j2 signoff`` in a clean clone at dc4c9a6 (the stream reset path of route-19), with the lock beside
+it, an empty build folder and HOME and 8 threads, started at 05:06 and ended at 07:42 with exit 2. The final
+DEF is byte for byte route-19's. The sign-off command::
+
+    figures: bench_link_gbps=159.96 bench_dropped_words=0 synth_cells=57641 die_area_um2=28683 core_area_um2=27210
+      cell_area_um2=11671 wire_length_um=5.0354e+05 power_mw=72.869 period_ns=0.88889 setup_slack_ns=0.064053
+      hold_slack_ns=0.004647 timed_endpoints=75426 exceptions=8 excepted_endpoints=684 max_delays_ns=0.88889
+    SIGNOFF PASS falsterbo_lea: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (``release-8``)
+     - Release 3.0 (``release-9``)
+   * - Placed cells
+     - 64,459
+     - 64,440
+   * - Hold buffers (tree, global route, ECO)
+     - 1,553 (1,194, 39, 320)
+     - 1,573 (1,250, 25, 298)
+   * - Overflow at global route (limit)
+     - 7 (9)
+     - 8 (9)
+   * - Setup, func SS (ps)
+     - +29.5
+     - +64.1
+   * - Hold, worst of SS, TT, FF (ps)
+     - +2.3
+     - +4.6 (FF; +16.5 SS, +16.6 TT)
+   * - clk_core insertion, skew (SS, ps)
+     - 329.5, 26.7
+     - 328.9, 29.1
+   * - Port to the local gates (SS, ps)
+     - 287.6
+     - 281.7
+   * - Stream valid fall, down and up (SS, ps)
+     - 447.2, 422.7
+     - 351.1, 321
+   * - Power (mW)
+     - 72.99
+     - 72.87
+   * - IR drop
+     - 1.50%
+     - 1.50%
+
+The worst setup path runs from ``u_trace.g_lane[3].u_lane.base_serial[0]`` to
+``u_trace.g_lane[3].u_lane.record_accept`` (+64.1 ps, func, SS). The worst hold end is
+``u_trace.g_lane[1].u_lane.in_base[1]`` from ``g_lane[1].u_fifo.u_read_side.serial_base[1]``, +4.6 ps at FF
+in both modes. The layout differs from release-8's from the trunk stage on, since the planned buffers change
+the netlist that the tree and the repairs start from; why the setup slack came back to about that of route-14
+was not analysed.
+
+Own checks that passed: the stream valid fall (0 of 12 falls over their bound), the scan shift simulation (56
+chains, 17,886 registers), the clock reports at SS, TT and FF (insertion at most 94%, 69% and 55% of the
+limits, skew at most 29, 21 and 22 ps), the four-state reset simulation, the gated share (98.2% of 15,973), the
+gate enables (at most 2 levels), the Vt mix (0% SLVT of 64,440 cells), the view check, the stream unit
+benches, the gate-enable bench with its bad input, the drop trigger run with its mutant, the port runs on the
+RTL with their five mutants, the eight runs of the main bench in the timing simulations at SS and FF, the
+proof against release 2.1 and its bad copy, and ``make hold-buffers`` (1,573, 251 of them on scan inputs
+alone). The hashes of the signed files were equal before the command and after the own checks.
+
+Three own checks failed:
+
+- ``check-units``: the counters unit bench timed out, as in ``release-8``, for the cause given there; it is
+  mended in 82311fa.
+- ``timing-sim-SS`` and ``timing-sim-FF``: the port run ``drop_cycle`` failed in the timing simulations of the
+  hand-off netlist, with 1 error at SS and 2 at FF, while ``drop_cycle_turned`` and ``marker_pair`` passed,
+  and all three pass on the RTL::
+
+    SS drop_cycle: FAIL ... 1692 timing check violations (98 at the start or after 2 reset assertions, 0 elsewhere)
+      [12706000] ERROR up: error event of codeword #248 in cycle 13600, the calibrated schedule gives 13601
+    FF drop_cycle: FAIL ... 1314 timing check violations (110 at the start or after 2 reset assertions, 0 elsewhere)
+      [8092000] ERROR up: error event of codeword #156 in cycle 8627, the calibrated schedule gives 8626
+      [8144000] ERROR episode 3: up cut beat of codeword #157, 128 cycles ahead of the down window: first drop
+        with CONTROL[3] set: cut beat of codeword #157 in cycle 8624, planned for cycle 8628
+
+The port bench predicts each codeword's arrival from one calibration frame moved by whole frames, which
+holds to the cycle when the clocks repeat every frame, as the frame-locked cases make them. Read from the
+timing check report of the SS run: the 1,583 violations after its first 100 ns all lie on the first stages
+of the FIFO pointer and status synchronizers (885 write pointer, 477 read pointer, 221 status), on all four
+lanes and in every microsecond of the run, short by 1 to 17 ps in the stretch read. Which gray-code bit changes at a write differs from frame to frame, and each bit has
+its own wire delay, so a pointer change that lands in a sampling window is taken in one cycle in one frame
+and in the next in another: the schedule shifts by a cycle where the bench expects none. The RTL has no
+such delays, and release-8's delays put no pointer change in a window. This reading was not confirmed by a
+simulation with the pointer delays changed. The runs stay in the timing simulations as a listed miss
+(``signoff/pending``), and release 3.0 is not signed off by ``make signoff``.
 
 Release 2.1 at its commit, rebuild-3
 ------------------------------------

@@ -609,7 +609,7 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
    * - release-8
      - 43af169
      - 8
-     - ``make -j2 signoff`` in a clean clone with the lock beside it, empty build folder and HOME: SIGNOFF PASS for release 3.0 (29, frozen ports and pin order, die area and power goals); every own check passed but the stream valid fall (447.2 ps against 443.9 ps), exit 2, 165 min; 1,553 hold buffers
+     - ``make -j2 signoff`` in a clean clone with the lock beside it, empty build folder and HOME: SIGNOFF PASS for release 3.0 (29, frozen ports and pin order, die area and power goals); every own check passed but the stream valid fall (447.2 ps against 443.9 ps) and the counters unit bench (timed out), exit 2, 165 min; 1,553 hold buffers
      - +29.5
      - 0
      - +2.3
@@ -640,5 +640,29 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - 10
      - \-
      - \-
+     - 28,683 (die)
+     - ``14_release_3_0.rst``
+   * - route-19
+     - working tree of 38d8d40, committed as dc4c9a6
+     - 8
+     - final; the stream reset path in three ``BUFx16f`` legs of up to 90 um from a buffer at the ``rst_core_n`` port; stream valid fall 351.1 ps (bound 443.9), 1,573 hold buffers
+     - +67.0 (flow)
+     - 0
+     - +8.9 (flow)
+     - 8
+     - 0
+     - 64,440
+     - 28,683 (die)
+     - ``14_release_3_0.rst``
+   * - release-9
+     - dc4c9a6
+     - 8
+     - ``make -j2 signoff`` in a clean clone with the lock beside it, empty build folder and HOME: SIGNOFF PASS for release 3.0 (29, frozen ports and pin order, die area and power goals); stream valid fall 351.1 ps; own checks failed: the counters unit bench (timed out) and the port run ``drop_cycle`` in the timing simulations at SS and FF; exit 2, 156 min; 1,573 hold buffers
+     - +64.1
+     - 0
+     - +4.6
+     - 8
+     - 0
+     - 64,440
      - 28,683 (die)
      - ``14_release_3_0.rst``

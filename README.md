@@ -10,7 +10,7 @@ transition behind an AXI4-Lite register port.
 
 ![Final layout](doc/images/layout.png)
 
-The picture is the final layout of release 3.0 (run `release-8`), drawn by `make final-picture` with each
+The picture is the final layout of release 3.0 (run `release-9`), drawn by `make final-picture` with each
 unit in its own colour: lane front ends and the FIFO column in the west, the lane map and the seven
 regional gates at the clock root in the north-west, the reassembly and locators of both directions in the
 north-east, the counters across the middle, the trace SRAMs and their logic in the south, the stream
@@ -20,12 +20,15 @@ regional gates are drawn over it, and `doc/images/clock_structure.png` shows the
 
 **Status: release 3.0 is not signed off.** Release 3.0 is a new layout of the release 2.1 function in the outline
 that 54% starting utilization gives, 7.7% smaller than that of releases 1.0 to 2.1, with the same pins on
-the same edges in the same order (see Release 3.0). Run `release-8`, a `make -j2 signoff` from a clean clone at
-commit 43af169 with the lock beside it, empty build folder and HOME and 8 threads, gave SIGNOFF PASS (29
+the same edges in the same order (see Release 3.0). Run `release-9`, a `make -j2 signoff` from a clean clone at
+commit dc4c9a6 with the lock beside it, empty build folder and HOME and 8 threads, gave SIGNOFF PASS (29
 checks passed, the lock, the frozen ports and pin order, the die area goal and the power goal among them),
-and every own check passed but one: the stream valid fall after `rst_core_n` is 447.2 ps on `down_tvalid`
-against 443.9 ps, so the run ended with exit 2, and the miss stands in `signoff/pending`. The planned
-size of about 50,000 placed cells, from the requirements, is missed and stands in `signoff/pending`.
+and the stream valid fall that run `release-8` missed is met (351.1 ps against 443.9 ps). Three own checks
+failed, so the run ended with exit 2: the counters unit bench (open ports of the drop trigger since release
+2.1 was taken in, also failing in `release-8`; mended in 82311fa) and the port run `drop_cycle` in the timing
+simulations at SS and at FF, which predicts arrivals to the cycle across the lanes' asynchronous crossings
+(listed in `signoff/pending`). The planned size of about 50,000 placed cells, from the requirements, is
+missed and stands in `signoff/pending`.
 
 Releases 2.0 and 2.1 stay signed off at their commits: run `release-5` gave SIGNOFF PASS for release 2.0 at
 56e8b2c, and run `rebuild-3`, `make signoff-release-2.1` at 6f8557f, gave SIGNOFF PASS for release 2.0
@@ -34,22 +37,22 @@ Releases 2.0 and 2.1 stay signed off at their commits: run `release-5` gave SIGN
 
 ## Targets and results
 
-Each figure is of release 3.0 and comes from run `release-8` (`runs/14_release_3_0.rst`) and the report or
+Each figure is of release 3.0 and comes from run `release-9` (`runs/14_release_3_0.rst`) and the report or
 check that the last column names. Timing is with extracted parasitics, 5% OCV and the specification's
 uncertainties. The figures of release 2.0 are in `runs/11_release_2_0.rst`, and those of releases 1.0 and
 1.1 in `runs/08_release_1_0.rst` and `runs/09_release_1_1.rst`.
 
-| Target (specification) | Limit | Measured | Source in `release-8` |
+| Target (specification) | Limit | Measured | Source in `release-9` |
 |---|---|---|---|
 | Clock | 1.125 GHz (888.89 ps) at SS | met | sign-off `period_clk_core_ns`, `slack` |
-| Setup slack, both modes, SS, TT and FF | >= 0 | +29.5 ps (func, SS), +165.0 (TT), +228.2 (FF); +452.0 ps (scan_shift, SS) | sign-off `setup_slack_*` |
-| Hold slack, both modes, SS, TT and FF | >= 0 | +2.3 ps (SS), +4.5 ps (TT), +2.9 ps (FF), in both modes, on the link from `scan_in[16]` | sign-off `hold_slack_*` |
-| Power on the workload (release 3.0 goal) | <= 74.7 mW (release 2.1 plus 2%) | 72.99 mW (release 2.1: 73.27) | sign-off `power_mw`, `make power-split` |
-| clk_core insertion delay | <= 350 ps | 329.5 ps max, 314.5 ps mean (SS) | own clock report (`make checks`) |
-| Port to the local gates' clock pins (specification's budget) | <= 290 ps | 287.6 ps (SS) | own clock report |
-| rclk insertion delay | <= 350 ps | 126.3 ps max (SS) | own clock report |
-| clk_ctl insertion delay (from the clk_core port) | <= 420 ps | 314.8 ps max (SS) | own clock report |
-| Skew within each clock | <= 80 ps | clk_core 26.7 ps, clk_ctl 1.4 ps, rclks 11.2 ps (SS) | own clock report |
+| Setup slack, both modes, SS, TT and FF | >= 0 | +64.1 ps (func, SS), +182.3 (TT), +236.9 (FF); +438.4 ps (scan_shift, SS) | sign-off `setup_slack_*` |
+| Hold slack, both modes, SS, TT and FF | >= 0 | +16.5 ps (SS), +16.6 ps (TT), +4.6 ps (FF), in both modes; at FF from `serial_base[1]` of lane 1's FIFO read side to the trace | sign-off `hold_slack_*` |
+| Power on the workload (release 3.0 goal) | <= 74.7 mW (release 2.1 plus 2%) | 72.87 mW (release 2.1: 73.27) | sign-off `power_mw` |
+| clk_core insertion delay | <= 350 ps | 328.9 ps max, 310.3 ps mean (SS) | own clock report (`make checks`) |
+| Port to the local gates' clock pins (specification's budget) | <= 290 ps | 281.7 ps (SS) | own clock report |
+| rclk insertion delay | <= 350 ps | 126.7 ps max (SS) | own clock report |
+| clk_ctl insertion delay (from the clk_core port) | <= 420 ps | 310.2 ps max (SS) | own clock report |
+| Skew within each clock | <= 80 ps | clk_core 29.1 ps, clk_ctl 2.0 ps, rclks 8.4 ps (SS) | own clock report |
 | clk_core registers behind the regional gates | >= 85% | 98.2% of 15,973 | own gated-share check |
 | Gate enables from the lane-map register | one cycle, <= 3 levels | 1 to 2 levels, and equal to the decode in every cycle of every run | own gate-enable check and gate-enable bench |
 | SLVT share of cells | <= 35% | 0% | own Vt-mix check |
@@ -57,18 +60,18 @@ uncertainties. The figures of release 2.0 are in `runs/11_release_2_0.rst`, and 
 | Ports and pin order of release 2.1 | unchanged | ports and pin order equal to release 2.1's final DEF, made at its commit (0 changes) | sign-off `frozen` |
 | Die area (release 3.0 goal inside the locked band of 27,800 to 29,450 um2) | 28,682.7 to 28,683.7 um2 | 28,683.2 um2 (206.28 x 139.05 um) | sign-off `die_area_um2`, `goals` |
 | Utilization at placement start | 54% +/- 1 | 54.00% | own floorplan check (`make floorplan-check`) |
-| Global route overflow | <= 9 tracks | 7 | flow, stage `5_1_global_route` |
-| Hold buffers (release 3.0 goal, half of release 2.0's 5,493) | <= 2,746 | 1,553 | `make hold-buffers` |
-| Stream valid fall after `rst_core_n` | <= 443.9 ps at SS | 447.2 ps (`down_tvalid`, missed, listed in `signoff/pending`), 422.7 ps (`up_tvalid`) | own reset fall report (`make reset-fall`) |
+| Global route overflow | <= 9 tracks | 8 | flow, stage `5_1_global_route` |
+| Hold buffers (release 3.0 goal, half of release 2.0's 5,493) | <= 2,746 | 1,573 | `make hold-buffers` |
+| Stream valid fall after `rst_core_n` | <= 443.9 ps at SS | 351.1 ps (`down_tvalid`), 321 ps (`up_tvalid`) | own reset fall report (`make reset-fall`) |
 | Scan chains, at most 400 registers, shift simulation | all pass | 56 chains, longest 339, all shift (17,886 registers, CONTROL[3] among them) | own scan shift simulation |
 | Four-state reset simulation, no unknown control output | pass | pass | own four-state simulation |
-| Timing simulations at SS and FF, port testbench runs included | pass | pass: the eight runs of the main bench (`drop_trigger` among them) and the three port runs, at SS and FF | `make timing-sim` |
+| Timing simulations at SS and FF, port testbench runs included | pass | the eight runs of the main bench (`drop_trigger` among them) and the port runs `drop_cycle_turned` and `marker_pair` pass at SS and FF; `drop_cycle` fails at both (missed, listed in `signoff/pending`) | `make timing-sim` |
 | Throughput on the 3+1 link | >= 159.5 Gb/s | 159.96 Gb/s (workload run) | sign-off `bench_link_gbps` |
 | Dropped words in the workload run | 0 | 0 | sign-off `bench_dropped_words` |
 | Steering latency, marker to first word | <= 6 core cycles | 4 (steering unit test) | unit test (`make check-units`) |
 | Coverage, lines and branches | >= 90% | 98.7%, 96.4% | sign-off `lines_percent`, `branches_percent` |
-| Mutants caught with the locked bench, all and control | >= 85%, >= 70% | 90% (27 of 30), 100% (20 of 20) | sign-off `mutants_percent`, `control_mutants_percent` |
-| Placed cells | about 50,000 in the requirements | 64,459 with 703 spare cells (missed, listed in `signoff/pending`) | sign-off `placed_cells` |
+| Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 100% (20 of 20; 19 by the locked bench, one by the port run `marker_pair`) | sign-off `mutants_percent`, `control_mutants_percent` |
+| Placed cells | about 50,000 in the requirements | 64,440 with 703 spare cells (missed, listed in `signoff/pending`) | sign-off `placed_cells` |
 
 The planned size cannot be reached: the RTL synthesizes to some 57,600 cells at the smallest histogram
 size in range (`HIST_BINS` = 8), because the trace delay lines and error record tables were specified
@@ -89,11 +92,11 @@ of release 2.1's patched RTL, register by register (18,963 registers paired).
 | Core (um) | 210.384 x 140.4 | 201.96 x 134.73 |
 | Die (um2) | 31,072 | 28,683.2 (7.7% less) |
 | Placement start | 49.64% | 54.00% |
-| Hold buffers | 5,493 | 1,553 |
-| Global route overflow (limit) | 7 (15) | 7 (9) |
+| Hold buffers | 5,493 | 1,573 |
+| Global route overflow (limit) | 7 (15) | 8 (9) |
 | Scan enable tree | 812 rebuffer cells | 486 cells |
-| Placed cells | 68,746 | 64,459 |
-| Power on the workload | 73.27 mW | 72.99 mW |
+| Placed cells | 68,746 | 64,440 |
+| Power on the workload | 73.27 mW | 72.87 mW |
 
 What changed in the layout, each from a report of release 2.0 (`runs/12_hold_and_congestion.rst`) or of a
 3.0 trial (`runs/14_release_3_0.rst`):
@@ -111,11 +114,14 @@ What changed in the layout, each from a report of release 2.0 (`runs/12_hold_and
   region.
 - The last pad of a clock branch takes the size that brings the branch nearest its target, and a local gate
   reached after the 290 ps budget moves up its tree in the ECO stage.
+- The stream reset path runs from a buffer at the `rst_core_n` port in three `BUFx16f` legs of up to 90 um
+  to the stream reset synchronizer on the east edge: six `BUFx12` legs of 43 um spent 33 to 38 ps each in
+  their own delay (route-17), and the three legs reach the synchronizer at 133.0 ps instead of 303.8 ps.
 
 `make hold-buffers` counts the hold buffers of a layout by stage, path, unit and cause. On release 2.0
 (run `release-7`) it gives 5,493, of which 3,474 serve scan inputs alone, and on release 3.0 (run
-`release-8`) 1,553, of which 285 serve scan inputs alone: 1,194 in the repair after the tree, 39 at global
-route and 320 in the ECO stage.
+`release-9`) 1,573, of which 251 serve scan inputs alone: 1,250 in the repair after the tree, 25 at global
+route and 298 in the ECO stage.
 
 The port testbench (`tb/falsterbo_lea_port_tb.sv`) sees the design at its ports only. Its runs place single
 stream drops of each kind to the cycle and read from the trace which drop froze the rings and when, and
@@ -124,26 +130,30 @@ sign-off configuration, run in the timing simulations, and `make check-port-runs
 drop mutants that passed `drop_trigger` and the survivor in lane 2's front end failing them.
 
 Closed in release 3.0: the starting utilization (54.00%, its pending row removed); the overflow limit back
-at 9; the hold buffers at 1,553 against the goal of 2,746; the scan enable and core reset trees planned by
-region and counted apart in the size table; the 290 ps budget to the local gates (287.6 ps); R6-1 and the
-lane 2 survivor, each with a run of the port testbench that its mutants fail, and `candidate_count != 0`
-caught by the sign-off draw in run `ci-9`; `CONTROL[3]` scanned (R6-3); the flow's shift-mode timing of the
-gated registers, with a check of the endpoint count; the records of the hold analysis and of the SPEF and
-GDS of two builds of one DEF, which differ only in their dates (`runs/14_release_3_0.rst`).
+at 9; the hold buffers at 1,573 against the goal of 2,746; the scan enable and core reset trees planned by
+region and counted apart in the size table; the 290 ps budget to the local gates (281.7 ps); the stream valid
+fall after `rst_core_n` (351.1 ps against 443.9 ps, its pending row removed); R6-1 and the lane 2 survivor,
+each with a run of the port testbench that its mutants fail, and `candidate_count != 0` caught by the
+sign-off draw; `CONTROL[3]` scanned (R6-3); the flow's shift-mode timing of the gated registers, with a
+check of the endpoint count; the records of the hold analysis and of the SPEF and GDS of two builds of one
+DEF, which differ only in their dates (`runs/14_release_3_0.rst`).
 
 Open in release 3.0:
 
-- The stream valid fall after `rst_core_n` is 447.2 ps on `down_tvalid` against 443.9 ps, so the own
-  checks of `release-8` failed on it and release 3.0 is not signed off. Both streams' paths reach the stream
-  reset synchronizer in 311.9 ps, and the down mask gate then drives 7.2 fF of wire to its output buffer
-  (`signoff/pending`). Two changes to the planned path were tried after the run and not committed: a
-  planned buffer at the port gave 445.5 ps (route-17), and placing the mask gates beside their port buffers
-  as well overflowed the global route (route-18).
-- The placed size, 64,459 cells against about 50,000, stays in `signoff/pending`.
+- The port run `drop_cycle` fails in the timing simulations of `release-9` at SS and FF (one cycle off the
+  schedule that the port bench calibrates on one frame), so `make signoff` ends with exit 2 and release
+  3.0 is not signed off. The timing check report shows pointer changes inside the sampling windows of the
+  FIFO synchronizers on all four lanes, which makes the arrivals differ by a cycle from frame to frame at
+  gate level; the bench has to follow the arrivals it sees (`signoff/pending`).
+- The counters unit bench timed out in runs `release-8` and `release-9` (the record of `release-8` first
+  gave it as passed); it is mended in 82311fa, and no `make signoff` has run at that commit to its end.
+- The placed size, 64,440 cells against about 50,000, stays in `signoff/pending`.
+- The global route overflow of the 3.0 layouts ranged from 5 to 10 tracks with changes far from the
+  counters; `release-9` meets the limit of 9 with 8.
 - Three mutants of the sign-off draw survive, as in release 2.0: the records' `write_valid` and the stream's
   `discarding` stuck at 1, which `make prove-survivors` proves equal to the design, and lane 3's
   `flush_active` stuck at 1, which the own gate-enable bench catches (`make check-gate-bench-bad`).
-- Setup slack is +29.5 ps against +60.9 ps in release 2.0, and hold +2.3 ps against +7.2 ps.
+- Hold slack is +4.6 ps at FF against +7.2 ps in release 2.0; setup is +64.1 ps (2.0: +60.9).
 - Power and IR drop are estimates, because the SRAM macros have typical views only and no layout.
 
 ## Release 2.1
