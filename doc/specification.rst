@@ -1260,7 +1260,7 @@ register, or equivalence fails. 12,615 of the 15,972 ``clk_core`` registers
 sit behind local gates, and so do the spare flops of 20 clusters. The table
 gives each cluster's flops as placed in release 3.0. It is made by
 ``scripts/spare_clock_table.py`` from the spare flop section of the own clock
-report (run ``release-8``, SS, without OCV derates), and both flops of a
+report (run ``release-9``, SS, without OCV derates), and both flops of a
 cluster share the clock and the gates. The two ``clk_ctl`` flops of cluster 35
 are the only ones on the AXI registers' clock, which has no local gates, and
 both are free.
@@ -1278,187 +1278,187 @@ both are free.
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 309.4, 309.7
+     - 314.4, 309.3
    * - 01
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 311.0, 313.4
+     - 309.8, 309.9
    * - 02
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 315.5, 315.4
+     - 308.4, 308.2
    * - 03
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 309.5, 309.4
+     - 307.4, 307.4
    * - 04
      - ``clk_core``
      - ``u_gate_down``
      - ``clockgate$_399``
-     - 318.1, 318.2
+     - 311.7, 311.7
    * - 05
      - ``rclk0``
      - none
      - none
-     - 111.5, 109.4
+     - 110.4, 109.7
    * - 06
      - ``rclk1``
      - none
      - none
-     - 121.8, 121.8
+     - 112.1, 111.1
    * - 07
      - ``rclk2``
      - none
      - none
-     - 114.7, 114.0
+     - 110.1, 108.4
    * - 08
      - ``rclk3``
      - none
      - none
-     - 106.3, 106.6
+     - 121.2, 120.4
    * - 09
      - ``clk_core``
      - ``u_gate_cnt``
      - ``clockgate$_909``
-     - 316.2, 316.4
+     - 311.5, 311.7
    * - 10
      - ``clk_core``
      - ``u_gate_lane2``
      - ``clockgate$_236``
-     - 317.7, 317.7
+     - 310.5, 310.4
    * - 11
      - ``clk_core``
      - ``u_gate_cnt``
      - ``clockgate$_832``
-     - 316.2, 315.8
+     - 311.9, 311.5
    * - 12
      - ``clk_core``
      - ``u_gate_up``
      - none
-     - 316.2, 315.8
+     - 310.4, 310.4
    * - 13
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 309.6, 309.7
+     - 309.0, 309.1
    * - 14
      - ``clk_core``
      - ``u_gate_cnt``
      - ``clockgate$_642``
-     - 315.5, 315.7
+     - 311.9, 312.3
    * - 15
      - ``clk_core``
      - ``u_gate_lane3``
      - ``clockgate$_325``
-     - 316.3, 316.4
+     - 316.5, 316.6
    * - 16
      - ``clk_core``
      - ``u_gate_lane1``
      - ``clockgate$_213``
-     - 315.4, 315.7
+     - 308.0, 308.2
    * - 17
      - ``clk_core``
      - ``u_gate_lane1``
      - ``clockgate$_200``
-     - 315.2, 314.8
+     - 307.3, 307.1
    * - 18
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 318.3, 313.2
+     - 311.8, 311.6
    * - 19
      - ``clk_core``
      - ``u_gate_up``
      - ``clockgate$_27``
-     - 317.0, 317.3
+     - 314.0, 314.6
    * - 20
      - ``clk_core``
      - ``u_gate_lane0``
      - ``clockgate$_134``
-     - 309.0, 309.1
+     - 311.4, 311.6
    * - 21
      - ``clk_core``
      - ``u_gate_down``
      - none
-     - 316.0, 316.0
+     - 307.5, 307.9
    * - 22
      - ``clk_core``
      - ``u_gate_cnt``
      - ``clockgate$_648``
-     - 318.3, 318.2
+     - 312.8, 312.8
    * - 23
      - ``clk_core``
      - ``u_gate_up``
      - ``clockgate$_108``
-     - 315.4, 315.2
+     - 312.6, 312.3
    * - 24
      - ``clk_core``
      - ``u_gate_cnt``
      - ``clockgate$_737``
-     - 311.6, 311.3
+     - 313.0, 312.6
    * - 25
      - ``clk_core``
      - ``u_gate_cnt``
      - ``clockgate$_787``
-     - 317.3, 317.3
+     - 315.2, 315.2
    * - 26
      - ``clk_core``
      - ``u_gate_up``
      - ``clockgate$_18``
-     - 314.9, 314.8
+     - 311.9, 311.8
    * - 27
      - ``clk_core``
      - ``u_gate_up``
      - ``clockgate$_32``
-     - 315.8, 315.7
+     - 312.5, 312.4
    * - 28
      - ``clk_core``
      - ``u_gate_down``
      - none
-     - 314.6, 322.0
+     - 309.3, 308.2
    * - 29
      - ``clk_core``
      - ``u_gate_down``
      - ``clockgate$_479``
-     - 320.4, 320.3
+     - 312.5, 312.4
    * - 30
      - ``clk_core``
      - ``u_gate_down``
      - none
-     - 314.0, 311.8
+     - 307.9, 307.9
    * - 31
      - ``clk_core``
      - ``u_gate_up``
      - none
-     - 312.9, 313.1
+     - 309.8, 309.9
    * - 32
      - ``clk_core``
      - ``u_gate_down``
      - ``clockgate$_516``
-     - 315.1, 315.1
+     - 309.5, 309.4
    * - 33
      - ``clk_core``
      - ``u_gate_down``
      - ``clockgate$_420``
-     - 315.2, 315.2
+     - 309.3, 309.3
    * - 34
      - ``clk_core``
      - ``u_gate_down``
      - ``clockgate$_427``
-     - 314.8, 315.3
+     - 310.8, 311.8
    * - 35
      - ``clk_ctl``
      - none
      - none
-     - 314.1, 314.1
+     - 309.8, 309.9
    * - 36
      - ``clk_core``
      - none
      - none
-     - 311.8, 310.0
+     - 305.9, 304.8
 
 In the release 2.0 layout, release 2.1 took for each gate the free spare of its kind nearest to the cells
 on its nets, whatever its region, since a metal-only change moves no cell and
@@ -1506,7 +1506,7 @@ holds 592 free spares besides the tie cells, 29 of the 38 clusters complete:
 
 
 Release 3.0 is a new layout, in which every spare is free: 37 clusters, 703
-cells in all (run ``release-8``).
+cells in all (runs ``release-8`` and ``release-9``, whose layouts are the same up to the clock tree).
 
 Sizes and margins
 =================
