@@ -301,8 +301,13 @@ of the FIFO pointer and status synchronizers (885 write pointer, 477 read pointe
 lanes and in every microsecond of the run, short by 1 to 17 ps in the stretch read. Which gray-code bit changes at a write differs from frame to frame, and each bit has
 its own wire delay, so a pointer change that lands in a sampling window is taken in one cycle in one frame
 and in the next in another: the schedule shifts by a cycle where the bench expects none. The RTL has no
-such delays, and release-8's delays put no pointer change in a window. This reading was not confirmed by a
-simulation with the pointer delays changed. The runs stay in the timing simulations as a listed miss
+such delays, and release-8's delays put no pointer change in a window. Two probes on release-9's SS netlist and SDF, with
+uncommitted copies, bear on it. A rerun with ``+lane_latency_ns`` 50 ps larger moved only the bench's own lane
+stimulus, not the clocks at the netlist's ports, and gave the same error and the same timing check report to
+the picosecond. A copy of the bench with each lane clock's phase 50 ps later failed with 3 errors instead of
+1, each an ``up`` error event one cycle before the calibrated schedule, on codewords #95, #223 and #255 in
+place of #248: which codewords slip moves with the phase of the lane clocks against ``clk_core``. Neither
+probe shows which synchronizer bit decides a slip. The runs stay in the timing simulations as a listed miss
 (``signoff/pending``), and release 3.0 is not signed off by ``make signoff``.
 
 Release 2.1 at its commit, rebuild-3

@@ -144,7 +144,8 @@ Open in release 3.0:
   schedule that the port bench calibrates on one frame), so `make signoff` ends with exit 2 and release
   3.0 is not signed off. The timing check report shows pointer changes inside the sampling windows of the
   FIFO synchronizers on all four lanes, which makes the arrivals differ by a cycle from frame to frame at
-  gate level; the bench has to follow the arrivals it sees (`signoff/pending`).
+  gate level, and with the lane clocks 50 ps later other codewords slip; the bench has to follow the
+  arrivals it sees (`signoff/pending`).
 - The counters unit bench timed out in runs `release-8` and `release-9` (the record of `release-8` first
   gave it as passed); it is mended in 82311fa, and no `make signoff` has run at that commit to its end.
 - The placed size, 64,440 cells against about 50,000, stays in `signoff/pending`.
