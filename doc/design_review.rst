@@ -562,7 +562,7 @@ named. A unit test result names the commit at which it passed.
      - After three different, well-founded attempts the limit would be set
        to the best figure reached, with a pending row.
      - Global route of each 3.0 layout
-     - Not needed: 5, 9, 8 and 7 tracks in route-12 to route-15 and 7 in ``release-8``, limit 9
+     - Not needed: 5, 9, 8 and 7 tracks in route-12 to route-15, 7 in ``release-8`` and 8 in ``release-9``, limit 9
    * - DR4-3 Chains already ordered by local gate
      - Removing every hold buffer that guards 5 ps or more leaves about
        3,000, above the goal of 2,746, and the leaves that the links join
@@ -572,7 +572,7 @@ named. A unit test result names the commit at which it passed.
        second stitch after the tree keeps each leaf's registers together,
        and hold repair pads only the ends below its margin.
      - make hold-buffers on release 2.0 and 3.0
-     - Fixed: 5,493 in release 2.0, 1,553 in release 3.0 (run ``release-8``)
+     - Fixed: 5,493 in release 2.0, 1,553 and 1,573 in release 3.0 (runs ``release-8`` and ``release-9``)
    * - DR4-4 Survivor in lane 2 alone
      - The project's mutant copy changes all four lanes, so a run that
        exercises lane 0 alone fails it and leaves the survivor standing.
@@ -590,7 +590,8 @@ named. A unit test result names the commit at which it passed.
      - The new runs are a top-level testbench that sees the freeze through
        the trace read-back at the ports.
      - Timing simulations at SS and FF
-     - Fixed: the port runs pass at SS and FF (run ``release-8``)
+     - Open: the port runs passed at SS and FF in run ``release-8``; in ``release-9`` ``drop_cycle`` fails at
+       both, one cycle off the bench's calibrated schedule (listed in the sign-off pending list)
 
 The first review also checked and found sound the framing arithmetic, the
 read capacity of 45 Gb/s a lane, the FIFO entry width and its two clocks, the

@@ -3,8 +3,9 @@ Release 3.0: area recovery in an outline at 54%
 
 Release 3.0 is a new layout of the release 2.1 function in the outline that 54% starting utilization
 gives for its netlist: a 201.96 x 134.73 um core in a die of 28,683.2 um2, 7.7% less than the 31,072 um2 of
-releases 1.0 to 2.1. This record covers the layouts that led to it, the sign-off run ``release-8`` and the
-rebuild of release 2.1 at its own commit, ``rebuild-3``.
+releases 1.0 to 2.1. This record covers the layouts that led to it, the sign-off runs ``release-8`` and
+``release-9``, the attempts at the stream valid fall between them, and the rebuild of release 2.1 at its own
+commit, ``rebuild-3``.
 
 Before the layout, release 2.1 was taken into the main sources (the patches of ``eco/`` applied, so that
 the testbench and the cases equal the locked ones), and ``make prove-release-2.1`` proved the synthesized
