@@ -283,7 +283,8 @@ alone). The hashes of the signed files were equal before the command and after t
 Three own checks failed:
 
 - ``check-units``: the counters unit bench timed out, as in ``release-8``, for the cause given there; it is
-  mended in 82311fa.
+  mended in 82311fa, whose only change from dc4c9a6 is the bench. ``make check-units`` at 82311fa in
+  release-9's clone and build folder passed all four unit benches (counters, locator, lane, steering).
 - ``timing-sim-SS`` and ``timing-sim-FF``: the port run ``drop_cycle`` failed in the timing simulations of the
   hand-off netlist, with 1 error at SS and 2 at FF, while ``drop_cycle_turned`` and ``marker_pair`` passed,
   and all three pass on the RTL::
