@@ -312,6 +312,19 @@ place of #248: which codewords slip moves with the phase of the lane clocks agai
 probe shows which synchronizer bit decides a slip. The runs stay in the timing simulations as a listed miss
 (``signoff/pending``), and release 3.0 is not signed off by ``make signoff``.
 
+Sign-off run release-10
+-----------------------
+
+``make -j2 signoff`` in a clean clone at 82311fa (release-9's commit with the mended counters bench), with the
+lock beside it, an empty build folder and HOME and 8 threads, started at 07:29 and ended at 10:09 with exit 2.
+Its final DEF is byte for byte release-9's, and the sign-off command gave the same figures and verdict::
+
+    SIGNOFF PASS falsterbo_lea: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every own check passed, the counters unit bench among them, except the port run ``drop_cycle`` in the timing
+simulations, with the same errors as in release-9 (1 at SS, 2 at FF). The hashes of the signed files were
+equal before the command and after the own checks, and its ``--record`` wrote the same ``runs/signoff.csv``.
+
 Release 2.1 at its commit, rebuild-3
 ------------------------------------
 

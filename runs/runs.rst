@@ -666,3 +666,15 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - 64,440
      - 28,683 (die)
      - ``14_release_3_0.rst``
+   * - release-10
+     - 82311fa
+     - 8
+     - ``make -j2 signoff`` in a clean clone with the lock beside it, empty build folder and HOME: SIGNOFF PASS for release 3.0 (29); final DEF equal to release-9's; every own check passed but the port run ``drop_cycle`` in the timing simulations at SS and FF; exit 2, 160 min
+     - +64.1
+     - 0
+     - +4.6
+     - 8
+     - 0
+     - 64,440
+     - 28,683 (die)
+     - ``14_release_3_0.rst``

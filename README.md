@@ -147,7 +147,8 @@ Open in release 3.0:
   gate level, and with the lane clocks 50 ps later other codewords slip; the bench has to follow the
   arrivals it sees (`signoff/pending`).
 - The counters unit bench timed out in runs `release-8` and `release-9` (the record of `release-8` first
-  gave it as passed); it is mended in 82311fa, and no `make signoff` has run at that commit to its end.
+  gave it as passed); it is mended in 82311fa, where run `release-10` (`make signoff`, same final DEF,
+  SIGNOFF PASS) passed every own check but the port run `drop_cycle` in the timing simulations.
 - The placed size, 64,440 cells against about 50,000, stays in `signoff/pending`.
 - The global route overflow of the 3.0 layouts ranged from 5 to 10 tracks with changes far from the
   counters; `release-9` meets the limit of 9 with 8.
