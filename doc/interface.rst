@@ -303,8 +303,9 @@ Drops and truncation
 --------------------
 
 The stream has a skid buffer of four beats, one of which is kept for closing
-a cut codeword, and a result queue of two entries. Back-pressure is handled as
-follows:
+a cut codeword, and a result queue of two entries. A result moves from its
+queue into the skid buffer at a packet boundary when an entry is free, and
+holds that entry until it is sent. Back-pressure is handled as follows:
 
 * A codeword whose first beat finds fewer than two free skid entries is
   dropped whole. None of its beats is sent, ``D_DROPPED_CODEWORDS`` counts
@@ -323,8 +324,9 @@ follows:
 * A result that finds the result queue full is dropped and counted in
   ``D_DROPPED_RESULTS``.
 
-``D_DROPPED_BEATS`` thus counts every data beat that is not sent, and
-``D_DROPPED_CODEWORDS`` counts only whole drops.
+``D_DROPPED_BEATS`` thus counts every data beat that reaches the stream and is
+not sent. The beats that an abandoned codeword never received, and its closing
+beat, are not counted. ``D_DROPPED_CODEWORDS`` counts only whole drops.
 
 From release 2.1, ``CONTROL[3]`` makes every such drop a trace trigger: a beat
 that ``D_DROPPED_BEATS`` counts, and a result that ``D_DROPPED_RESULTS``
@@ -651,10 +653,11 @@ FIFOs and empties the lane map.
      - Front ends keep their lock. Words that meet a flushed FIFO are
        discarded without being counted.
      - ``D_tvalid`` falls within 0.4438 ns of the assertion.
-       ``D_err_valid`` low, ``D_tready`` ignored.
+       ``D_err_valid`` low from the second ``clk_core`` edge, ``D_tready``
+       ignored.
      - Ready and valid outputs fall within 0.8 ns of the assertion.
        ``clk_ctl`` is stopped and its domain is in reset.
-     - Low
+     - Low from the third ``clk_core`` edge, when ``clk_ctl`` stops
    * - ``rst_ctl_n``
      - Run on
      - Run on

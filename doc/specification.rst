@@ -615,7 +615,8 @@ window is then complete and the ring stops, so the captured transition stays
 in place until the next one. A new transition marker starts a new window and
 the old one is lost. Markers are 769 words apart, so a window is always
 complete before the next can start. A delay-line stage that holds no word,
-as after a reset, is written into the ring as 0.
+as after a core reset, is written into the ring as 0. A lane reset does not
+clear the delay line.
 
 Trigger and freeze
 ------------------
@@ -1601,8 +1602,8 @@ of synchronizer phase, which is 73 core cycles. The release at markers allows
 83 cycles, which leaves 10 cycles above that. A set that is never completed
 lets the early lanes fill until the timeout pops their markers in cycle 84.
 Counted as in the table above, the freed space reaches the write side 84.0 ns
-after the early marker was written, so an early lane can overflow by about
-five words. Those words would have been discarded with the failed set, but
+after the early marker was written, so an early lane can overflow by its lead
+over the latest lane of the set plus about five words. Those words would have been discarded with the failed set, but
 they are counted in ``LANE_DROPPED``.
 
 Steering latency
