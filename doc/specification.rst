@@ -227,7 +227,8 @@ The block relies on the following behaviour of the link and the PHY:
   its transition marker, so no codeword spans a transition.
 * A lane that leaves a direction still delivers its marker slot of the round
   in which the change takes effect, up to the input word that holds the last
-  bit of that slot, and only then goes invalid.
+  bit of that slot, and only then goes invalid. That slot can hold any word, a
+  good marker of either direction included.
 * The lanes of one direction come from one transmitter and run at one
   frequency, within 300 ppm of 1.0 GHz. Their skew at the west edge is at most
   64 ns.
@@ -241,6 +242,14 @@ word for a good marker at all 40 bit offsets, whether the lane is locked or
 not. The search window is 80 bits wide, with the current word above the
 previous word (bits 39:0). The candidate at offset ``k`` is bits ``k+39`` to
 ``k`` of that window.
+
+The previous word of the first window after a lane reset, or after cycles
+with ``laneN_valid`` low, arrived before them. After a lane reset, or when
+the lane was locked as the gap began, that window is not searched, because
+its lower word belongs to the lane's state before the gap. On a lane that was
+unlocked, the window is judged with the retraining flag as it was before the
+gap, so a marker split by a short valid-low pause on a lane that was already
+retraining still takes the lock.
 
 Lock
 ----
@@ -258,7 +267,9 @@ offset is taken. The retraining flag is set by the lane reset and whenever
 ``laneN_valid`` is low, and it is cleared on lock. The single-marker lock lets
 a turned lane join its new direction at its first transition marker. A
 three-marker candidate is kept across cycles in which ``laneN_valid`` is low,
-because such cycles carry no word.
+because such cycles carry no word. While a candidate is held, a good marker
+anywhere but at the candidate's offset in its marker slot starts a new
+candidate there, and a marker slot without a good marker drops it.
 
 While the lane is locked, a word index counts from 0 to 768, and index 0 is
 the marker slot. At index 0 the word at the locked offset is checked. A good
@@ -280,7 +291,10 @@ An aligned word is written when the valid input word after the one in which it
 begins has arrived, because at an offset above 0 its last bits are in that
 word. With the assumed behaviour of a leaving lane, the last data word is
 therefore written at every offset. The marker slot of a leaving lane is written
-only at offsets above 0, and the lane map does not need it.
+only at offsets above 0. A marker slot of a locked lane whose next input cycle
+has ``laneN_valid`` low is written with the leaving flag, and the lane map
+takes it as a marker slot whose check failed, whatever it holds. The trace
+records it as any other word.
 
 .. list-table:: FIFO entry
    :header-rows: 1
@@ -294,7 +308,9 @@ only at offsets above 0, and the lane map does not need it.
      - Marker slot
    * - 41
      - Marker good
-   * - 63:42
+   * - 42
+     - Leaving lane's last marker slot
+   * - 63:43
      - 0
 
 A word that finds the FIFO full is dropped and counted in the lane's 16-bit
@@ -356,9 +372,19 @@ lanes whose good markers name that direction form a complete set (one count
 ``L`` and each position from 0 to L-1 exactly once), the lane map pops those
 markers together and loads the direction's map from them. A marker slot whose
 check failed, on a lane mapped to the direction, counts as a repeat of that
-lane's current map entry. One damaged alignment marker therefore costs
-nothing. A marker slot whose check failed on a lane that is not in the map
-names no direction, so it is discarded at once like a data word.
+lane's current map entry. A marker slot whose check failed on a lane that is
+not in the map names no direction, so it is discarded at once like a data
+word.
+
+A set of repeats alone can stand for damaged transition markers of a
+direction that changes its lane count. Such a set is released only 74 cycles
+after the first marker of the direction reached its head, one cycle past the
+skew bound of the deskew timeout, and only if no other marker of the
+direction waits then and no slot of the set is a leaving lane's last slot.
+Otherwise the direction times out as below. A set with at least one good
+marker is released as soon as it is complete. One damaged alignment marker
+therefore costs nothing, and a damaged transition marker costs its direction
+at most that frame, without decoding a codeword that the link did not send.
 
 A release pops every waiting marker that names the direction, including one
 that gives another lane count, because a marker left waiting would start the
@@ -779,10 +805,16 @@ registers therefore take their reset at clock edges while the reset is
 asserted, and the regional gates are held open meanwhile.
 
 Outputs that offer or accept a transfer cannot wait for such an edge. The AXI
-ready and valid outputs, and the requests and commands that the registers send
-to the core logic, are ANDed with the control reset, and ``down_tvalid`` and
-``up_tvalid`` are ANDed with a copy of the core reset. Both resets assert
+ready and valid outputs are ANDed with the control reset, and ``down_tvalid``
+and ``up_tvalid`` with a copy of the core reset. Both resets assert
 asynchronously, so these outputs fall without waiting for a clock edge. The
+requests and commands that the registers send to the core logic are instead
+ANDed with a copy of the control reset retimed to ``clk_core`` by a two-flop
+synchronizer (``u_ctl_reset_core``). They fall at a ``clk_core`` edge two or
+three cycles after the assertion, so a command that meets a control reset is
+carried out whole or not at all, and no core register samples a mask that
+falls inside its cycle. Through a core reset the retimed copy stays asserted.
+The
 copy comes from a second synchronizer on ``rst_core_n``, ``u_stream_reset``,
 which drives only the two stream masks and sits in the east region beside
 them, so the assertion does not pass the core reset tree. It asserts with the
@@ -1603,7 +1635,10 @@ of synchronizer phase, which is 73 core cycles. The release at markers allows
 lets the early lanes fill until the timeout pops their markers in cycle 84.
 Counted as in the table above, the freed space reaches the write side 84.0 ns
 after the early marker was written, so an early lane can overflow by its lead
-over the latest lane of the set plus about five words. Those words would have been discarded with the failed set, but
+over the latest lane of the set plus about five words. A set of repeats alone
+is released after 74 cycles, one more than the early marker of the table
+waits, so a lane with no lead keeps a margin of four words and an early lane
+can overflow by its lead less four words. Those words would have been discarded with the failed set, but
 they are counted in ``LANE_DROPPED``.
 
 Steering latency

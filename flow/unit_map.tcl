@@ -117,7 +117,7 @@ proc unit_of {name clock} {
     {^g_dir\[0\]\.} down_locate
     {^g_dir\[1\]\.} up_locate
     {^(u_lane_map|u_clk_div|u_gate_|u_core_reset|u_stream_reset)} root
-    {^(u_regs|u_ctl_reset)\.} registers
+    {^(u_regs|u_ctl_reset|u_ctl_reset_core)\.} registers
   }
   foreach {pattern unit} $patterns {
     if {[regexp $pattern $name -> index]} {

@@ -3,6 +3,7 @@ module axi_regs #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  rst_retimed,
 
   input  logic [15:0]           s_axi_awaddr,
   input  logic                  s_axi_awvalid,
@@ -271,18 +272,21 @@ module axi_regs #(
     end
   end
 
-  // these outputs drop as soon as the reset asserts rather than at the next
+  // the axi outputs drop as soon as the reset asserts rather than at the next
   // clk_ctl edge, which in a core reset comes up to two core cycles later
   assign s_axi_awready = awready_q && !rst;
   assign s_axi_wready = wready_q && !rst;
   assign s_axi_arready = arready_q && !rst;
   assign s_axi_bvalid = bvalid_q && !rst;
   assign s_axi_rvalid = rvalid_q && !rst;
-  assign counters_request = counters_request_q && !rst;
-  assign trace_request = trace_request_q && !rst;
-  assign readback_hold = readback_hold_q && !rst;
-  assign clear_drop_counters = clear_drop_counters_q && !rst;
-  assign clear_lane_map = clear_lane_map_q && !rst;
+
+  // The requests to the core logic drop with the copy of the reset retimed to clk_core instead, so that
+  // they fall at a core edge and a command is carried out whole or not at all.
+  assign counters_request = counters_request_q && !rst_retimed;
+  assign trace_request = trace_request_q && !rst_retimed;
+  assign readback_hold = readback_hold_q && !rst_retimed;
+  assign clear_drop_counters = clear_drop_counters_q && !rst_retimed;
+  assign clear_lane_map = clear_lane_map_q && !rst_retimed;
 
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;

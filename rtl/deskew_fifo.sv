@@ -5,6 +5,7 @@ module deskew_fifo (
   input  logic [39:0] word_data,
   input  logic        word_marker,
   input  logic        word_good,
+  input  logic        word_leaving,
   input  logic        locked,
 
   input  logic        rd_clk,
@@ -14,6 +15,7 @@ module deskew_fifo (
   output logic [39:0] head_word,
   output logic        head_marker,
   output logic        head_good,
+  output logic        head_leaving,
   output logic [7:0]  head_info,
   output logic [11:0] head_serial,
   input  logic        pop,
@@ -69,6 +71,7 @@ module deskew_fifo (
     .word_data        (word_data),
     .word_marker      (word_marker),
     .word_good        (word_good),
+    .word_leaving     (word_leaving),
     .locked           (locked),
     .locked_held      (locked_held),
     .hold             (write_hold),
@@ -182,6 +185,7 @@ module deskew_fifo (
     .head_word   (head_word),
     .head_marker (head_marker),
     .head_good   (head_good),
+    .head_leaving (head_leaving),
     .head_serial (head_serial),
     .pop         (pop),
     .busy        (read_busy)

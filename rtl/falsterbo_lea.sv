@@ -103,6 +103,15 @@ module falsterbo_lea #(
     .rst   (ctl_rst)
   );
 
+  // the core-bound requests of the registers are masked with this copy
+  logic ctl_rst_core;
+
+  sync_bits u_ctl_reset_core (
+    .clk      (clk_core),
+    .data_in  (ctl_rst),
+    .data_out (ctl_rst_core)
+  );
+
   // divided control clock
   clock_divider u_clk_div (
     .clk_core  (clk_core),
@@ -145,6 +154,7 @@ module falsterbo_lea #(
   logic [3:0][39:0] head_word;
   logic [3:0] head_marker;
   logic [3:0] head_good;
+  logic [3:0] head_leaving;
   logic [3:0][7:0] head_info;
   logic [3:0][11:0] head_serial;
   logic [3:0] pop;
@@ -158,6 +168,7 @@ module falsterbo_lea #(
     logic [39:0] word_data;
     logic word_marker;
     logic word_good;
+    logic word_leaving;
     logic locked;
 
     reset_sync u_lane_reset (
@@ -175,6 +186,7 @@ module falsterbo_lea #(
       .word_data   (word_data),
       .word_marker (word_marker),
       .word_good   (word_good),
+      .word_leaving (word_leaving),
       .locked      (locked)
     );
 
@@ -185,6 +197,7 @@ module falsterbo_lea #(
       .word_data      (word_data),
       .word_marker    (word_marker),
       .word_good      (word_good),
+      .word_leaving   (word_leaving),
       .locked         (locked),
       .rd_clk         (clk_core),
       .rd_gclk        (gclk_lane[lane]),
@@ -193,6 +206,7 @@ module falsterbo_lea #(
       .head_word      (head_word[lane]),
       .head_marker    (head_marker[lane]),
       .head_good      (head_good[lane]),
+      .head_leaving   (head_leaving[lane]),
       .head_info      (head_info[lane]),
       .head_serial    (head_serial[lane]),
       .pop            (pop[lane]),
@@ -223,6 +237,7 @@ module falsterbo_lea #(
     .head_info     (head_info),
     .head_marker   (head_marker),
     .head_good     (head_good),
+    .head_leaving  (head_leaving),
     .lane_active   (lane_active),
     .flush_active  (flush_active),
     .pop           (pop),
@@ -508,6 +523,7 @@ module falsterbo_lea #(
   ) u_regs (
     .clk                      (clk_ctl),
     .rst                      (ctl_rst),
+    .rst_retimed              (ctl_rst_core),
     .s_axi_awaddr             (s_axi_awaddr),
     .s_axi_awvalid            (s_axi_awvalid),
     .s_axi_awready            (s_axi_awready),

@@ -12,6 +12,7 @@ module fifo_read_side (
   output logic [39:0] head_word,
   output logic        head_marker,
   output logic        head_good,
+  output logic        head_leaving,
   output logic [11:0] head_serial,
   input  logic        pop,
   output logic        busy
@@ -27,14 +28,14 @@ module fifo_read_side (
   logic [4:0]  slots_used;
   logic        slots_full;
 
-  logic [41:0] queue [QUEUE_WORDS];
+  logic [42:0] queue [QUEUE_WORDS];
   logic [3:0]  queue_read;
   logic [3:0]  queue_write;
   logic [4:0]  queue_count;
   logic        queue_empty;
 
   logic        load;
-  logic [41:0] head_next;
+  logic [42:0] head_next;
   logic        head_next_valid;
   logic [3:0]  read_load;
   logic [3:0]  read_keep;
@@ -55,7 +56,7 @@ module fifo_read_side (
   assign load = pop || !head_valid;
   assign queue_empty = (queue_count == 5'd0);
   assign head_next_valid = !queue_empty || in_flight;
-  assign head_next = !queue_empty ? queue[queue_read] : in_flight ? ram_data[41:0] : 42'd0;
+  assign head_next = !queue_empty ? queue[queue_read] : in_flight ? ram_data[42:0] : 43'd0;
 
   assign read_load = queue_read + {3'd0, !queue_empty};
   assign read_keep = queue_read;
@@ -84,6 +85,7 @@ module fifo_read_side (
       head_word <= '0;
       head_marker <= 1'b0;
       head_good <= 1'b0;
+      head_leaving <= 1'b0;
     end else begin
       if (ram_read) begin
         read_pointer <= pointer_next;
@@ -100,6 +102,7 @@ module fifo_read_side (
         head_word <= head_next[39:0];
         head_marker <= head_next[40];
         head_good <= head_next[41];
+        head_leaving <= head_next[42];
       end
     end
   end
@@ -107,7 +110,7 @@ module fifo_read_side (
   // an arriving word is stored even when it goes straight to the head, because that slot is free
   always_ff @(posedge clk) begin
     if (in_flight) begin
-      queue[queue_write] <= ram_data[41:0];
+      queue[queue_write] <= ram_data[42:0];
     end
   end
 

@@ -5,6 +5,7 @@ module fifo_write_side (
   input  logic [39:0] word_data,
   input  logic        word_marker,
   input  logic        word_good,
+  input  logic        word_leaving,
   input  logic        locked,
   output logic        locked_held,
   input  logic        hold,
@@ -27,7 +28,7 @@ module fifo_write_side (
   assign full = (write_gray == {~read_gray[6:5], read_gray[4:0]});
   assign ram_write = word_valid && !full && !hold;
   assign ram_address = write_pointer[5:0];
-  assign ram_data = {22'd0, word_good, word_marker, word_data};
+  assign ram_data = {21'd0, word_leaving, word_good, word_marker, word_data};
   assign pointer_next = write_pointer + 7'd1;
 
   // write pointer

@@ -9,6 +9,7 @@ module lane_front_end
   output logic [39:0] word_data,
   output logic        word_marker,
   output logic        word_good,
+  output logic        word_leaving,
   output logic        locked
 );
 
@@ -141,14 +142,22 @@ module lane_front_end
   logic [9:0] next_index;
   logic       marker_slot;
 
+  // the first window after a gap holds the last word before it in its lower half
+  logic       gap;
+  logic       gap_locked;
+  logic       gap_retraining;
+  logic       window_retraining;
+
   logic        aligned_write;
   logic        aligned_marker;
   logic        aligned_good;
+  logic        aligned_leaving;
   logic [39:0] aligned_data;
   logic [39:0] aligned_last;
 
   assign marker_slot = (word_index == 10'd0);
   assign next_index = (word_index == 10'(LAST_INDEX)) ? 10'd0 : word_index + 10'd1;
+  assign window_retraining = gap ? gap_retraining : retraining;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -161,16 +170,34 @@ module lane_front_end
       aligned_write <= 1'b0;
       aligned_marker <= 1'b0;
       aligned_good <= 1'b0;
+      aligned_leaving <= 1'b0;
+      // the word below the first window after a reset is from before it
+      gap <= 1'b1;
+      gap_locked <= 1'b1;
+      gap_retraining <= 1'b0;
     end else if (!scan_valid) begin
       // valid low means the phy is retraining the lane
+      if (!gap) begin
+        gap_locked <= locked;
+        gap_retraining <= retraining;
+      end
+      gap <= 1'b1;
       locked <= 1'b0;
       retraining <= 1'b1;
       aligned_write <= 1'b0;
+    end else if (gap && gap_locked) begin
+      // a locked lane judged that word before the gap, so this window is not searched
+      gap <= 1'b0;
+      aligned_write <= 1'b0;
     end else if (locked) begin
+      gap <= 1'b0;
       word_index <= next_index;
       aligned_write <= 1'b1;
       aligned_marker <= marker_slot;
       aligned_good <= marker_slot && scan_track_good;
+      // A marker slot followed by valid low is a leaving lane's last slot. It is written and traced, but the
+      // lane map never takes it as a marker.
+      aligned_leaving <= marker_slot && !match_valid;
       if (marker_slot && scan_track_good) begin
         miss_count <= '0;
       end
@@ -182,7 +209,8 @@ module lane_front_end
         locked <= 1'b0;
         aligned_write <= 1'b0;
       end
-    end else if (retraining && scan_found && scan_transition) begin
+    end else if (window_retraining && scan_found && scan_transition) begin
+      gap <= 1'b0;
       locked <= 1'b1;
       retraining <= 1'b0;
       candidate_count <= '0;
@@ -192,7 +220,9 @@ module lane_front_end
       aligned_write <= 1'b1;
       aligned_marker <= 1'b1;
       aligned_good <= 1'b1;
+      aligned_leaving <= 1'b0;
     end else if (candidate_count != 2'd0 && marker_slot && scan_track_good) begin
+      gap <= 1'b0;
       word_index <= 10'd1;
       candidate_count <= candidate_count + 2'd1;
       if (candidate_count == 2'd2) begin
@@ -203,17 +233,21 @@ module lane_front_end
         aligned_write <= 1'b1;
         aligned_marker <= 1'b1;
         aligned_good <= 1'b1;
+        aligned_leaving <= 1'b0;
       end
-    end else if ((candidate_count == 2'd0 || marker_slot) && scan_found) begin
-      // a missing marker drops the candidate, and a good one elsewhere starts the next
+    end else if (scan_found) begin
+      // a good marker off the candidate's slot or offset starts the next candidate
+      gap <= 1'b0;
       candidate_count <= 2'd1;
       lock_offset <= scan_offset;
       word_index <= 10'd1;
       aligned_write <= 1'b0;
     end else if (candidate_count != 2'd0 && marker_slot) begin
+      gap <= 1'b0;
       candidate_count <= '0;
       aligned_write <= 1'b0;
     end else begin
+      gap <= 1'b0;
       word_index <= next_index;
       aligned_write <= 1'b0;
     end
@@ -236,10 +270,12 @@ module lane_front_end
       word_valid <= 1'b0;
       word_marker <= 1'b0;
       word_good <= 1'b0;
+      word_leaving <= 1'b0;
     end else begin
       word_valid <= aligned_write;
       word_marker <= aligned_marker;
       word_good <= aligned_good;
+      word_leaving <= aligned_leaving;
     end
   end
 

@@ -7,6 +7,7 @@ module lane_map (
   input  logic [3:0][7:0] head_info,
   input  logic [3:0]      head_marker,
   input  logic [3:0]      head_good,
+  input  logic [3:0]      head_leaving,
   input  logic [3:0]      lane_active,
   input  logic [3:0]      flush_active,
   output logic [3:0]      pop,
@@ -61,11 +62,19 @@ module lane_map (
   logic [3:0]      request_dir;
   logic [3:0][1:0] request_pos;
   logic [3:0][1:0] request_lanes;
+  logic [3:0]      request_repeat;
+  logic [3:0]      request_leaving;
   logic [1:0][6:0] wait_cycles;
+  logic [3:0]      head_taken;
 
   logic [1:0]      dir_step;
   logic [1:0]      dir_release;
   logic [1:0][1:0] release_lanes;
+  logic [1:0][3:0] member;
+  logic [1:0]      set_good;
+  logic [1:0]      set_leaving;
+  logic [1:0]      set_alone;
+  logic [1:0]      hold_done;
   logic [1:0]      dir_timeout;
   logic [1:0]      dir_kill;
   logic [1:0][3:0] selected;
@@ -77,6 +86,9 @@ module lane_map (
   function automatic logic exactly_one(input logic [3:0] bits);
     return bits != 4'd0 && (bits & (bits - 4'd1)) == 4'd0;
   endfunction
+
+  // the last slot of a leaving lane, followed by valid low, is taken as if its check had failed
+  assign head_taken = head_good & ~head_leaving;
 
   // data pops
   always_comb begin
@@ -90,11 +102,11 @@ module lane_map (
     end
   end
 
-  // a damaged marker on an unmapped lane names no direction, so it is dropped with the data words
-  // instead of waiting
+  // a damaged marker or a leaving slot on an unmapped lane names no direction, so it is dropped with the
+  // data words instead of waiting
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      discard_pop[lane] = !in_map[lane] && head_valid[lane] && !(head_marker[lane] && head_good[lane]);
+      discard_pop[lane] = !in_map[lane] && head_valid[lane] && !(head_marker[lane] && head_taken[lane]);
     end
   end
 
@@ -133,9 +145,19 @@ module lane_map (
       end else begin
         release_lanes[dir] = 2'd0;
       end
-      dir_release[dir] = release_lanes[dir] != 2'd0;
       for (int lane = 0; lane < 4; lane++) begin
-        selected[dir][lane] = dir_release[dir] && candidate[dir][lane] && request_lanes[lane] == release_lanes[dir];
+        member[dir][lane] = release_lanes[dir] != 2'd0 && candidate[dir][lane] && request_lanes[lane] == release_lanes[dir];
+      end
+      // A set made only of repeats may stand for a damaged transition marker, so it waits for the skew
+      // bound and is released only if no other marker of the direction has come and no slot is a leaving one.
+      set_good[dir] = |(member[dir] & ~request_repeat);
+      set_leaving[dir] = |(member[dir] & request_leaving);
+      set_alone[dir] = !(|(candidate[dir] & ~member[dir]));
+      hold_done[dir] = wait_cycles[dir] == 7'(REPEAT_HOLD - 1);
+      dir_release[dir] = release_lanes[dir] != 2'd0
+                         && (set_good[dir] || (hold_done[dir] && set_alone[dir] && !set_leaving[dir]));
+      for (int lane = 0; lane < 4; lane++) begin
+        selected[dir][lane] = dir_release[dir] && member[dir][lane];
       end
       dir_timeout[dir] = |candidate[dir] && !dir_release[dir] && wait_cycles[dir] == 7'(DESKEW_TIMEOUT - 1);
     end
@@ -176,11 +198,15 @@ module lane_map (
       request_dir <= '0;
       request_pos <= '0;
       request_lanes <= '0;
+      request_repeat <= '0;
+      request_leaving <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         request_valid[lane] <= head_valid[lane] && head_marker[lane] && !marker_pop[lane]
-                               && (head_good[lane] || in_map[lane]);
-        if (head_good[lane]) begin
+                               && (head_taken[lane] || in_map[lane]);
+        request_repeat[lane] <= !head_taken[lane];
+        request_leaving[lane] <= head_leaving[lane];
+        if (head_taken[lane]) begin
           request_dir[lane] <= head_info[lane][1];
           request_pos[lane] <= head_info[lane][3:2];
           request_lanes[lane] <= head_info[lane][5:4];

@@ -60,7 +60,7 @@ reason = "the overflow count is held on the lane clock and taken on clk_core onl
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ctl_n", "rst_lane*_n"]
-reason = "each reset asserts asynchronously at its domain's two-flop reset synchronizer and releases through it"
+reason = "each reset asserts asynchronously at the set pins of its domain's two-flop reset synchronizer and releases through it at that domain's clock edge; in the assertion the synchronizer outputs reach only synchronously reset registers, which sample them at that domain's edges, the AXI ready and valid outputs, which drop with the control reset at once and leave the block, and the two-flop synchronizer that retimes the control reset to clk_core for the masks of the requests to the core logic"
 
 [[allow]]
 what = "constant_output"

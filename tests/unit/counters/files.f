@@ -1,6 +1,7 @@
 rtl/lea_pkg.sv
 rtl/gf_pkg.sv
 rtl/reset_sync.sv
+rtl/sync_bits.sv
 rtl/clock_divider.sv
 rtl/axi_regs.sv
 rtl/error_counters.sv

@@ -59,6 +59,14 @@ module tb_counters;
     .rst   (rst_ctl)
   );
 
+  logic rst_ctl_core;
+
+  sync_bits u_ctl_reset_core (
+    .clk      (clk_core),
+    .data_in  (rst_ctl),
+    .data_out (rst_ctl_core)
+  );
+
   // stand-in for the cnt gate, enabled from a register as the lane map does
   logic traffic = 1'b0;
   logic counters_busy;
@@ -162,6 +170,7 @@ module tb_counters;
   ) u_regs (
     .clk                      (clk_ctl),
     .rst                      (rst_ctl),
+    .rst_retimed              (rst_ctl_core),
     .s_axi_awaddr             (awaddr),
     .s_axi_awvalid            (awvalid),
     .s_axi_awready            (awready),

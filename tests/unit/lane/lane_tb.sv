@@ -24,12 +24,14 @@ module lane_tb;
   logic [39:0] word_data;
   logic        word_marker;
   logic        word_good;
+  logic        word_leaving;
   logic        locked;
 
   logic        head_valid;
   logic [39:0] head_word;
   logic        head_marker;
   logic        head_good;
+  logic        head_leaving;
   logic [7:0]  head_info;
   logic [11:0] head_serial;
   logic        pop = 1'b0;
@@ -47,6 +49,7 @@ module lane_tb;
     .word_data   (word_data),
     .word_marker (word_marker),
     .word_good   (word_good),
+    .word_leaving (word_leaving),
     .locked      (locked)
   );
 
@@ -57,6 +60,7 @@ module lane_tb;
     .word_data      (word_data),
     .word_marker    (word_marker),
     .word_good      (word_good),
+    .word_leaving   (word_leaving),
     .locked         (locked),
     .rd_clk         (rd_clk),
     .rd_gclk        (rd_gclk),
@@ -65,6 +69,7 @@ module lane_tb;
     .head_word      (head_word),
     .head_marker    (head_marker),
     .head_good      (head_good),
+    .head_leaving   (head_leaving),
     .head_info      (head_info),
     .head_serial    (head_serial),
     .pop            (pop),

@@ -129,6 +129,7 @@ module steering_tb;
     .head_info     (head_info),
     .head_marker   (head_marker),
     .head_good     (head_good),
+    .head_leaving  (4'd0),
     .lane_active   (lane_active),
     .flush_active  (flush_active),
     .pop           (pop),
