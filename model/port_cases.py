@@ -83,9 +83,11 @@ PAIR_OFFSETS = {0: (36, 3), 1: (39, 2), 2: (38, 5), 3: (35, 0)}
 
 def case_marker_pair():
     # 2+2 with alignment markers only after frame 0. Every lane retrains in frame 2 and then sees, at its own
-    # offset, a good marker one word ahead of frame 3's marker, so that this candidate misses at the slot before
-    # frame 4's marker. That marker shares its window with a good marker at a lower offset, which the lane takes,
-    # so the alignment markers of frames 5, 6 and 7 lock it. The model sees aligned words only and misses the
+    # offset, a good marker one word ahead of frame 3's marker. Frame 3's marker is damaged, so that it cannot
+    # restart this candidate, which then finds no good marker at the slot before frame 4's marker and is dropped.
+    # That marker shares its window with a good marker at a lower offset, which the lane takes. The slot of that
+    # candidate in frame 5 holds no good marker, but frame 5's alignment marker in the same window restarts it, so
+    # the alignment markers of frames 5, 6 and 7 lock the lane. The model sees aligned words only and misses the
     # lower marker, so the testbench matches packets by their data and takes the lock from LANE_STATUS.
     frames = 10
     pair = 4
@@ -100,6 +102,7 @@ def case_marker_pair():
     places = {}
     for direction, origin, skew, lanes in ((DOWN, cases.DOWN_ORIGIN, down_skew, (0, 1)),
                                            (UP, up_origin, up_skew, (3, 2))):
+        link.damaged += [(direction, pair - 1, lane) for lane in lanes]
         link.add_direction(direction, origin, skew, [Epoch(0, frames, lanes)])
         for position, lane in enumerate(lanes):
             places[lane] = (direction, position, len(lanes), origin, skew)

@@ -1245,11 +1245,12 @@ module falsterbo_lea_port_tb;
                params[P_PAIR_OFFSETS + lane][15:8], params[P_PAIR_OFFSETS + lane][7:0]);
     end
 
-    // The lowest offset of the pair's window starts a candidate that misses at the next marker, where the
-    // alignment marker starts the one that locks, so every lane stays unlocked until its third marker after that.
+    // The candidate ahead of frame 3's damaged marker is dropped at its slot. The pair's window then starts one at
+    // the lower offset, which frame 5's marker restarts, so every lane stays unlocked until the marker of frame 7.
+    // A lane that still counts at the dropped candidate's offset takes the pair's upper marker and locks at frame 6.
     expect_lanes(1, params[P_PAIR_STATUS], "every lane locked and mapped before it retrains");
-    expect_lanes(pair - 1, 32'h0, "every lane retrained, on a candidate one word ahead of this marker");
-    expect_lanes(pair, 32'h0, "every lane on the candidate of the pair's lower marker, after the first one missed");
+    expect_lanes(pair - 1, 32'h0, "every lane retrained, on a candidate one word ahead of this damaged marker");
+    expect_lanes(pair, 32'h0, "every lane on the candidate of the pair's lower marker, the first one dropped");
     expect_lanes(pair + 1, 32'h0, "every lane on a new candidate at its alignment marker");
     expect_lanes(pair + 2, 32'h0, "every lane two alignment markers into that candidate");
     expect_lanes(pair + 3, params[P_PAIR_STATUS], "every lane locked at its third alignment marker and the map rebuilt");
