@@ -19,6 +19,8 @@ P_FIRST_EPISODE = 37
 P_PAIR_FRAME = 40
 P_PAIR_STATUS = 41
 P_PAIR_OFFSETS = 44
+# the model-checked runs: two LANE_STATUS checks of three words each (lane << 24 | slot on that lane, value, mask)
+P_MODEL_STATUS = 48
 
 MAX_SLOTS = 32768
 MAX_CODEWORDS = 2048
@@ -136,10 +138,190 @@ def case_marker_pair():
     return link, model, params
 
 
+def model_status(params, index, lane, slot, value, mask=cases.FULL_STATUS_MASK):
+    base = P_MODEL_STATUS + 3 * index
+    params[base] = lane << 24 | slot
+    params[base + 1] = value
+    params[base + 2] = mask
+
+
+def leave_lane(link, lane, last_slot, retrain, period, offset):
+    # the lane delivers its marker slot up to the raw word that holds its last bit, then retrains at a new offset
+    start = last_slot + 1 + link.trailing_words(lane, last_slot)
+    link.hold_invalid(lane, start, start + retrain)
+    link.set_clock(lane, start + retrain // 2, period, offset)
+
+
+def fill_leaving_slot(link, lane, slot, word):
+    stream = link.lanes[lane]
+    if not stream.valid[slot] or stream.kind[slot] != "filler":
+        raise ValueError(f"{link.name}: lane {lane} slot {slot} is no leaving marker slot")
+    stream.word[slot] = word
+    stream.kind[slot] = "marker"
+
+
+MODEL_ORIGIN = cases.DOWN_ORIGIN
+# the other direction's frames start this many slots later, so that a turned lane has retrained before them
+TURN_DISTANCE = 430
+LEAVE_RETRAIN = 300
+
+
+# Lane 3's skew in up for each of its epochs there. The slot of a lane that is the latest of its direction reaches
+# its head in the release cycle or one cycle after it, as the clock phases fall, so each content is sent once at a
+# skew at which it comes after the release and once at one at which it comes in the release cycle. The skews were
+# found by RTL simulation of this bench, whose clock phases repeat exactly.
+LEAVE_SKEWS = (39, 40, 44, 42, 41, 40)
+LEAVE_CONTENTS = (marker.encode(1, UP, 2, 3), marker.encode(1, UP, 2, 3), marker.encode(0, UP, 2, 3),
+                  marker.encode(0, UP, 2, 3), marker.encode(1, DOWN, 1, 2), marker.encode(1, DOWN, 1, 2))
+LEAVE_OFFSETS = (5, 29, 12, 33, 1, 20)
+
+
+def case_leave_slot():
+    # 1+3 to 2+2 six times. Lane 3, at offset 17 and about 40 words behind lanes 0 and 1, leaves up with a good
+    # marker in its last slot: a transition marker of its old place, an alignment marker of its old place, or a
+    # transition marker of its new place in down. It goes back to up by 2+2 to 1+3 between the turns.
+    rounds = len(LEAVE_SKEWS)
+    frames = 4 * rounds
+    down_skew = {2: 0, 3: 9}
+    down_origin = MODEL_ORIGIN + TURN_DISTANCE
+    slots = down_origin + framing.FRAME_WORDS * frames + 64
+    link = Link("leave_slot", slots, 1818, cases.PERIODS_FS)
+    link.set_clock(0, 0, cases.NOMINAL, 9)
+    link.set_clock(1, 0, cases.NOMINAL, 30)
+    link.set_clock(2, 0, cases.SLOW, 4)
+    link.set_clock(3, 0, cases.NOMINAL, 17)
+    link.error_plan = one_error_plan
+
+    # up turns at frames 2, 6, 10, ..., down gains lane 3 in the same frames and loses it two frames later
+    turns = [4 * index + 2 for index in range(rounds)]
+    up_skews = [{0: 0, 1: 2, 3: skew} for skew in LEAVE_SKEWS]
+    for index, turn in enumerate(turns):
+        first = 0 if index == 0 else turn - 1
+        link.add_direction(UP, MODEL_ORIGIN, up_skews[index], [
+            Epoch(first, turn, (0, 1, 3)), Epoch(turn, turn + 3 if index + 1 < rounds else frames, (0, 1))])
+        link.add_direction(DOWN, down_origin, down_skew, [
+            Epoch(0 if index == 0 else turn - 2, turn, (2,)), Epoch(turn, turn + 2, (2, 3))])
+    for index, turn in enumerate(turns):
+        leave = link.frame_slot(MODEL_ORIGIN, up_skews[index], turn, 3)
+        leave_lane(link, 3, leave - 1, LEAVE_RETRAIN, cases.SLOW, LEAVE_OFFSETS[index])
+        if index + 1 < rounds:
+            leave = link.frame_slot(down_origin, down_skew, turn + 2, 3)
+            leave_lane(link, 3, leave - 1, cases.RETRAIN_SLOTS, cases.NOMINAL, 17)
+    link.finish()
+    for index, turn in enumerate(turns):
+        fill_leaving_slot(link, 3, link.frame_slot(MODEL_ORIGIN, up_skews[index], turn, 3), LEAVE_CONTENTS[index])
+    link._check_no_accidental_markers()
+    model = lea_model.BlockModel(link)
+    params = cases.base_params(link, model)
+    split = cases.lane_status([(2, 3), (0, 1)])
+    model_status(params, 0, 0, link.frame_slot(MODEL_ORIGIN, up_skews[0], turns[0] + 1, 0) + 300, split)
+    model_status(params, 1, 0, link.frame_slot(MODEL_ORIGIN, up_skews[-1], frames - 1, 0) + 300, split)
+    return link, model, params
+
+
+def case_stale_relock():
+    # 2+2 to 3+1. Lane 3 leaves up at offset 0 with a transition marker of its old place as its whole last word,
+    # and comes back at offset 17 to join down by its transition marker after some idle words.
+    frames = 8
+    turn = 2
+    up_skew = {2: 0, 3: 6}
+    down_skew = {0: 0, 1: 4, 3: 12}
+    down_origin = MODEL_ORIGIN + TURN_DISTANCE
+    slots = down_origin + framing.FRAME_WORDS * frames + 64
+    link = Link("stale_relock", slots, 1919, cases.PERIODS_FS)
+    link.set_clock(0, 0, cases.FAST, 11)
+    link.set_clock(1, 0, cases.FAST, 26)
+    link.set_clock(2, 0, cases.SLOWER, 33)
+    link.set_clock(3, 0, cases.SLOWER, 0)
+    link.error_plan = one_error_plan
+    link.add_direction(UP, MODEL_ORIGIN, up_skew, [Epoch(0, turn, (2, 3)), Epoch(turn, frames, (2,))])
+    link.add_direction(DOWN, down_origin, down_skew, [Epoch(0, turn, (0, 1)), Epoch(turn, frames, (0, 1, 3))])
+    leave = link.frame_slot(MODEL_ORIGIN, up_skew, turn, 3)
+    leave_lane(link, 3, leave - 1, LEAVE_RETRAIN, cases.FAST, 17)
+    link.finish()
+    fill_leaving_slot(link, 3, leave, marker.encode(1, UP, 1, 2))
+    link._check_no_accidental_markers()
+    model = lea_model.BlockModel(link)
+    params = cases.base_params(link, model)
+    three_one = cases.lane_status([(0, 1, 3), (2,)])
+    model_status(params, 0, 0, link.frame_slot(down_origin, down_skew, turn, 0) + 300, three_one)
+    model_status(params, 1, 0, link.frame_slot(down_origin, down_skew, frames - 1, 0) + 300, three_one)
+    return link, model, params
+
+
+def case_late_lock():
+    # 2+2. Down lane 1 retrains in place for 30 cycles in frame 1, sees the alignment marker M1 of frame 2,
+    # retrains again for 200 cycles 300 words later, so that M2 comes 569 valid words after M1, and then M3
+    # and M4 come 769 words apart. It must lock at M4, in frame 5.
+    frames = 7
+    lane = 1
+    down_skew = {0: 3, 1: 0}
+    up_skew = {2: 0, 3: 5}
+    up_origin = MODEL_ORIGIN + 300
+    slots = up_origin + framing.FRAME_WORDS * frames + 64
+    link = Link("late_lock", slots, 2020, cases.PERIODS_FS)
+    link.set_clock(0, 0, cases.SLOWER, 14)
+    link.set_clock(1, 0, cases.SLOWER, 21)
+    link.set_clock(2, 0, cases.SLOW, 7)
+    link.set_clock(3, 0, cases.SLOW, 36)
+    link.error_plan = one_error_plan
+    link.add_direction(DOWN, MODEL_ORIGIN, down_skew, [Epoch(0, frames, (0, 1))])
+    link.add_direction(UP, up_origin, up_skew, [Epoch(0, frames, (2, 3))])
+    first_gap = link.frame_slot(MODEL_ORIGIN, down_skew, 1, lane) + 400
+    link.hold_invalid(lane, first_gap, first_gap + 30)
+    second_gap = link.frame_slot(MODEL_ORIGIN, down_skew, 2, lane) + 300
+    link.hold_invalid(lane, second_gap, second_gap + 200)
+    link.finish()
+    model = lea_model.BlockModel(link)
+    params = cases.base_params(link, model)
+    model_status(params, 0, lane, link.frame_slot(MODEL_ORIGIN, down_skew, 4, lane) + 100, 0, 1 << (16 + lane))
+    model_status(params, 1, lane, link.frame_slot(MODEL_ORIGIN, down_skew, 5, lane) + 100,
+                 cases.lane_status([(0, 1), (2, 3)]))
+    return link, model, params
+
+
+def case_damaged_transition():
+    # 1+3 to 2+2 twice. Lane 2 leaves up and joins lane 0 in down, whose transition marker is damaged: first
+    # lane 0's marker reaches its head 11 words ahead of lane 2's, then 11 words after it. Between the turns up
+    # gains lane 2 back while both its staying lanes' transition markers are damaged.
+    frames = 8
+    down_origin = MODEL_ORIGIN + TURN_DISTANCE
+    up_skew = {1: 0, 2: 5, 3: 3}
+    slots = down_origin + framing.FRAME_WORDS * frames + 64
+    link = Link("damaged_transition", slots, 2121, cases.PERIODS_FS)
+    link.set_clock(0, 0, cases.SLOW, 23)
+    link.set_clock(1, 0, cases.NOMINAL, 3)
+    link.set_clock(2, 0, cases.NOMINAL, 15)
+    link.set_clock(3, 0, cases.NOMINAL, 38)
+    link.error_plan = one_error_plan
+    link.damaged += [(DOWN, 2, 0), (DOWN, 6, 0), (UP, 5, 1), (UP, 5, 3)]
+    link.add_direction(UP, MODEL_ORIGIN, up_skew, [
+        Epoch(0, 2, (1, 2, 3)), Epoch(2, 5, (1, 3)), Epoch(5, 6, (1, 2, 3)), Epoch(6, frames, (1, 3))])
+    damaged_first = {0: 20, 2: 31}
+    good_first = {0: 20, 2: 9}
+    link.add_direction(DOWN, down_origin, damaged_first, [Epoch(0, 2, (0,)), Epoch(2, 4, (0, 2)), Epoch(4, 6, (0,))])
+    link.add_direction(DOWN, down_origin, good_first, [Epoch(6, frames, (0, 2))])
+    for frame, offset in ((2, 28), (6, 6)):
+        leave = link.frame_slot(MODEL_ORIGIN, up_skew, frame, 2)
+        cases.turn_lane(link, 2, leave - 1, cases.SLOW, offset)
+    cases.turn_lane(link, 2, link.frame_slot(down_origin, damaged_first, 4, 2) - 1, cases.NOMINAL, 15)
+    link.finish()
+    model = lea_model.BlockModel(link)
+    params = cases.base_params(link, model)
+    split = cases.lane_status([(0, 2), (1, 3)])
+    model_status(params, 0, 0, link.frame_slot(down_origin, damaged_first, 3, 0) + 300, split)
+    model_status(params, 1, 0, link.frame_slot(down_origin, good_first, 7, 0) + 300, split)
+    return link, model, params
+
+
 CASES = {
     "drop_cycle": case_drop_cycle,
     "drop_cycle_turned": case_drop_cycle_turned,
     "marker_pair": case_marker_pair,
+    "leave_slot": case_leave_slot,
+    "stale_relock": case_stale_relock,
+    "late_lock": case_late_lock,
+    "damaged_transition": case_damaged_transition,
 }
 
 

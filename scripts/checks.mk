@@ -195,6 +195,11 @@ check-drop-trigger-mutant:
 PORT_BENCH = tb/falsterbo_lea_port_tb.sv
 PORT_DROP_RUNS = drop_cycle drop_cycle_turned
 PORT_RUNS = $(PORT_DROP_RUNS) marker_pair
+
+# lane turns and markers checked codeword by codeword against the reference model: good markers in a leaving
+# lane's last slot, a stale marker before a retraining gap, a candidate across a gap, damaged transition markers
+PORT_MODEL_RUNS = leave_slot stale_relock late_lock damaged_transition
+PORT_RUNS += $(PORT_MODEL_RUNS)
 port_bench_sources = $(1) $(MACRO_MODELS) tb/BUFx4_ASAP7_75t_L.sv tb/ICGx1_ASAP7_75t_R.sv $(PORT_BENCH)
 
 # $(1) log, $(2) RTL files, $(3) run, $(4) FAIL where the run must end in BENCH FAIL

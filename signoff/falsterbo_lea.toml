@@ -79,10 +79,11 @@ files = ["tb/falsterbo_lea_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=drop_trigger"]
 
-# the port testbench, whose runs place single stream drops to the cycle against the trace windows and send two
-# markers in one window after a dropped candidate on every lane
+# the port testbench, whose runs place single stream drops to the cycle against the trace windows, send two
+# markers in one window after a dropped candidate on every lane, and check lane turns, gaps and damaged
+# transition markers codeword by codeword against the reference model
 [[extra_bench]]
 top = "falsterbo_lea_port_tb"
 files = ["tb/falsterbo_lea_port_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=drop_cycle", "+test=drop_cycle_turned", "+test=marker_pair"]
+plusargs = ["+test=drop_cycle", "+test=drop_cycle_turned", "+test=marker_pair", "+test=leave_slot", "+test=stale_relock", "+test=late_lock", "+test=damaged_transition"]

@@ -275,6 +275,12 @@ module falsterbo_lea_port_tb;
       logic [79:0] joined;
       int slot;
       slot = lanes_started ? lane_slot[lane] : -1;
+      for (int change = 0; change < clock_changes; change++) begin
+        if (clock_program[change][31:28] == 4'(lane) && int'(clock_program[change][15:0]) == slot) begin
+          lane_period_ns[lane] = period_of(int'(clock_program[change][27:24]));
+          lane_offset[lane] = int'(clock_program[change][23:16]);
+        end
+      end
       entry = (slot >= 0 && slot < slots) ? lane_memory[lane * MAX_SLOTS + slot] : 41'h0;
       joined = {entry[39:0], previous_word[lane]} >> (40 - lane_offset[lane]);
       lane_data[lane] <= `LANE_INPUT_DELAY joined[39:0];
@@ -351,6 +357,7 @@ module falsterbo_lea_port_tb;
   int          match_span = 8;
   int          packet_codeword [2] = '{default: -1};
   bit          in_packet [2] = '{default: 1'b0};
+  bit          model_checked = 1'b0;
 
   task automatic clear_log();
     for (int direction = 0; direction < 2; direction++) begin
@@ -447,7 +454,7 @@ module falsterbo_lea_port_tb;
   // release.
   always @(posedge clk_core) begin
     if (rst_core_n) begin
-      for (int direction = 0; direction < 2; direction++) begin
+      for (int direction = 0; direction < 2 && !model_checked; direction++) begin
         if (tvalid[direction] === 1'b1 && tready[direction]) begin
           take_beat(direction, tdata[direction], tlast[direction], tuser[direction]);
         end
@@ -1256,6 +1263,421 @@ module falsterbo_lea_port_tb;
     expect_lanes(pair + 3, params[P_PAIR_STATUS], "every lane locked at its third alignment marker and the map rebuilt");
   endtask
 
+  // runs checked against the reference model: every REQUIRED codeword whole with its result and event, no LOST
+  // codeword, and nothing decoded or counted that the link did not send
+  localparam int P_MODEL_STATUS = 48;
+  localparam int MODEL_STATUS_CHECKS = 2;
+  localparam int REQUIRED = 0;
+  localparam int LOST = 1;
+  localparam int PICK_SPAN = 6;
+  localparam int NO_CODEWORD = -1;
+  localparam int RESULT_ONLY = -2;
+  localparam int DRAIN_CYCLES = 800;
+  localparam logic [15:0] A_CODEWORDS = 16'h0030;
+  localparam logic [15:0] A_UNCORRECTABLE = 16'h0038;
+
+  int          model_next [2] = '{default: 0};
+  int          model_sequence [2] = '{default: 0};
+  int          sequence_codeword [2][MAX_CODEWORDS];
+  bit          sequence_result [2][MAX_CODEWORDS];
+  bit          model_whole [2][MAX_CODEWORDS];
+  bit          model_result [2][MAX_CODEWORDS];
+  bit          model_in_packet [2] = '{default: 1'b0};
+  int          model_packet [2] = '{default: NO_CODEWORD};
+  int          model_packet_sequence [2] = '{default: 0};
+  int          model_packet_beats [2] = '{default: 0};
+  int          decoded_results [2] = '{default: 0};
+  int          uncorrectable_results [2] = '{default: 0};
+  int          stray_packets [2] = '{default: 0};
+  logic [6:0]  model_events_down [$];
+  logic [6:0]  model_events_up [$];
+
+  function automatic int model_status(input int direction, input int index);
+    logic [255:0] record;
+    record = record_of(direction, index);
+    return int'(record[21:20]);
+  endfunction
+
+  function automatic int frame_of(input int direction, input int index);
+    logic [255:0] record;
+    record = record_of(direction, index);
+    return int'(record[111:104]);
+  endfunction
+
+  // one error for each run of REQUIRED codewords in first to last that a check finds
+  task automatic fail_required(input int direction, input int first, input int last, input bit found [MAX_CODEWORDS],
+                               input string what);
+    int start;
+    start = -1;
+    for (int index = first; index <= last + 1; index++) begin
+      if (index <= last && model_status(direction, index) == REQUIRED && !found[index]) begin
+        if (start < 0) begin
+          start = index;
+        end
+      end else if (start >= 0) begin
+        fail($sformatf("%s: codewords #%0d to #%0d (frames %0d to %0d, %0d codewords), which the model marks REQUIRED, %s",
+                       direction_name[direction], start, index - 1, frame_of(direction, start),
+                       frame_of(direction, index - 1), index - start, what));
+        start = -1;
+      end
+    end
+  endtask
+
+  // first codeword at or after the next expected one, LOST ones skipped, whose first beat matches
+  function automatic int model_pick(input int direction, input logic [127:0] data);
+    int compared;
+    compared = 0;
+    for (int index = model_next[direction]; index < codewords[direction] && compared < PICK_SPAN; index++) begin
+      if (model_status(direction, index) != LOST) begin
+        if (beat_matches(direction, index, 0, data)) begin
+          return index;
+        end
+        compared++;
+      end
+    end
+    return NO_CODEWORD;
+  endfunction
+
+  function automatic int model_find_any(input int direction, input logic [127:0] data, input int first, input int last);
+    for (int index = first; index <= last; index++) begin
+      if (beat_matches(direction, index, 0, data)) begin
+        return index;
+      end
+    end
+    return NO_CODEWORD;
+  endfunction
+
+  task automatic model_start(input int direction, input logic [127:0] data);
+    int index;
+    int number;
+    number = model_sequence[direction];
+    index = model_pick(direction, data);
+    if (index == NO_CODEWORD) begin
+      index = model_find_any(direction, data, model_next[direction], codewords[direction] - 1);
+      if (index != NO_CODEWORD && model_status(direction, index) == LOST) begin
+        fail($sformatf("%s: codeword #%0d (frame %0d), which the model marks LOST, left as data packet seq %0d",
+                       direction_name[direction], index, frame_of(direction, index), number));
+      end
+    end
+    if (index == NO_CODEWORD) begin
+      index = model_find_any(direction, data, 0, model_next[direction] - 1);
+      if (index == NO_CODEWORD) begin
+        stray_packets[direction]++;
+        fail($sformatf("%s: data packet seq %0d matches no codeword that the link sent (next expected #%0d)",
+                       direction_name[direction], number, model_next[direction]));
+      end else begin
+        fail($sformatf("%s: codeword #%0d left again or out of order as seq %0d, #%0d expected next",
+                       direction_name[direction], index, number, model_next[direction]));
+      end
+    end
+    if (index >= 0) begin
+      fail_required(direction, model_next[direction], index - 1, model_whole[direction], "are missing");
+      if (index >= model_next[direction]) begin
+        model_next[direction] = index + 1;
+      end
+    end
+    if (number < MAX_CODEWORDS) begin
+      sequence_codeword[direction][number] = index;
+    end
+    model_sequence[direction] = number + 1;
+    model_packet[direction] = index;
+    model_packet_sequence[direction] = number;
+    model_packet_beats[direction] = 0;
+    model_in_packet[direction] = 1'b1;
+  endtask
+
+  task automatic model_close(input int direction, input logic [127:0] data, input logic last);
+    int index;
+    index = model_packet[direction];
+    if (!last || !model_in_packet[direction] || data[127:16] !== '0) begin
+      fail($sformatf("%s: closing beat 0x%032h outside a data packet or malformed", direction_name[direction], data));
+    end else if (data[15:0] !== 16'(model_packet_sequence[direction])) begin
+      fail($sformatf("%s: closing beat names seq %0d, the packet is seq %0d", direction_name[direction], data[15:0],
+                     model_packet_sequence[direction]));
+    end else if (index >= 0 && model_status(direction, index) == REQUIRED) begin
+      fail($sformatf("%s: codeword #%0d (frame %0d), which the model marks REQUIRED, closed after %0d beats",
+                     direction_name[direction], index, frame_of(direction, index),
+                     model_packet_beats[direction]));
+    end
+    model_in_packet[direction] = 1'b0;
+  endtask
+
+  task automatic model_take_event(input int direction, output logic [6:0] value, output bit found);
+    found = 1'b0;
+    if (direction == 0 && model_events_down.size() > 0) begin
+      value = model_events_down.pop_front();
+      found = 1'b1;
+    end else if (direction == 1 && model_events_up.size() > 0) begin
+      value = model_events_up.pop_front();
+      found = 1'b1;
+    end
+  endtask
+
+  function automatic bit model_error_listed(input logic [255:0] record, input logic [7:0] position,
+                                            input logic [7:0] value, input logic [1:0] lane);
+    for (int slot = 0; slot < 2; slot++) begin
+      if (record[128 + 32 * slot + 18] && record[128 + 32 * slot +: 8] == position
+          && record[136 + 32 * slot +: 8] == value && record[144 + 32 * slot +: 2] == lane) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic model_result_beat(input int direction, input logic [127:0] data, input logic last);
+    int number;
+    int index;
+    logic [255:0] record;
+    logic [6:0] wanted;
+    logic [6:0] seen;
+    bit found;
+    number = int'(data[15:0]);
+    if (!last || model_in_packet[direction] || data[23] !== 1'b0 || data[63:62] !== 2'b00 || data[127:82] !== '0) begin
+      fail($sformatf("%s: malformed result beat for seq %0d, or one inside a data packet", direction_name[direction],
+                     number));
+      return;
+    end
+
+    // a codeword that stopped before its first beat leaves only its result
+    if (number == model_sequence[direction] && data[20] && number < MAX_CODEWORDS) begin
+      sequence_codeword[direction][number] = RESULT_ONLY;
+      model_sequence[direction] = number + 1;
+    end
+    if (number >= model_sequence[direction] || number >= MAX_CODEWORDS) begin
+      fail($sformatf("%s: result for seq %0d, which no data packet carries", direction_name[direction], number));
+      return;
+    end
+    if (sequence_result[direction][number]) begin
+      fail($sformatf("%s: second result for seq %0d", direction_name[direction], number));
+      return;
+    end
+    sequence_result[direction][number] = 1'b1;
+    if (data[20]) begin
+      if (!data[19] || data[61:60] !== 2'b00 || data[18:16] !== 3'b000) begin
+        fail($sformatf("%s: abandoned seq %0d is not truncated or lists a decode", direction_name[direction], number));
+      end
+      index = sequence_codeword[direction][number];
+      if (index >= 0 && model_status(direction, index) == REQUIRED) begin
+        fail($sformatf("%s: codeword #%0d (frame %0d), which the model marks REQUIRED, abandoned",
+                       direction_name[direction], index, frame_of(direction, index)));
+      end
+      return;
+    end
+
+    // a decoded result, counted by the block
+    decoded_results[direction]++;
+    if (data[18]) begin
+      uncorrectable_results[direction]++;
+    end
+    if (data[18] || data[17:16] != 2'd0) begin
+      model_take_event(direction, seen, found);
+      if (!found) begin
+        fail($sformatf("%s: result seq %0d with errors but no error event before it", direction_name[direction],
+                       number));
+      end
+    end else begin
+      found = 1'b0;
+    end
+    index = sequence_codeword[direction][number];
+    if (index < 0) begin
+      fail($sformatf("%s: seq %0d decoded (count %0d, uncorrectable %b) for a packet that the link did not send",
+                     direction_name[direction], number, data[17:16], data[18]));
+      return;
+    end
+    record = record_of(direction, index);
+    model_result[direction][index] = 1'b1;
+    if (data[19] !== !model_whole[direction][index]) begin
+      fail($sformatf("%s: seq %0d (codeword #%0d) truncated %b, its packet left %s", direction_name[direction], number,
+                     index, data[19], model_whole[direction][index] ? "whole" : "cut"));
+    end
+    if (data[17:16] !== record[17:16] || data[18] !== record[18] || data[22:21] !== record[23:22]) begin
+      fail($sformatf("%s: seq %0d (codeword #%0d) decoded as count %0d uncorrectable %b on %0d lanes, the model gives %0d, %b, %0d",
+                     direction_name[direction], number, index, data[17:16], data[18], data[22:21], record[17:16],
+                     record[18], record[23:22]));
+    end
+    if (int'(data[60]) + int'(data[61]) != (data[18] ? 0 : int'(data[17:16]))
+        || (data[60] && !model_error_listed(record, data[31:24], data[39:32], data[41:40]))
+        || (data[61] && !model_error_listed(record, data[49:42], data[57:50], data[59:58]))) begin
+      fail($sformatf("%s: seq %0d (codeword #%0d) error fields 0x%016h differ from the model", direction_name[direction],
+                     number, index, data[63:0]));
+    end
+    wanted = {record[18], record[17:16], record[18] ? 4'h0 : record[99:96]};
+    if (found && seen !== wanted) begin
+      fail($sformatf("%s: error event {uncorrectable %b, count %0d, lanes %b} for seq %0d, the model gives {%b, %0d, %b}",
+                     direction_name[direction], seen[6], seen[5:4], seen[3:0], number, wanted[6], wanted[5:4],
+                     wanted[3:0]));
+    end
+  endtask
+
+  task automatic model_beat(input int direction, input logic [127:0] data, input logic last, input logic [1:0] user);
+    int index;
+    int beat;
+    if (user == 2'b01) begin
+      model_result_beat(direction, data, last);
+      return;
+    end
+    if (user == 2'b10) begin
+      model_close(direction, data, last);
+      return;
+    end
+    if (user !== 2'b00) begin
+      fail($sformatf("%s: beat with tuser %b", direction_name[direction], user));
+      return;
+    end
+    if (!model_in_packet[direction]) begin
+      model_start(direction, data);
+    end
+    index = model_packet[direction];
+    beat = model_packet_beats[direction];
+    if (index >= 0 && (beat >= BEATS || !beat_matches(direction, index, beat, data))) begin
+      fail($sformatf("%s: codeword #%0d beat %0d differs from the lane words", direction_name[direction], index, beat));
+    end
+    model_packet_beats[direction] = beat + 1;
+    if (last != (beat == BEATS - 1)) begin
+      fail($sformatf("%s: tlast %b on beat %0d of seq %0d", direction_name[direction], last, beat,
+                     model_packet_sequence[direction]));
+    end
+    if (last || beat >= BEATS - 1) begin
+      model_in_packet[direction] = 1'b0;
+      if (index >= 0 && last && beat == BEATS - 1) begin
+        model_whole[direction][index] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic model_event(input int direction);
+    logic [6:0] value;
+    value = {err_uncorrectable[direction], err_count[direction], err_lanes[direction]};
+    if ($isunknown(value) || (value[6] ? value[5:0] != 6'd0 : value[5:4] == 2'd0 || value[5:4] == 2'd3
+                                                                || value[3:0] == 4'd0)) begin
+      fail($sformatf("%s: malformed error event {uncorrectable %b, count %0d, lanes %b}", direction_name[direction],
+                     value[6], value[5:4], value[3:0]));
+    end
+    if (direction == 0) begin
+      model_events_down.push_back(value);
+    end else begin
+      model_events_up.push_back(value);
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    if (model_checked && rst_core_n) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        if (err_valid[direction] === 1'b1) begin
+          model_event(direction);
+        end
+        if (tvalid[direction] === 1'b1 && tready[direction]) begin
+          model_beat(direction, tdata[direction], tlast[direction], tuser[direction]);
+        end
+      end
+    end
+  end
+
+  task automatic model_lane_status(input int check);
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int lane;
+    int slot;
+    lane = int'(params[P_MODEL_STATUS + 3 * check][31:24]);
+    slot = int'(params[P_MODEL_STATUS + 3 * check][23:0]);
+    expected = params[P_MODEL_STATUS + 3 * check + 1];
+    mask = params[P_MODEL_STATUS + 3 * check + 2];
+    if (mask == 32'h0) begin
+      return;
+    end
+    wait_slot(lane, slot);
+    axi_read(A_LANE_STATUS, value);
+    if ((value & mask) !== expected) begin
+      fail($sformatf("LANE_STATUS 0x%08h at slot %0d of lane %0d, expected 0x%08h under mask 0x%08h", value, slot, lane,
+                     expected, mask));
+    end else begin
+      $display("LANE_STATUS 0x%08h at slot %0d of lane %0d, as expected under mask 0x%08h", value, slot, lane, mask);
+    end
+  endtask
+
+  task automatic model_totals(input int direction);
+    logic [31:0] value;
+    int required;
+    int possible;
+    int uncorrectable_required;
+    int uncorrectable_possible;
+    int missing;
+    logic [255:0] record;
+    required = 0;
+    possible = 0;
+    uncorrectable_required = 0;
+    uncorrectable_possible = 0;
+    missing = 0;
+    for (int index = 0; index < codewords[direction]; index++) begin
+      record = record_of(direction, index);
+      if (int'(record[21:20]) == REQUIRED) begin
+        required++;
+        uncorrectable_required += int'(record[18]);
+        if (!model_whole[direction][index] || !model_result[direction][index]) begin
+          missing++;
+        end
+      end
+      if (int'(record[21:20]) != LOST) begin
+        possible++;
+        uncorrectable_possible += int'(record[18]);
+      end
+    end
+    fail_required(direction, model_next[direction], codewords[direction] - 1, model_whole[direction],
+                  "never left");
+    fail_required(direction, 0, codewords[direction] - 1, model_result[direction], "have no decoded result");
+    if (model_in_packet[direction]) begin
+      fail($sformatf("%s: data packet seq %0d still open at the end", direction_name[direction],
+                     model_packet_sequence[direction]));
+    end
+    if (direction == 0 ? model_events_down.size() > 0 : model_events_up.size() > 0) begin
+      fail($sformatf("%s: %0d error events without a decoded result", direction_name[direction],
+                     direction == 0 ? model_events_down.size() : model_events_up.size()));
+    end
+
+    // the block's own counts of decoded and uncorrectable codewords
+    axi_read(A_CODEWORDS + 16'(4 * direction), value);
+    if (int'(value) != decoded_results[direction] || int'(value) < required || int'(value) > possible) begin
+      fail($sformatf("%s: %s_CODEWORDS reads %0d, %0d decoded results left, the model allows %0d to %0d",
+                     direction_name[direction], direction == 0 ? "DOWN" : "UP", value, decoded_results[direction],
+                     required, possible));
+    end
+    axi_read(A_UNCORRECTABLE + 16'(4 * direction), value);
+    if (int'(value) != uncorrectable_results[direction] || int'(value) < uncorrectable_required
+        || int'(value) > uncorrectable_possible) begin
+      fail($sformatf("%s: %s_UNCORRECTABLE reads %0d, %0d uncorrectable results left, the model allows %0d to %0d",
+                     direction_name[direction], direction == 0 ? "DOWN" : "UP", value, uncorrectable_results[direction],
+                     uncorrectable_required, uncorrectable_possible));
+    end
+    $display("%s: %0d of %0d REQUIRED codewords whole with their results, %0d decoded results (the model allows %0d to %0d), %0d packets that match no codeword",
+             direction_name[direction], required - missing, required, decoded_results[direction], required, possible,
+             stray_packets[direction]);
+  endtask
+
+  task automatic run_against_model();
+    model_checked = 1'b1;
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int number = 0; number < MAX_CODEWORDS; number++) begin
+        sequence_codeword[direction][number] = NO_CODEWORD;
+        sequence_result[direction][number] = 1'b0;
+        model_whole[direction][number] = 1'b0;
+        model_result[direction][number] = 1'b0;
+      end
+    end
+    for (int check = 0; check < MODEL_STATUS_CHECKS; check++) begin
+      model_lane_status(check);
+    end
+
+    // the last words leave, the lanes fall idle and the pipelines drain
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_slot(lane, slots);
+    end
+    repeat (DRAIN_CYCLES) @(posedge clk_core);
+    for (int direction = 0; direction < 2; direction++) begin
+      model_totals(direction);
+    end
+  endtask
+
   // watchdog
   initial begin : watchdog
     real limit_ns;
@@ -1291,6 +1713,7 @@ module falsterbo_lea_port_tb;
     case (test_name)
       "drop_cycle", "drop_cycle_turned": run_drop_cycle();
       "marker_pair": run_marker_pair();
+      "leave_slot", "stale_relock", "late_lock", "damaged_transition": run_against_model();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
