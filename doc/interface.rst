@@ -491,7 +491,9 @@ data. Fields not listed read as 0.
 A 1 written to a ``COMMAND`` bit carries out that command once, and the
 register reads as 0. A command takes effect whether or not a lane is locked.
 The clear commands set their counters, bins and windows to 0, and the clear of
-the histograms also drops the updates of results still in flight.
+the histograms also drops the updates of results still in flight. The clear of
+the counters sets the drop and decode counters of both directions to 0 in one
+core cycle.
 ``LANE_DROPPED`` is cleared only by the lane reset. ``CONTROL`` and
 ``WINDOW`` take their reset values whenever the ``clk_ctl`` domain is reset.
 The counters, bins and status take theirs with the core reset. A change of
@@ -662,7 +664,9 @@ FIFOs and empties the lane map.
      - Run on
      - Run on
      - Ready and valid outputs fall within 0.8 ns of the assertion. A
-       transfer in flight is dropped without a response.
+       transfer in flight is dropped without a response. A ``HIST`` or
+       ``COMMAND`` write that meets the reset is carried out whole or not at
+       all.
      - Runs on
    * - ``rst_laneN_n``
      - Lane N's words are ignored. The other lanes run on.

@@ -31,7 +31,6 @@ module axi_regs #(
   output logic [10:0]           window_length,
 
   // commands, held for the whole access
-  output logic                  clear_drop_counters,
   output logic                  clear_lane_map,
   output logic                  readback_hold,
 
@@ -86,7 +85,6 @@ module axi_regs #(
   logic        counters_request_q;
   logic        trace_request_q;
   logic        readback_hold_q;
-  logic        clear_drop_counters_q;
   logic        clear_lane_map_q;
   logic [13:0] word_address;
   logic        to_counters;
@@ -134,7 +132,6 @@ module axi_regs #(
       counters_request_q <= 1'b0;
       trace_request_q <= 1'b0;
       readback_hold_q <= 1'b0;
-      clear_drop_counters_q <= 1'b0;
       clear_lane_map_q <= 1'b0;
       hold_all <= 1'b0;
       trigger_on_uncorrectable <= 1'b0;
@@ -221,7 +218,6 @@ module axi_regs #(
           if (units_idle) begin
             counters_request_q <= to_counters;
             trace_request_q <= to_trace;
-            clear_drop_counters_q <= access_write && is_command && access_wstrb[0] && access_wdata[3];
             clear_lane_map_q <= access_write && is_command && access_wstrb[0] && access_wdata[4];
             state <= STATE_REQUEST;
           end
@@ -231,7 +227,6 @@ module axi_regs #(
           if (units_done) begin
             counters_request_q <= 1'b0;
             trace_request_q <= 1'b0;
-            clear_drop_counters_q <= 1'b0;
             clear_lane_map_q <= 1'b0;
             s_axi_rdata <= to_trace ? trace_rdata : {8'b0, counters_rdata};
             state <= STATE_RELEASE;
@@ -285,7 +280,6 @@ module axi_regs #(
   assign counters_request = counters_request_q && !rst_retimed;
   assign trace_request = trace_request_q && !rst_retimed;
   assign readback_hold = readback_hold_q && !rst_retimed;
-  assign clear_drop_counters = clear_drop_counters_q && !rst_retimed;
   assign clear_lane_map = clear_lane_map_q && !rst_retimed;
 
   assign s_axi_bresp = 2'b00;

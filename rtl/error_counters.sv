@@ -25,6 +25,7 @@ module error_counters #(
 
   output logic [1:0][31:0]      codewords,
   output logic [1:0][31:0]      uncorrectable,
+  output logic                  drop_clear,
   output logic                  busy
 );
 
@@ -118,6 +119,10 @@ module error_counters #(
                           && access_is_command
                           && access_wstrb[0]
                           && access_wdata[3];
+  // the stream units clear their drop counters in the same cycle, so that a control reset finds the
+  // command either done or not begun
+  assign drop_clear = clear_counters;
+
   assign software_write = access_state == ACCESS_EXECUTE
                           && access_request
                           && access_write

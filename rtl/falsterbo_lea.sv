@@ -274,7 +274,7 @@ module falsterbo_lea #(
   logic [1:0][3:0] dir_err_lanes;
   logic [1:0][1:0] dir_err_count;
   logic [1:0] dir_err_uncorrectable;
-  logic clear_drop_counters;
+  logic drop_clear;
   logic [1:0][31:0] dropped_beats;
   logic [1:0][31:0] dropped_codewords;
   logic [1:0][31:0] dropped_results;
@@ -406,7 +406,7 @@ module falsterbo_lea #(
       .err_lanes         (dir_err_lanes[dir]),
       .err_count         (dir_err_count[dir]),
       .err_uncorrectable (dir_err_uncorrectable[dir]),
-      .clear_counters    (clear_drop_counters),
+      .clear_counters    (drop_clear),
       .dropped_beats     (dropped_beats[dir]),
       .dropped_codewords (dropped_codewords[dir]),
       .dropped_results   (dropped_results[dir]),
@@ -482,6 +482,7 @@ module falsterbo_lea #(
     .access_rdata      (counters_rdata),
     .codewords         (codewords),
     .uncorrectable     (uncorrectable),
+    .drop_clear        (drop_clear),
     .busy              (counters_busy)
   );
 
@@ -546,7 +547,6 @@ module falsterbo_lea #(
     .trigger_on_transition    (trigger_on_transition),
     .trigger_on_drop          (trigger_on_drop),
     .window_length            (window_length),
-    .clear_drop_counters      (clear_drop_counters),
     .clear_lane_map           (clear_lane_map),
     .readback_hold            (readback_hold),
     .counters_request         (counters_request),

@@ -193,7 +193,6 @@ module tb_counters;
     .trigger_on_transition    (trigger_on_transition),
     .trigger_on_drop          (trigger_on_drop),
     .window_length            (window_length),
-    .clear_drop_counters      (clear_drop_counters),
     .clear_lane_map           (clear_lane_map),
     .readback_hold            (readback_hold),
     .counters_request         (counters_request),
@@ -241,6 +240,7 @@ module tb_counters;
     .access_rdata      (counters_rdata),
     .codewords         (codewords),
     .uncorrectable     (uncorrectable),
+    .drop_clear        (clear_drop_counters),
     .busy              (counters_busy)
   );
 
