@@ -813,7 +813,9 @@ ANDed with a copy of the control reset retimed to ``clk_core`` by a two-flop
 synchronizer (``u_ctl_reset_core``). They fall at a ``clk_core`` edge two or
 three cycles after the assertion, so a command that meets a control reset is
 carried out whole or not at all, and no core register samples a mask that
-falls inside its cycle. Through a core reset the retimed copy stays asserted.
+falls inside its cycle. The clear of the counters reaches the stream units'
+drop counters from the counters unit, in the cycle that clears the decode
+counters. Through a core reset the retimed copy stays asserted.
 The
 copy comes from a second synchronizer on ``rst_core_n``, ``u_stream_reset``,
 which drives only the two stream masks and sits in the east region beside
@@ -2135,7 +2137,8 @@ tracks:
    * - Clock balance
      - The last pad of a branch takes the buffer size that brings the branch
        nearest its target, and a local gate whose clock pin is reached after
-       290 ps moves up its tree
+       290 ps, and more than 15 ps after the mean of its clock's local gates,
+       moves up its tree
 
 The hold buffers of release 2.0 were counted by ``make hold-buffers`` on the
 database of run ``release-7``: 5,493 in all, 3,415 in the repair after the

@@ -400,6 +400,37 @@ proc late_gates {latest} {
   return $found
 }
 
+# Moving a gate up its tree makes its registers a buffer stage earlier than those beside them. That
+# evens out a gate that is late among the gates of its clock, but when the whole tree is late it only
+# trades the budget for skew and hold buffers, so only gates more than the spread above their clock's
+# mean are taken.
+proc outlying_gates {gates spread} {
+  set sums {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate $inst] || [is_regional_gate $inst]} continue
+    set pin [get_pins [$inst getName]/CLK]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    foreach clock [get_property $pin clocks] {
+      set name [get_name $clock]
+      dict set sums $name [expr {([dict exists $sums $name] ? [dict get $sums $name] : 0.0) + $arrival}]
+      dict incr counts $name
+    }
+  }
+  set found {}
+  foreach entry $gates {
+    lassign $entry inst arrival
+    foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
+      set name [get_name $clock]
+      if {$arrival > [dict get $sums $name] / [dict get $counts $name] + $spread} {
+        lappend found $entry
+        break
+      }
+    }
+  }
+  return $found
+}
+
 proc early_gates {gates} {
   set moved 0
   foreach entry $gates {

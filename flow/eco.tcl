@@ -29,9 +29,9 @@ set setup [worst -max {slow shift_slow}]
 set hold [worst -min {fast shift_fast}]
 set rules [design_rule_misses]
 set spread [branch_spread]
-set late [late_gates $::env(CLOCK_GATE_LATEST)]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d design rule misses, branch means %.1f ps apart, %d local gates late" \
-  $setup $hold $rules $spread [llength $late]]
+set late [outlying_gates [late_gates $::env(CLOCK_GATE_LATEST)] $::env(CLOCK_GATE_SPREAD)]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d design rule misses, branch means %.1f ps apart, %d local gates late, %d of them outlying" \
+  $setup $hold $rules $spread [llength [late_gates $::env(CLOCK_GATE_LATEST)]] [llength $late]]
 report_figures 5_3_before [list design_rule_misses $rules branch_spread_ps [format %.1f $spread]]
 
 if {$setup < 0 || $hold < 0 || $rules > 0 || $spread > $::env(CLOCK_PAD_TOLERANCE) || [llength $late] > 0} {
@@ -51,7 +51,7 @@ if {$setup < 0 || $hold < 0 || $rules > 0 || $spread > $::env(CLOCK_PAD_TOLERANC
   global_route -start_incremental
   set pads [pad_branches 1 $::env(CLOCK_PAD_TOLERANCE) 1]
   puts "eco: $pads pad buffers"
-  puts "eco: [early_gates [late_gates $::env(CLOCK_GATE_LATEST)]] local gates moved up their tree"
+  puts "eco: [early_gates [outlying_gates [late_gates $::env(CLOCK_GATE_LATEST)] $::env(CLOCK_GATE_SPREAD)]] local gates moved up their tree"
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS)

@@ -24,7 +24,7 @@ REGIONS = [
     ("lane1", ["clock:rclk1"]),
     ("lane2", ["clock:rclk2"]),
     ("lane3", ["clock:rclk3"]),
-    ("root", ["u_lane_map.*", "u_clk_div.*", "u_gate_*.*"]),
+    ("root", ["u_lane_map.*", "u_clk_div.*", "u_gate_*.*", "u_ctl_reset_core.*"]),
     ("registers", ["clock:clk_ctl"]),
     ("counters", ["u_counters.*"]),
 ]

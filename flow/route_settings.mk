@@ -52,6 +52,10 @@ CLOCK_PAD_TOLERANCE = 8
 # specification's 290 ps to the local gates less 2 ps. Two gates of u_gate_cnt with a quick level were
 # reached at 302.3 and 299.6 ps (route-14), and the ECO moves such a gate up its tree, after the pads.
 CLOCK_GATE_LATEST = 302
+# A late gate moves only if it is this many ps above the mean of its clock's local gates, half the delay
+# of a tree level. When the whole tree came some 12 ps later, moving the 313 gates past 302 ps took
+# 7,011 hold buffers and left setup at -161 ps (route-21).
+CLOCK_GATE_SPREAD = 15
 
 # repair after the tree, in ps
 SETUP_MARGIN = 10
