@@ -220,7 +220,7 @@ signoff: gds views final-picture unit-sizes model-compare $(FROZEN_START)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/full || status=$$?; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k reset-fall timing-sim || status=1; \
-	$(MAKE) -k prove-release-2.1 prove-release-2.1-bad hold-buffers || status=1; \
+	$(MAKE) -k hold-buffers || status=1; \
 	sha256sum $(SIGNED_FILES) > $(BUILD)/signoff/signed_after.txt; \
 	cmp $(BUILD)/signoff/signed_before.txt $(BUILD)/signoff/signed_after.txt || status=1; \
 	$(MAKE) signoff-eco || status=1; \

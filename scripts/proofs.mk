@@ -9,8 +9,10 @@ prove-survivors:
 	python3 scripts/prove_survivors.py --checker "$(EQUIVALENCE_MUTANT) --threads $(PROOF_THREADS)" --work $(PROOFS_DIR) \
 	  2>&1 | tee $(PROOFS_DIR)/proofs.log
 
-# the synthesized netlist against the synthesis of release 2.1's patched RTL, which make builds at the
-# release commit in a checkout of its own
+# The synthesized netlist against the synthesis of release 2.1's patched RTL, which make builds at the
+# release commit in a checkout of its own. It holds for release 3.0 (7ab3ae5). The mends of release 3.1
+# change the function of the lane front ends, the lane map and the register requests, so make signoff
+# runs it no longer.
 RELEASE_2.1_NETLIST = $(RELEASES_DIR)/2.1/build/eco/synth/$(DESIGN).v
 
 .PHONY: release-2.1-netlist prove-release-2.1 prove-release-2.1-bad
