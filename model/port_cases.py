@@ -21,6 +21,11 @@ P_PAIR_STATUS = 41
 P_PAIR_OFFSETS = 44
 # the model-checked runs: two LANE_STATUS checks of three words each (lane << 24 | slot on that lane, value, mask)
 P_MODEL_STATUS = 48
+# the control reset sweep's marker slots of frame 0 on lanes 0 and 3, its lane status and its frame count
+P_SWEEP_DOWN_MARKER = 56
+P_SWEEP_UP_MARKER = 57
+P_SWEEP_STATUS = 58
+P_SWEEP_FRAMES = 59
 
 MAX_SLOTS = 32768
 MAX_CODEWORDS = 2048
@@ -314,6 +319,30 @@ def case_damaged_transition():
     return link, model, params
 
 
+def case_ctl_reset_sweep():
+    # 2+2 in steady traffic. The up frames lag the down frames by half a frame, so that one direction or the
+    # other rebuilds the map every 384 words after a clear.
+    frames = 41
+    down_skew = {0: 3, 1: 0}
+    up_skew = {3: 0, 2: 4}
+    up_origin = cases.DOWN_ORIGIN + framing.FRAME_WORDS // 2
+    slots = up_origin + framing.FRAME_WORDS * frames + 64
+    link = Link("ctl_reset_sweep", slots, 1818, cases.PERIODS_FS)
+    for lane, offset in enumerate((6, 21, 0, 33)):
+        link.set_clock(lane, 0, cases.NOMINAL, offset)
+    link.error_plan = one_error_plan
+    link.add_direction(DOWN, cases.DOWN_ORIGIN, down_skew, [Epoch(0, frames, (0, 1))])
+    link.add_direction(UP, up_origin, up_skew, [Epoch(0, frames, (3, 2))])
+    link.finish()
+    model = lea_model.BlockModel(link)
+    params = cases.base_params(link, model)
+    params[P_SWEEP_DOWN_MARKER] = link.frame_slot(cases.DOWN_ORIGIN, down_skew, 0, 0)
+    params[P_SWEEP_UP_MARKER] = link.frame_slot(up_origin, up_skew, 0, 3)
+    params[P_SWEEP_STATUS] = cases.lane_status([(0, 1), (3, 2)])
+    params[P_SWEEP_FRAMES] = frames
+    return link, model, params
+
+
 CASES = {
     "drop_cycle": case_drop_cycle,
     "drop_cycle_turned": case_drop_cycle_turned,
@@ -322,6 +351,7 @@ CASES = {
     "stale_relock": case_stale_relock,
     "late_lock": case_late_lock,
     "damaged_transition": case_damaged_transition,
+    "ctl_reset_sweep": case_ctl_reset_sweep,
 }
 
 

@@ -3,51 +3,11 @@ import argparse
 import sys
 from collections import Counter
 
-from netlist import ParseError, read_liberty, read_verilog, under
+from netlist import ClockTrace, ParseError, read_liberty, read_verilog, under
 
 # the specification's floor for clk_core flops behind the regional gates
 SHARE_MIN_PCT = 85.0
 GATES = ("u_gate_lane0", "u_gate_lane1", "u_gate_lane2", "u_gate_lane3", "u_gate_down", "u_gate_up", "u_gate_cnt")
-
-
-class ClockTrace:
-    def __init__(self, netlist, liberty):
-        self.netlist = netlist
-        self.liberty = liberty
-        self.memo = {}
-        self.active = set()
-
-    # root, clock gates and every instance on the way up from a clock net
-    def trace(self, bit):
-        if bit in self.memo:
-            return self.memo[bit]
-        if bit in self.active:
-            raise ParseError(f"clock path loops at {bit}")
-        driver = self.netlist.drivers.get(bit)
-        if driver is None:
-            raise ParseError(f"clock net {bit} has no driver")
-        if driver[0] == "port":
-            result = (driver[1], (), ())
-        else:
-            instance = self.netlist.instances[driver[0]]
-            cell = self.liberty[instance.cell]
-            if cell.kind in ("flop", "latch"):
-                result = (f"register {instance.name}", (), ())
-            elif cell.kind == "gate" or cell.is_buffer():
-                pin = cell.gate_clock_pin if cell.kind == "gate" else cell.inputs()[0]
-                upstream = self.netlist.pin_bit(instance.name, pin)
-                if upstream is None:
-                    raise ParseError(f"clock pin {pin} of {instance.name} is open")
-                self.active.add(bit)
-                root, gates, passed = self.trace(upstream)
-                self.active.discard(bit)
-                if cell.kind == "gate":
-                    gates = gates + (instance.name,)
-                result = (root, gates, passed + (instance.name,))
-            else:
-                raise ParseError(f"clock net {bit} is driven by {instance.cell} {instance.name}, neither a buffer nor a clock gate")
-        self.memo[bit] = result
-        return result
 
 
 def main():

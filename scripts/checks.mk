@@ -190,8 +190,10 @@ check-drop-trigger-mutant:
 	$(call gate_bench_run,$(CHECKS_DIR)/bad/drop_trigger,$(subst rtl/trace_trigger.sv,$(CHECKS_DIR)/bad/trace_trigger.sv,$(RTL_FILES)),$(DROP_TRIGGER_RUN),!)
 
 # Runs of the port testbench, which sees the design at its ports only: single stream drops placed to the cycle
-# against the trace windows on the 3+1 and the 1+3 link, and a pair of good markers in one window after a dropped
-# candidate on every lane. The sign-off command takes them as an extra bench, for coverage and mutants.
+# against the trace windows on the 3+1 and the 1+3 link, a pair of good markers in one window after a dropped
+# candidate on every lane, and a control reset swept across the core cycle that executes a command. The sign-off
+# command takes them as an extra bench, for coverage and mutants. The reset sweep shows its fault only in the
+# timing simulations, where these runs run again on the hand-off netlist.
 PORT_BENCH = tb/falsterbo_lea_port_tb.sv
 PORT_DROP_RUNS = drop_cycle drop_cycle_turned
 PORT_RUNS = $(PORT_DROP_RUNS) marker_pair
@@ -199,7 +201,7 @@ PORT_RUNS = $(PORT_DROP_RUNS) marker_pair
 # lane turns and markers checked codeword by codeword against the reference model: good markers in a leaving
 # lane's last slot, a stale marker before a retraining gap, a candidate across a gap, damaged transition markers
 PORT_MODEL_RUNS = leave_slot stale_relock late_lock damaged_transition
-PORT_RUNS += $(PORT_MODEL_RUNS)
+PORT_RUNS += $(PORT_MODEL_RUNS) ctl_reset_sweep
 port_bench_sources = $(1) $(MACRO_MODELS) tb/BUFx4_ASAP7_75t_L.sv tb/ICGx1_ASAP7_75t_R.sv $(PORT_BENCH)
 
 # $(1) log, $(2) RTL files, $(3) run, $(4) FAIL where the run must end in BENCH FAIL

@@ -24,8 +24,12 @@ TIMING_LANE_INPUT_FF = 0.060
 TIMING_ASYNCHRONOUS = *.stage1* *_reset.meta* *_reset.rst*
 
 # A reset assertion reaches the data inputs of the synchronously reset registers at any point of their cycle,
-# so every check may fail within one clk_ctl period of it. The reset holds for later edges.
+# so their checks may fail within one clk_ctl period of it. The reset holds for later edges. The control reset
+# leaves the core running, so after it only the clk_ctl registers may fail, and the script traces each failing
+# register's clock in the netlist to tell them apart.
 TIMING_RESET_WINDOW = 1.778
+TIMING_RESET_DOMAINS = rst_ctl_n=clk_ctl
+TIMING_GENERATED = clk_ctl=u_clk_div
 
 .PHONY: reset-fall timing-sim $(foreach corner,$(TIMING_CORNERS),timing-sim-$(corner))
 
@@ -45,7 +49,8 @@ timing_args = --netlist $(TIMING_NETLIST) --sdf $(2) --corner $(1) --delays $(TI
   --clock-report $(TIMING_CLOCKS_DIR)/$(DESIGN)_clocks_$(1).txt --lane-input $(TIMING_LANE_INPUT_$(1)) \
   --cells $(TIMING_DIR)/cells.v --models $(MACRO_MODELS) --bench $(TIMING_BENCH) --tests $(TIMING_TESTS) \
   --simulator "$(SIMULATE_TIMING)" --annotated '$(TIMING_ANNOTATED)' --asynchronous '$(3)' \
-  --reset-window $(TIMING_RESET_WINDOW) --plusargs +cases=$(TIMING_CASES) \
+  --reset-window $(TIMING_RESET_WINDOW) --reset-domains $(TIMING_RESET_DOMAINS) --generated $(TIMING_GENERATED) \
+  --liberty $(CHECK_LIBS) --plusargs +cases=$(TIMING_CASES) \
   --jobs $(TIMING_JOBS) --work $(TIMING_DIR)/$(1)
 
 $(foreach corner,$(TIMING_CORNERS),timing-sim-$(corner)): timing-sim-%: $(TIMING_DIR)/$(DESIGN)_%.sdf $(TIMING_DIR)/cells.v
@@ -53,8 +58,13 @@ $(foreach corner,$(TIMING_CORNERS),timing-sim-$(corner)): timing-sim-%: $(TIMING
 	python3 scripts/timing_sim.py $(subst $(TIMING_DIR)/$*,$(TIMING_DIR)/port_$*,$(subst --bench $(TIMING_BENCH) --tests $(TIMING_TESTS),--bench $(PORT_BENCH) --top falsterbo_lea_port_tb --tests $(PORT_RUNS),$(call timing_args,$*,$<,$(TIMING_ASYNCHRONOUS)))) \
 	  2>&1 | tee $(LOG_DIR)/timing_sim_port_$*.log
 
-# The SS logs judged again must fail with the reset synchronizers as the only asynchronous registers, and
-# against the FF file, whose path count differs.
+# The SS logs judged again must fail with the reset synchronizers as the only asynchronous registers, against
+# the FF file, whose path count differs, and with a check of a counters register added just after the control
+# reset of the reset_ctl run.
+BAD_CTL_DIR = $(TIMING_DIR)/bad_ctl_reset
+bad_ctl_args = $(subst --tests $(TIMING_TESTS),--tests reset_ctl,$(subst $(TIMING_DIR)/SS,$(BAD_CTL_DIR),$(call \
+  timing_args,SS,$(TIMING_DIR)/$(DESIGN)_SS.sdf,$(TIMING_ASYNCHRONOUS))))
+
 .PHONY: timing-sim-bad
 timing-sim-bad:
 	$(call expect_fail,python3 scripts/timing_sim.py $(call timing_args,SS,$(TIMING_DIR)/$(DESIGN)_SS.sdf,*_reset.*) \
@@ -63,6 +73,15 @@ timing-sim-bad:
 	$(call expect_fail,python3 scripts/timing_sim.py $(call timing_args,SS,$(TIMING_DIR)/$(DESIGN)_FF.sdf,$(TIMING_ASYNCHRONOUS)) \
 	  --judge-only > $(TIMING_DIR)/bad_sdf.txt)
 	grep -q 'paths annotated' $(TIMING_DIR)/bad_sdf.txt
+	mkdir -p $(BAD_CTL_DIR)
+	cp $(TIMING_DIR)/SS/reset_ctl.log $(TIMING_DIR)/SS/reset_ctl.status $(TIMING_DIR)/SS/reset_ctl_checks.tsv $(BAD_CTL_DIR)
+	register=$$(grep -o -m1 '\\u_counters\.[^ ]*\$$_[A-Z0-9_]*_ ' $(TIMING_NETLIST) | tr -d '\\ '); \
+	  test -n "$$register" && \
+	  awk -v register="$$register" '/^reset: rst_ctl_n asserted at/ { at = $$5 } \
+	    END { printf "%d\tfalsterbo_lea_tb.dut.%s\tbad\t$$setup\t%d\t%d\t20\t10\n", at * 1000 + 100, register, \
+	    at * 1000 + 110, at * 1000 + 100 }' $(BAD_CTL_DIR)/reset_ctl.log >> $(BAD_CTL_DIR)/reset_ctl_checks.tsv
+	$(call expect_fail,python3 scripts/timing_sim.py $(bad_ctl_args) --judge-only > $(TIMING_DIR)/bad_ctl_reset.txt)
+	grep -q 'timing check at u_counters\..*after rst_ctl_n (clk_core)' $(TIMING_DIR)/bad_ctl_reset.txt
 	$(call expect_fail,IN_DEF=$(TIMING_DEF) IN_SPEF=$(TIMING_SPEF) SDF_CORNER=SS SDF_LIB_FILES="$(call lib_files,SS)" \
 	  REPORT=$(TIMING_DIR)/bad_reset_fall.txt RESET_FALL_BOUND=0.3 RESET_FALL_STREAM_BOUND=0.2 \
 	  $(LAYOUT) scripts/reset_fall.tcl > $(TIMING_DIR)/bad_reset_fall.log 2>&1)

@@ -10,6 +10,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from netlist import ClockTrace, ParseError, read_liberty, read_verilog, under
 
 
 def port_latencies(path):
@@ -43,6 +44,45 @@ def sdf_counts(path):
     return counts
 
 
+class RegisterClocks:
+    # clock of each register, traced up its clock pin in the netlist, read only once a check needs it
+    def __init__(self, options):
+        self.options = options
+        self.tracer = None
+        self.error = None
+        self.clocks = {}
+
+    def clock_of(self, name):
+        if name in self.clocks:
+            return self.clocks[name]
+        if self.error:
+            raise ParseError(self.error)
+        if self.tracer is None:
+            try:
+                liberty = read_liberty(self.options.liberty)
+                netlist = read_verilog(self.options.netlist)
+                netlist.connect(liberty)
+            except (OSError, ParseError) as error:
+                self.error = str(error)
+                raise
+            self.tracer = ClockTrace(netlist, liberty)
+        netlist = self.tracer.netlist
+        clock = None
+        instance = netlist.instances.get(name)
+        if instance is not None:
+            cell = self.tracer.liberty[instance.cell]
+            pins = sorted(cell.clock_pins) if cell.kind != "gate" else [cell.gate_clock_pin]
+            bit = netlist.pin_bit(name, pins[0]) if len(pins) == 1 and pins[0] else None
+            if bit is not None:
+                root, _, passed = self.tracer.trace(bit)
+                clock = root
+                for generated, source in self.options.generated:
+                    if any(under(step, source) for step in passed + (root.removeprefix("register "),)):
+                        clock = generated
+        self.clocks[name] = clock
+        return clock
+
+
 def run_test(test, options, files, work):
     log = work / f"{test}.log"
     report = work / f"{test}_checks.tsv"
@@ -72,7 +112,7 @@ def earlier_run(test, work):
         work / f"{test}_checks.tsv"
 
 
-def judge(test, status, seconds, log, report, options, expected):
+def judge(test, status, seconds, log, report, options, expected, clocks):
     faults = []
     text = log.read_text(errors="replace")
     verdict = [line for line in text.splitlines() if line.startswith("BENCH ")]
@@ -95,13 +135,15 @@ def judge(test, status, seconds, log, report, options, expected):
             if found.get(key) != count:
                 faults.append(f"{found.get(key)} of {count} {key} annotated")
 
-    # Timing checks may only fail at registers that take an asynchronous signal, and anywhere just after a
-    # reset assertion. Before the first assertion the random start state is still settling, and the divided clock
-    # can make an edge from it.
-    assertions = [float(time) * 1000.0 for time in re.findall(r"^reset: \S+ asserted at ([0-9.]+) ns", text, re.M)]
-    windows = [(time, time + options.reset_window * 1000.0) for time in assertions]
+    # Timing checks may only fail at registers that take an asynchronous signal, and just after a reset
+    # assertion, where a reset that leaves other domains running forgives only the registers of its own.
+    # Before the first assertion the random start state is still settling, and the divided clock can make an
+    # edge from it.
+    assertions = [(port, float(time) * 1000.0)
+                  for port, time in re.findall(r"^reset: (\S+) asserted at ([0-9.]+) ns", text, re.M)]
+    windows = [(time, time + options.reset_window * 1000.0, port) for port, time in assertions]
     if assertions:
-        windows.append((0.0, min(assertions)))
+        windows.append((0.0, min(time for _, time in assertions), None))
     violations = 0
     after_reset = 0
     unexpected = {}
@@ -112,10 +154,23 @@ def judge(test, status, seconds, log, report, options, expected):
                 name = row["instance"].removeprefix(f"{options.top}.dut.")
                 if any(fnmatch.fnmatchcase(name, pattern) for pattern in options.asynchronous.split()):
                     continue
-                if any(start <= float(row["t"]) <= end for start, end in windows):
+                at = float(row["t"])
+                ports = {port for start, end, port in windows if start <= at <= end}
+                if ports and (None in ports or any(port not in options.reset_domains for port in ports)):
                     after_reset += 1
                     continue
-                unexpected.setdefault(name, []).append(f"{row['check']} at {row['t']} ps")
+                clock = None
+                if ports:
+                    try:
+                        clock = clocks.clock_of(name)
+                    except (OSError, ParseError, KeyError, RecursionError) as error:
+                        if not any(fault.startswith("cannot tell") for fault in faults):
+                            faults.append(f"cannot tell the clock of {name}: {error}")
+                    if any(clock in options.reset_domains[port] for port in ports):
+                        after_reset += 1
+                        continue
+                note = f" after {', '.join(sorted(ports))} ({clock or 'clock unknown'})" if ports else ""
+                unexpected.setdefault(name, []).append(f"{row['check']} at {row['t']} ps{note}")
     elif status == 0:
         faults.append("no timing check report")
     for name, checks in sorted(unexpected.items()):
@@ -151,6 +206,12 @@ def main():
                         help="register name patterns, separated by spaces, whose timing checks may fail")
     parser.add_argument("--reset-window", type=float, required=True,
                         help="ns after a reset assertion in which any timing check may fail")
+    parser.add_argument("--reset-domains", nargs="*", default=[],
+                        help="PORT=CLOCK,...: within the window of this reset port only registers of these clocks "
+                             "may fail; the window of any other port forgives every register")
+    parser.add_argument("--generated", nargs="*", default=[],
+                        help="CLOCK=INSTANCE: registers whose clock passes this instance are on CLOCK")
+    parser.add_argument("--liberty", nargs="*", default=[], help="Liberty files of the netlist's cells, to trace clocks")
     parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs for every test")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -162,6 +223,11 @@ def main():
     work = Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
     try:
+        options.reset_domains = {port: set(names.split(",")) for port, names in
+                                 (entry.split("=", 1) for entry in options.reset_domains)}
+        options.generated = [tuple(entry.split("=", 1)) for entry in options.generated]
+        if options.reset_domains and not options.liberty:
+            raise ValueError("--reset-domains needs --liberty to trace the clocks")
         options.core_latency, options.lane_latency = port_latencies(options.clock_report)
         expected = sdf_counts(options.sdf)
     except (OSError, ValueError) as error:
@@ -182,8 +248,9 @@ def main():
             runs = list(pool.map(lambda test: run_test(test, options, files, work), options.tests))
     passed = True
     lines = []
+    clocks = RegisterClocks(options)
     for run in runs:
-        ok, text = judge(*run, options, expected)
+        ok, text = judge(*run, options, expected, clocks)
         passed &= ok
         lines.extend(text)
     lines.append(f"timing sim {options.corner}: {'PASS' if passed else 'FAIL'}")

@@ -1678,6 +1678,442 @@ module falsterbo_lea_port_tb;
     end
   endtask
 
+  // control reset met by a command, swept across the core cycle that executes it
+  localparam int P_SWEEP_DOWN_MARKER = 56;
+  localparam int P_SWEEP_UP_MARKER = 57;
+  localparam int P_SWEEP_STATUS = 58;
+  localparam int P_SWEEP_FRAMES = 59;
+  localparam logic [15:0] A_HIST = 16'h0100;
+  localparam logic [31:0] COMMAND_CLEAR_HISTOGRAMS = 32'h4;
+  localparam logic [31:0] COMMAND_CLEAR_MAP = 32'h10;
+  localparam logic [31:0] STATUS_LOCKED = 32'h000F_0000;
+  localparam logic [23:0] BIN_OLD = 24'h5AA5C3;
+  localparam logic [23:0] BIN_NEW = 24'hA55A3C;
+  localparam int SWEEP_HIST_WRITE = 0;
+  localparam int SWEEP_CLEAR_HISTOGRAMS = 1;
+  localparam int SWEEP_CLEAR_COUNTERS = 2;
+  localparam int SWEEP_CLEAR_MAP = 3;
+  localparam int SWEEPS = 4;
+  localparam int STAGE_COARSE = 0;
+  localparam int STAGE_FINE = 1;
+  localparam int STAGE_DONE = 2;
+  localparam int OUTCOME_OLD = 0;
+  localparam int OUTCOME_NEW = 1;
+  localparam int OUTCOME_MIXED = 2;
+  localparam int COARSE_CYCLES = 12;
+  localparam int FINE_STEP_PS = 20;
+  localparam int SWEEP_RESET_CYCLES = 6;
+  localparam int STALL_CYCLES = 32;
+  // the decode counters are judged against the error events at the ports, whose latency to the counter is
+  // taken as unknown within this many cycles
+  localparam int EVENT_LATENCY = 12;
+  localparam int DECODED_MIN = 6;
+  localparam int MAP_SETTLE_SLOTS = 60;
+  localparam int MAP_ROOM_SLOTS = 100;
+
+  string       sweep_name [SWEEPS] = '{"HIST write", "clear histograms", "clear counters", "clear lane map"};
+  int          sweep_stage [SWEEPS] = '{default: STAGE_COARSE};
+  int          sweep_index [SWEEPS] = '{default: 0};
+  int          sweep_flip [SWEEPS] = '{default: -1};
+  bit          sweep_restore [SWEEPS] = '{default: 1'b1};
+  string       sweep_coarse [SWEEPS] = '{default: ""};
+  string       sweep_fine [SWEEPS] = '{default: ""};
+  int          sweep_points = 0;
+  longint      sweep_handshake = 0;
+  longint      sweep_release = 0;
+  logic [31:0] drops_old [4];
+  int          decoded_old [2];
+  longint      decoded_read [2];
+  logic [31:0] map_old = '0;
+  int          map_cleared_slot = -1;
+  longint      decoded_cleared = 0;
+
+  function automatic logic [15:0] hist_address(input int lane, input int bin);
+    return A_HIST + 16'(128 * lane + 4 * bin);
+  endfunction
+
+  // lane N keeps its bin 2N+1 for the clear, lane 2 its bin 6 for the write
+  function automatic int clear_bin(input int lane);
+    return 2 * lane + 1;
+  endfunction
+
+  function automatic logic [23:0] clear_old(input int lane);
+    return 24'hFFFF00 | 24'(16 * lane + clear_bin(lane));
+  endfunction
+
+  function automatic logic [15:0] drop_address(input int index);
+    return (index < 2 ? A_DROPPED_BEATS : A_DROPPED_CODEWORDS) + 16'(4 * (index % 2));
+  endfunction
+
+  // error events of a direction in cycles after first up to last
+  function automatic int events_between(input int direction, input longint first, input longint last);
+    int count;
+    count = 0;
+    for (int index = event_total[direction] - 1; index >= 0; index--) begin
+      if (index < MAX_CODEWORDS && event_cycle[direction][index] <= first) begin
+        break;
+      end
+      if (index < MAX_CODEWORDS && event_cycle[direction][index] <= last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // nearest marker rounds of either direction around the current slot of lane 0
+  function automatic void marker_rounds(output int last, output int next);
+    int now;
+    int first;
+    now = lane_slot[0];
+    last = -1;
+    next = MAX_SLOTS;
+    for (int direction = 0; direction < 2; direction++) begin
+      first = int'(params[direction == 0 ? P_SWEEP_DOWN_MARKER : P_SWEEP_UP_MARKER]);
+      for (int frame = 0; frame <= int'(params[P_SWEEP_FRAMES]); frame++) begin
+        if (first + FRAME_WORDS * frame <= now && first + FRAME_WORDS * frame > last) begin
+          last = first + FRAME_WORDS * frame;
+        end
+        if (first + FRAME_WORDS * frame > now && first + FRAME_WORDS * frame < next) begin
+          next = first + FRAME_WORDS * frame;
+        end
+      end
+    end
+  endfunction
+
+  // a map clear needs a map rebuilt since the last one and no marker round while it runs
+  function automatic bit map_point_open();
+    int last;
+    int next;
+    marker_rounds(last, next);
+    return last > map_cleared_slot && lane_slot[0] >= last + MAP_SETTLE_SLOTS && next - lane_slot[0] >= MAP_ROOM_SLOTS;
+  endfunction
+
+  function automatic real sweep_offset(input int kind);
+    if (sweep_stage[kind] == STAGE_COARSE) begin
+      return (real'(sweep_index[kind]) + 0.5) * core_period_ns;
+    end
+    return (real'(sweep_flip[kind]) - 0.5) * core_period_ns + real'(sweep_index[kind] * FINE_STEP_PS) / 1000.0;
+  endfunction
+
+  // The write is presented at a drive point and taken at a clk_ctl edge. rst_ctl_n falls the given time after
+  // that edge, with bready high, so a response before the reset is taken.
+  task automatic command_under_reset(input logic [15:0] address, input logic [31:0] value, input real offset_ns);
+    bit taken;
+    int cycles;
+    real at;
+    to_drive_point();
+    awaddr = address;
+    awvalid = 1'b1;
+    wdata = value;
+    wstrb = 4'hF;
+    wvalid = 1'b1;
+    bready = 1'b1;
+    taken = 1'b0;
+    cycles = 0;
+    while (!taken) begin
+      to_sample_point();
+      taken = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+      cycles++;
+      if (!taken && cycles > 400) begin
+        fail($sformatf("write 0x%04h was not taken", address));
+        break;
+      end
+    end
+
+    @(posedge clk_core);
+    at = $realtime + offset_ns;
+    fork
+      begin
+        @(negedge clk_core);
+        sweep_handshake = cycle;
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+      end
+      begin
+        #(at - $realtime);
+        rst_ctl_n = 1'b0;
+      end
+    join
+
+    repeat (SWEEP_RESET_CYCLES) @(negedge clk_core);
+    rst_ctl_n = 1'b1;
+    sweep_release = cycle;
+    bready = 1'b0;
+  endtask
+
+  task automatic stall_streams();
+    for (int direction = 0; direction < 2; direction++) begin
+      stall_from[direction] = cycle + 2;
+      stall_to[direction] = cycle + 2 + STALL_CYCLES;
+    end
+    repeat (STALL_CYCLES + 24) @(posedge clk_core);
+    for (int direction = 0; direction < 2; direction++) begin
+      stall_from[direction] = NEVER;
+      stall_to[direction] = NEVER;
+    end
+  endtask
+
+  task automatic read_decoded();
+    logic [31:0] value;
+    for (int direction = 0; direction < 2; direction++) begin
+      axi_read(A_CODEWORDS + 16'(4 * direction), value);
+      decoded_old[direction] = int'(value);
+      decoded_read[direction] = cycle;
+    end
+  endtask
+
+  // the decode counters count again after a clear before the next point
+  function automatic bit decoded_ready();
+    if (sweep_stage[SWEEP_CLEAR_COUNTERS] == STAGE_DONE) begin
+      return 1'b0;
+    end
+    for (int direction = 0; direction < 2; direction++) begin
+      if (events_between(direction, decoded_cleared, cycle) <= DECODED_MIN) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // one point of a histogram sweep, or a wait
+  task automatic sweep_filler();
+    int kind;
+    kind = -1;
+    for (int candidate = SWEEP_HIST_WRITE; candidate <= SWEEP_CLEAR_HISTOGRAMS; candidate++) begin
+      if (sweep_stage[candidate] != STAGE_DONE
+          && (kind < 0 || sweep_stage[candidate] < sweep_stage[kind]
+              || (sweep_stage[candidate] == sweep_stage[kind] && sweep_index[candidate] < sweep_index[kind]))) begin
+        kind = candidate;
+      end
+    end
+    if (kind < 0) begin
+      repeat (100) @(posedge clk_core);
+    end else begin
+      sweep_step(kind);
+    end
+  endtask
+
+  // old values in place before the command
+  task automatic sweep_setup(input int kind);
+    case (kind)
+      SWEEP_HIST_WRITE: begin
+        axi_write(hist_address(2, 6), {8'h0, BIN_OLD});
+      end
+      SWEEP_CLEAR_HISTOGRAMS: begin
+        if (sweep_restore[kind]) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            axi_write(hist_address(lane, clear_bin(lane)), {8'h0, clear_old(lane)});
+          end
+        end
+      end
+      SWEEP_CLEAR_COUNTERS: begin
+        if (sweep_restore[kind]) begin
+          stall_streams();
+          for (int index = 0; index < 4; index++) begin
+            axi_read(drop_address(index), drops_old[index]);
+            if (drops_old[index] == '0) begin
+              fail($sformatf("a stall of %0d cycles left the drop counter at 0x%04h at 0", STALL_CYCLES,
+                             drop_address(index)));
+            end
+          end
+        end
+        read_decoded();
+        if (decoded_old[0] < DECODED_MIN || decoded_old[1] < DECODED_MIN) begin
+          fail($sformatf("decode counters at %0d and %0d, below %0d", decoded_old[0], decoded_old[1], DECODED_MIN));
+        end
+      end
+      default: begin
+        axi_read(A_LANE_STATUS, map_old);
+        if (map_old[15:0] == '0) begin
+          fail($sformatf("LANE_STATUS 0x%08h before a map clear, no lane mapped", map_old));
+        end
+      end
+    endcase
+  endtask
+
+  task automatic sweep_judge(input int kind, output int outcome, output string detail);
+    logic [31:0] value;
+    int kept;
+    int cleared;
+    int total;
+    kept = 0;
+    cleared = 0;
+    total = 0;
+    detail = "";
+    case (kind)
+      SWEEP_HIST_WRITE: begin
+        axi_read(hist_address(2, 6), value);
+        total = 1;
+        kept = int'(value[23:0] == BIN_OLD);
+        cleared = int'(value[23:0] == BIN_NEW);
+        detail = $sformatf("bin 0x%06h, old 0x%06h, written 0x%06h", value[23:0], BIN_OLD, BIN_NEW);
+      end
+      SWEEP_CLEAR_HISTOGRAMS: begin
+        total = 4;
+        for (int lane = 0; lane < 4; lane++) begin
+          axi_read(hist_address(lane, clear_bin(lane)), value);
+          kept += int'(value[23:0] == clear_old(lane));
+          cleared += int'(value[23:0] == '0);
+          detail = $sformatf("%s lane %0d bin %0d 0x%06h", detail, lane, clear_bin(lane), value[23:0]);
+        end
+      end
+      // the drop counters and the decode counters are one command, so a split between them is a mix
+      SWEEP_CLEAR_COUNTERS: begin
+        total = 6;
+        detail = " drop counters";
+        for (int index = 0; index < 4; index++) begin
+          axi_read(drop_address(index), value);
+          kept += int'(value == drops_old[index]);
+          cleared += int'(value == '0);
+          detail = $sformatf("%s 0x%04h %0d (was %0d)", detail, drop_address(index), value, drops_old[index]);
+        end
+        detail = {detail, "; decode counters"};
+        for (int direction = 0; direction < 2; direction++) begin
+          bit is_kept;
+          bit is_cleared;
+          axi_read(A_CODEWORDS + 16'(4 * direction), value);
+          is_kept = 1'b0;
+          is_cleared = 1'b0;
+          for (int latency = -EVENT_LATENCY; latency <= EVENT_LATENCY; latency++) begin
+            if (int'(value) == decoded_old[direction]
+                + events_between(direction, decoded_read[direction] + latency, cycle + latency)) begin
+              is_kept = 1'b1;
+            end
+            for (longint executed = sweep_handshake; executed <= sweep_release; executed++) begin
+              if (int'(value) == events_between(direction, executed + latency, cycle + latency)) begin
+                is_cleared = 1'b1;
+              end
+            end
+          end
+          kept += int'(is_kept && !is_cleared);
+          cleared += int'(is_cleared && !is_kept);
+          detail = $sformatf("%s %s %0d (was %0d, %0d events since)", detail, direction_name[direction], value,
+                             decoded_old[direction], events_between(direction, decoded_read[direction], cycle));
+        end
+      end
+      default: begin
+        axi_read(A_LANE_STATUS, value);
+        total = 1;
+        kept = int'(value == map_old);
+        cleared = int'(value == (map_old & STATUS_LOCKED));
+        detail = $sformatf("LANE_STATUS 0x%08h, was 0x%08h", value, map_old);
+      end
+    endcase
+    outcome = kept == total ? OUTCOME_OLD : cleared == total ? OUTCOME_NEW : OUTCOME_MIXED;
+  endtask
+
+  task automatic sweep_step(input int kind);
+    real offset_ns;
+    int outcome;
+    string detail;
+    string mark;
+    offset_ns = sweep_offset(kind);
+    sweep_setup(kind);
+    case (kind)
+      SWEEP_HIST_WRITE: command_under_reset(hist_address(2, 6), {8'h0, BIN_NEW}, offset_ns);
+      SWEEP_CLEAR_HISTOGRAMS: command_under_reset(A_COMMAND, COMMAND_CLEAR_HISTOGRAMS, offset_ns);
+      SWEEP_CLEAR_COUNTERS: command_under_reset(A_COMMAND, COMMAND_CLEAR_COUNTERS, offset_ns);
+      default: command_under_reset(A_COMMAND, COMMAND_CLEAR_MAP, offset_ns);
+    endcase
+    sweep_judge(kind, outcome, detail);
+    sweep_points++;
+    sweep_restore[kind] = outcome != OUTCOME_OLD;
+    if (kind == SWEEP_CLEAR_MAP && outcome != OUTCOME_OLD) begin
+      map_cleared_slot = lane_slot[0];
+    end
+    if (kind == SWEEP_CLEAR_COUNTERS && outcome != OUTCOME_OLD) begin
+      decoded_cleared = cycle;
+    end
+    mark = outcome == OUTCOME_OLD ? "o" : outcome == OUTCOME_NEW ? "n" : "x";
+    if (outcome == OUTCOME_MIXED) begin
+      fail($sformatf("%s, rst_ctl_n %0.3f ns after the handshake edge: neither old nor new:%s", sweep_name[kind],
+                     offset_ns, detail));
+    end
+
+    // a flip is the first whole cycle that does not keep the old value, and two such cycles end the coarse sweep
+    if (sweep_stage[kind] == STAGE_COARSE) begin
+      sweep_coarse[kind] = {sweep_coarse[kind], mark};
+      if (outcome != OUTCOME_OLD && sweep_flip[kind] < 0) begin
+        sweep_flip[kind] = sweep_index[kind];
+      end
+      sweep_index[kind]++;
+      if (sweep_flip[kind] == 0) begin
+        fail($sformatf("%s: done with rst_ctl_n in the cycle of the handshake, the sweep starts too late",
+                       sweep_name[kind]));
+        sweep_stage[kind] = STAGE_DONE;
+      end else if (sweep_flip[kind] > 0 && sweep_index[kind] > sweep_flip[kind] + 1) begin
+        sweep_stage[kind] = STAGE_FINE;
+        sweep_index[kind] = 1;
+      end else if (sweep_index[kind] == COARSE_CYCLES) begin
+        fail($sformatf("%s: not done with rst_ctl_n up to %0d cycles after the handshake", sweep_name[kind],
+                       COARSE_CYCLES));
+        sweep_stage[kind] = STAGE_DONE;
+      end
+    end else begin
+      sweep_fine[kind] = {sweep_fine[kind], mark};
+      sweep_index[kind]++;
+      if (real'(sweep_index[kind] * FINE_STEP_PS) >= core_period_ns * 1000.0) begin
+        sweep_stage[kind] = STAGE_DONE;
+      end
+    end
+    if (sweep_stage[kind] == STAGE_DONE) begin
+      $display("%s: whole cycles %s, flip at cycle %0d; from %0.3f ns in %0d ps steps %s; done in cycle %0d",
+               sweep_name[kind], sweep_coarse[kind], sweep_flip[kind],
+               (real'(sweep_flip[kind]) - 0.5) * core_period_ns, FINE_STEP_PS, sweep_fine[kind], cycle);
+    end
+  endtask
+
+  task automatic run_ctl_reset_sweep();
+    logic [31:0] value;
+    results_by_index = 1'b0;
+    match_span = 4 * MAX_CODEWORDS;
+
+    // the histogram sweeps fill the time while the lanes lock and the map forms
+    while (lane_slot[0] < int'(params[P_SWEEP_UP_MARKER]) + 2 * FRAME_WORDS + MAP_SETTLE_SLOTS) begin
+      sweep_filler();
+    end
+    axi_read(A_LANE_STATUS, value);
+    if (value !== params[P_SWEEP_STATUS]) begin
+      fail($sformatf("LANE_STATUS 0x%08h, expected 0x%08h with every lane locked and mapped", value,
+                     params[P_SWEEP_STATUS]));
+    end
+
+    // After a counter clear the decode counters must count again before the next point, and the histogram
+    // sweeps fill that wait. They also fill the waits between map clears, which need a rebuilt map and no
+    // marker round.
+    while (sweep_stage[SWEEP_CLEAR_COUNTERS] != STAGE_DONE) begin
+      if (lane_slot[0] > slots - 2 * FRAME_WORDS) begin
+        fail("the case ends before the counter sweep");
+        break;
+      end
+      if (!sweep_restore[SWEEP_CLEAR_COUNTERS] || decoded_ready()) begin
+        sweep_step(SWEEP_CLEAR_COUNTERS);
+      end else begin
+        sweep_filler();
+      end
+    end
+    while (sweep_stage[SWEEP_CLEAR_MAP] != STAGE_DONE) begin
+      if (lane_slot[0] > slots - 2 * FRAME_WORDS) begin
+        fail("the case ends before the map sweep");
+        break;
+      end
+      if (map_point_open()) begin
+        sweep_step(SWEEP_CLEAR_MAP);
+      end else begin
+        sweep_filler();
+      end
+    end
+    while (sweep_stage[SWEEP_HIST_WRITE] != STAGE_DONE || sweep_stage[SWEEP_CLEAR_HISTOGRAMS] != STAGE_DONE) begin
+      if (lane_slot[0] > slots - FRAME_WORDS) begin
+        fail("the case ends before the sweeps");
+        break;
+      end
+      sweep_filler();
+    end
+    $display("control reset sweep: %0d points in %0d cycles, lane 0 at slot %0d of %0d", sweep_points, cycle,
+             lane_slot[0], slots);
+  endtask
+
   // watchdog
   initial begin : watchdog
     real limit_ns;
@@ -1714,6 +2150,7 @@ module falsterbo_lea_port_tb;
       "drop_cycle", "drop_cycle_turned": run_drop_cycle();
       "marker_pair": run_marker_pair();
       "leave_slot", "stale_relock", "late_lock", "damaged_transition": run_against_model();
+      "ctl_reset_sweep": run_ctl_reset_sweep();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
