@@ -86,4 +86,4 @@ plusargs = ["+test=drop_trigger"]
 top = "falsterbo_lea_port_tb"
 files = ["tb/falsterbo_lea_port_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=drop_cycle", "+test=drop_cycle_turned", "+test=marker_pair", "+test=leave_slot", "+test=stale_relock", "+test=late_lock", "+test=damaged_transition"]
+plusargs = ["+test=drop_cycle", "+test=drop_cycle_turned", "+test=marker_pair", "+test=leave_slot", "+test=stale_relock", "+test=late_lock", "+test=damaged_transition", "+test=ctl_reset_sweep"]
