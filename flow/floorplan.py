@@ -200,7 +200,7 @@ def write_plan(args):
 
     # output registers of the streams against the east edge, above the trace SRAMs
     ports_bottom = trace_top + args.band
-    ports_width = snap_up(max(group_areas.get("east_ports", 0.0) / ((core[3] - ports_bottom) * fill),
+    ports_width = snap_up(max(group_areas.get("east_ports", 0.0) / ((core[3] - ports_bottom) * args.ports_fill),
                               LEAST_REGION / 2), SITE_WIDTH)
     regions["east_ports"] = (core[2] - ports_width, ports_bottom, core[2], core[3])
 
@@ -275,6 +275,7 @@ def main():
     plan.add_argument("--core-size", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     plan.add_argument("--clock-pin-x", type=float, required=True)
     plan.add_argument("--counters-fill", type=float, required=True)
+    plan.add_argument("--ports-fill", type=float, required=True)
     plan.add_argument("--margin", type=float, required=True)
     plan.add_argument("--twins", nargs="+", required=True)
     plan.add_argument("--fifo-column-width", type=float, required=True)

@@ -57,6 +57,10 @@ REGION_FILL = 0.55
 # The counters' wide multiplexers and their select trees overflowed the global route at this fill in the
 # release 2.0 layout, so their region is drawn for a lower one.
 COUNTERS_FILL = 0.45
+# Every layout from release 3.0 on overflowed the global route in the gcell column just west of the output
+# register strip (x 197.8 um), on the nets into the skid entries, with the strip 4.6 um wide at the common
+# fill. The strip is drawn for the counters' fill too.
+PORTS_FILL = 0.45
 
 # power grid
 RAIL_LAYERS = M1 M2
