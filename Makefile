@@ -130,7 +130,7 @@ test:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 	$(MAKE) $(CI_DB)
 	$(MAKE) equivalence early floorplan-check check-drop-trigger check-drop-trigger-mutant check-port-runs \
-	  check-port-runs-mutants
+	  check-port-runs-mutants check-port-runs-bounded
 
 # clock tree, routing and the hand-off views, then the project's own checks on the final layout
 include tools/route.mk

@@ -43,7 +43,8 @@ def one_error_plan(link, direction, frame, index, lanes, clean):
 def drop_cycle_link(name, seed, down_lanes, up_lanes, up_shift):
     # A transition in every frame, so that every frame starts a window on every ring. The up frames follow the down
     # frames by up_shift slots, which sets where each direction's drops fall against the other's window starts.
-    frames = 20
+    # The seven episodes take frames 4 to 16, and the frames after them are spare for drops placed again.
+    frames = 30
     down_skew = {lane: skew for lane, skew in zip(down_lanes, (3, 0, 6))}
     up_skew = {lane: skew for lane, skew in zip(up_lanes, (0, 5, 2))}
     up_origin = cases.DOWN_ORIGIN + up_shift

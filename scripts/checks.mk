@@ -17,7 +17,7 @@ TAKEN_SPARES ?=
 
 checks: check-xprop check-scan check-clocks check-gated-share check-gate-enables check-vt-mix check-views check-units \
   check-unit-stream check-gate-bench check-gate-bench-bad check-drop-trigger check-drop-trigger-mutant \
-  check-port-runs check-port-runs-mutants
+  check-port-runs check-port-runs-mutants check-port-runs-bounded
 
 # four-state reset simulation of the RTL
 XPROP_SOURCES = $(RTL_FILES) $(MACRO_MODELS) tests/xprop/BUFx4_ASAP7_75t_L.sv tests/xprop/xprop_tb.sv
@@ -204,9 +204,9 @@ PORT_MODEL_RUNS = leave_slot stale_relock late_lock damaged_transition
 PORT_RUNS += $(PORT_MODEL_RUNS) ctl_reset_sweep
 port_bench_sources = $(1) $(MACRO_MODELS) tb/BUFx4_ASAP7_75t_L.sv tb/ICGx1_ASAP7_75t_R.sv $(PORT_BENCH)
 
-# $(1) log, $(2) RTL files, $(3) run, $(4) FAIL where the run must end in BENCH FAIL
+# $(1) log, $(2) RTL files, $(3) run, $(4) FAIL where the run must end in BENCH FAIL, $(5) further plusargs
 define port_run
-	$(call simulate,$(call port_bench_sources,$(2)) +test=$(3),,falsterbo_lea_port_tb) > $(1).log 2>&1 || true
+	$(call simulate,$(call port_bench_sources,$(2)) +test=$(3) $(5),,falsterbo_lea_port_tb) > $(1).log 2>&1 || true
 	tail -1 $(1).log
 	grep -q '^BENCH $(or $(4),PASS)' $(1).log
 
@@ -224,7 +224,7 @@ PORT_DROP_MUTANTS = mutant_drop_result:stream_out.sv mutant_drop_first_beat:stre
 LANE2_MUTANT_FILES = $(subst rtl/falsterbo_lea.sv,$(CHECKS_DIR)/bad/port/falsterbo_lea.sv,$(subst \
   rtl/lane_front_end.sv,$(CHECKS_DIR)/bad/port/lane_front_end.sv,$(RTL_FILES)))
 
-.PHONY: check-port-runs check-port-runs-mutants
+.PHONY: check-port-runs check-port-runs-mutants check-port-runs-bounded
 check-port-runs:
 	@mkdir -p $(CHECKS_DIR)/port
 	$(foreach run,$(PORT_RUNS),$(call port_run,$(CHECKS_DIR)/port/$(run),$(RTL_FILES),$(run),))
@@ -237,3 +237,23 @@ check-port-runs-mutants:
 	patch -s -o - rtl/falsterbo_lea.sv tests/cases/mutant_front_end_candidate_lane2_select.patch \
 	  > $(CHECKS_DIR)/bad/port/falsterbo_lea.sv
 	$(call port_run,$(CHECKS_DIR)/bad/port/front_end_candidate_lane2,$(LANE2_MUTANT_FILES),marker_pair,FAIL)
+
+# The drop runs with +bounded, which starts both directions in the bounds that the timing simulations fall back on
+# once arrivals leave the calibration. Those bounds allow a freeze request one cycle late, so two mutants pass them
+# and are left out: mutant_drop_first_beat, whose request comes with the second beat, in both runs, and
+# mutant_drop_request_late in drop_cycle_turned.
+PORT_BOUNDED_MUTANTS = mutant_drop_result:stream_out.sv:drop_cycle mutant_drop_result:stream_out.sv:drop_cycle_turned \
+  mutant_drop_discarding:stream_out.sv:drop_cycle mutant_drop_discarding:stream_out.sv:drop_cycle_turned \
+  mutant_drop_request_late:trace_trigger.sv:drop_cycle
+
+# $(1) mutant, $(2) the RTL file that it changes, $(3) run
+define port_bounded_mutant
+	patch -s -o - rtl/$(2) tests/cases/$(1).patch > $(CHECKS_DIR)/bad/port_bounded/$(1).sv
+	$(call port_run,$(CHECKS_DIR)/bad/port_bounded/$(1)_$(3),$(subst rtl/$(2),$(CHECKS_DIR)/bad/port_bounded/$(1).sv,$(RTL_FILES)),$(3),FAIL,+bounded)
+endef
+
+check-port-runs-bounded:
+	@mkdir -p $(CHECKS_DIR)/port_bounded $(CHECKS_DIR)/bad/port_bounded
+	$(foreach run,$(PORT_DROP_RUNS),$(call port_run,$(CHECKS_DIR)/port_bounded/$(run),$(RTL_FILES),$(run),,+bounded))
+	$(foreach mutant,$(PORT_BOUNDED_MUTANTS),$(call port_bounded_mutant,$(word 1,$(subst :, ,$(mutant))),$(word \
+	  2,$(subst :, ,$(mutant))),$(word 3,$(subst :, ,$(mutant)))))

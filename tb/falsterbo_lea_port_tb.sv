@@ -351,6 +351,9 @@ module falsterbo_lea_port_tb;
   bit          result_truncated [2][MAX_CODEWORDS];
   longint      result_cycle [2][MAX_CODEWORDS];
   longint      event_cycle [2][MAX_CODEWORDS];
+  longint      result_stamp [2][MAX_CODEWORDS];
+  bit          beat_live [2][MAX_CODEWORDS][BEATS];
+  bit          port_live [2] = '{default: 1'b0};
   int          event_total [2] = '{default: 0};
   int          next_codeword [2] = '{default: 0};
   bit          results_by_index = 1'b1;
@@ -364,6 +367,7 @@ module falsterbo_lea_port_tb;
       for (int index = 0; index < MAX_CODEWORDS; index++) begin
         for (int beat = 0; beat < BEATS; beat++) begin
           beat_cycle[direction][index][beat] = NEVER;
+          beat_live[direction][index][beat] = 1'b0;
         end
         beats_sent[direction][index] = 0;
         cut_beat[direction][index] = -1;
@@ -371,6 +375,7 @@ module falsterbo_lea_port_tb;
         result_truncated[direction][index] = 1'b0;
         result_cycle[direction][index] = NEVER;
         event_cycle[direction][index] = NEVER;
+        result_stamp[direction][index] = NEVER;
       end
     end
   endtask
@@ -402,6 +407,7 @@ module falsterbo_lea_port_tb;
         result_seen[direction][number] = 1'b1;
         result_truncated[direction][number] = data[19];
         result_cycle[direction][number] = cycle;
+        result_stamp[direction][number] = stamp_cycle(data[81:64]);
         if (data[18] || data[20] || data[17:16] != 2'd1) begin
           fail($sformatf("%s: seq %0d decoded as count %0d uncorrectable %b abandoned %b, expected one error",
                          direction_name[direction], number, data[17:16], data[18], data[20]));
@@ -438,6 +444,7 @@ module falsterbo_lea_port_tb;
                      beats_sent[direction][index]));
     end else begin
       beat_cycle[direction][index][beats_sent[direction][index]] = cycle;
+      beat_live[direction][index][beats_sent[direction][index]] = port_live[direction];
     end
     beats_sent[direction][index]++;
     if (last != (beats_sent[direction][index] == BEATS)) begin
@@ -451,10 +458,16 @@ module falsterbo_lea_port_tb;
 
   // The port is sampled at each clk_core edge for the cycle that the edge ends, and cycles are counted from the
   // first edge. A timestamp read back is a cycle count since the core reset, RESET_RELEASE_EDGES edges after the
-  // release.
+  // release. An idle port with tready high has an empty skid buffer, so from then until tready falls every beat
+  // leaves in the cycle after it arrived.
   always @(posedge clk_core) begin
     if (rst_core_n) begin
       for (int direction = 0; direction < 2 && !model_checked; direction++) begin
+        if (!tready[direction]) begin
+          port_live[direction] = 1'b0;
+        end else if (tvalid[direction] !== 1'b1) begin
+          port_live[direction] = 1'b1;
+        end
         if (tvalid[direction] === 1'b1 && tready[direction]) begin
           take_beat(direction, tdata[direction], tlast[direction], tuser[direction]);
         end
@@ -687,6 +700,7 @@ module falsterbo_lea_port_tb;
   longint      cal_beat [2][64][BEATS];
   longint      cal_result [2][64];
   longint      cal_push [2][64];
+  longint      cal_stamp [2][64];
   longint      write_latency = 0;
   int          ctl_parity = 0;
 
@@ -698,7 +712,11 @@ module falsterbo_lea_port_tb;
     return direction == 0 ? RING_DOWN : RING_UP;
   endfunction
 
-  // schedule of a codeword, from the calibration frame moved by whole frames
+  // Schedule of a codeword, from the calibration frame moved by whole frames. Once arrivals have left it, each
+  // beat and result of the frame takes the shift from the calibration that most frames seen so far have shown.
+  int          beat_shift [2][64][BEATS];
+  int          result_shift [2][64];
+
   function automatic int calibrated_index(input int direction, input int index, output longint shift);
     int offset;
     int frames;
@@ -708,30 +726,217 @@ module falsterbo_lea_port_tb;
     return offset - frames * per_frame[direction];
   endfunction
 
-  function automatic longint beat_arrival(input int direction, input int index, input int beat);
+  function automatic longint calibrated_beat(input int direction, input int index, input int beat);
     longint shift;
     int calibrated;
     calibrated = calibrated_index(direction, index, shift);
     return cal_beat[direction][calibrated][beat] + shift;
   endfunction
 
-  function automatic longint result_arrival(input int direction, input int index);
+  function automatic longint calibrated_result(input int direction, input int index);
     longint shift;
     int calibrated;
     calibrated = calibrated_index(direction, index, shift);
     return cal_result[direction][calibrated] + shift;
   endfunction
 
+  function automatic longint beat_arrival(input int direction, input int index, input int beat);
+    longint shift;
+    int calibrated;
+    calibrated = calibrated_index(direction, index, shift);
+    return calibrated_beat(direction, index, beat) + beat_shift[direction][calibrated][beat];
+  endfunction
+
+  function automatic longint result_arrival(input int direction, input int index);
+    longint shift;
+    int calibrated;
+    calibrated = calibrated_index(direction, index, shift);
+    return calibrated_result(direction, index) + result_shift[direction][calibrated];
+  endfunction
+
   function automatic longint result_push(input int direction, input int index);
     longint shift;
     int calibrated;
     calibrated = calibrated_index(direction, index, shift);
-    return cal_push[direction][calibrated] + shift;
+    return cal_push[direction][calibrated] + shift + result_shift[direction][calibrated];
   endfunction
 
   function automatic longint window_of(input int direction, input int frame);
     return window_start[direction] + longint'(frame - calibration_frame) * frame_cycles;
   endfunction
+
+  function automatic longint stamp_arrival(input int direction, input int index);
+    longint shift;
+    int calibrated;
+    calibrated = calibrated_index(direction, index, shift);
+    return cal_stamp[direction][calibrated] + shift;
+  endfunction
+
+  // Each word crosses from its lane clock to clk_core through the FIFO pointer synchronizers, which take a pointer
+  // change in one cycle or the next. With the layout's delays that choice changes from frame to frame, so once an
+  // arrival that the ports show leaves the calibrated schedule, a read that the ports do not show is placed within
+  // one cycle of the schedule and within the reads around it. Without those delays every frame repeats exactly.
+  localparam int BEAT_AFTER_READ = 3;
+  localparam longint EARLIEST = -(64'sd1 <<< 40);
+  localparam longint LATEST = 64'sd1 <<< 40;
+
+  bit          schedule_held [2] = '{default: 1'b1};
+
+  function automatic int reads_of(input int direction);
+    return 48 / lanes_of(direction);
+  endfunction
+
+  // read of a codeword that completes a beat
+  function automatic int beat_word(input int direction, input int beat);
+    return (16 * (beat + 1) + 5 * lanes_of(direction) - 1) / (5 * lanes_of(direction)) - 1;
+  endfunction
+
+  // place of a word among the reads of its direction, where every frame starts with its marker
+  function automatic longint read_position(input int direction, input int index, input int word);
+    return longint'(index) * reads_of(direction) + word + index / per_frame[direction];
+  endfunction
+
+  task automatic bound_by(input longint anchor, input longint read, input longint position, inout longint earliest,
+                          inout longint latest);
+    if (anchor <= position && read + (position - anchor) > earliest) begin
+      earliest = read + (position - anchor);
+    end
+    if (anchor >= position && read - (anchor - position) < latest) begin
+      latest = read - (anchor - position);
+    end
+  endtask
+
+  // A direction reads at most one word per cycle. The ports show the read of a codeword's first word in its result's
+  // timestamp, of its last word by its error event, and of the word behind each beat that left the port in the
+  // cycle after it arrived.
+  task automatic read_bounds(input int direction, input int index, input int word, input bit with_events,
+                             output longint earliest, output longint latest);
+    longint position;
+    position = read_position(direction, index, word);
+    earliest = EARLIEST;
+    latest = LATEST;
+    for (int near = index - 1; near <= index + 1; near++) begin
+      if (near >= 0 && near < codewords[direction]) begin
+        if (result_stamp[direction][near] != NEVER) begin
+          bound_by(read_position(direction, near, 0), result_stamp[direction][near], position, earliest, latest);
+        end
+        if (with_events && event_cycle[direction][near] != NEVER) begin
+          bound_by(read_position(direction, near, reads_of(direction) - 1),
+                   event_cycle[direction][near] - PORT_REGISTER - RESULT_AFTER_LAST_WORD, position, earliest, latest);
+        end
+        for (int beat = 0; beat < BEATS; beat++) begin
+          if (beat_live[direction][near][beat]) begin
+            bound_by(read_position(direction, near, beat_word(direction, beat)),
+                     beat_cycle[direction][near][beat] - PORT_REGISTER - BEAT_AFTER_READ, position, earliest, latest);
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic near_schedule(input int direction, input longint expected, inout longint earliest,
+                               inout longint latest);
+    int slack;
+    slack = schedule_held[direction] ? 0 : 1;
+    if (expected - slack > earliest) begin
+      earliest = expected - slack;
+    end
+    if (expected + slack < latest) begin
+      latest = expected + slack;
+    end
+  endtask
+
+  task automatic beat_bounds(input int direction, input int index, input int beat, output longint earliest,
+                             output longint latest);
+    read_bounds(direction, index, beat_word(direction, beat), 1'b1, earliest, latest);
+    earliest += BEAT_AFTER_READ;
+    latest += BEAT_AFTER_READ;
+    near_schedule(direction, beat_arrival(direction, index, beat), earliest, latest);
+  endtask
+
+  // the result's own event left out, so that the event can be held to the rest
+  task automatic result_bounds(input int direction, input int index, output longint earliest, output longint latest);
+    read_bounds(direction, index, reads_of(direction) - 1, 1'b0, earliest, latest);
+    earliest += RESULT_AFTER_LAST_WORD;
+    latest += RESULT_AFTER_LAST_WORD;
+    near_schedule(direction, result_arrival(direction, index), earliest, latest);
+  endtask
+
+  // a window starts one cycle after the read of the marker at the head of its frame
+  task automatic window_bounds(input int direction, input int frame, output longint earliest, output longint latest);
+    read_bounds(direction, frame * per_frame[direction], -1, 1'b1, earliest, latest);
+    earliest += START_AFTER_STAMP;
+    latest += START_AFTER_STAMP;
+    near_schedule(direction, window_of(direction, frame), earliest, latest);
+  endtask
+
+  // Every first word and every beat that the ports show from frame 1 on is held to the calibration, and the first
+  // that differs ends the exact schedule of its direction.
+  task automatic follow_schedule(input int direction);
+    longint expected;
+    for (int index = per_frame[direction]; index < codewords[direction] && schedule_held[direction]; index++) begin
+      expected = stamp_arrival(direction, index);
+      if (result_stamp[direction][index] != NEVER && result_stamp[direction][index] != expected) begin
+        leave_schedule(direction, $sformatf("the first word of codeword #%0d in cycle %0d", index,
+                                            result_stamp[direction][index]), expected);
+      end
+      for (int beat = 0; beat < BEATS && schedule_held[direction]; beat++) begin
+        expected = calibrated_beat(direction, index, beat);
+        if (beat_live[direction][index][beat] && beat_cycle[direction][index][beat] - PORT_REGISTER != expected) begin
+          leave_schedule(direction, $sformatf("beat %0d of codeword #%0d in cycle %0d", beat, index,
+                                              beat_cycle[direction][index][beat] - PORT_REGISTER), expected);
+        end
+      end
+    end
+  endtask
+
+  function automatic int usual_shift(input int early, input int same, input int late);
+    if (early > same && early > late) begin
+      return -1;
+    end
+    return late > same ? 1 : 0;
+  endfunction
+
+  // the shift of each beat and result of the frame that most frames from frame 1 on show
+  task automatic learn_schedule(input int direction);
+    int counts [3];
+    int delta;
+    int index;
+    for (int calibrated = 0; calibrated < per_frame[direction]; calibrated++) begin
+      for (int beat = 0; beat <= BEATS; beat++) begin
+        counts = '{default: 0};
+        for (int frame = 1; frame * per_frame[direction] + calibrated < codewords[direction]; frame++) begin
+          index = frame * per_frame[direction] + calibrated;
+          if (beat == BEATS && event_cycle[direction][index] != NEVER) begin
+            delta = int'(event_cycle[direction][index] - PORT_REGISTER - calibrated_result(direction, index));
+          end else if (beat < BEATS && beat_live[direction][index][beat]) begin
+            delta = int'(beat_cycle[direction][index][beat] - PORT_REGISTER - calibrated_beat(direction, index, beat));
+          end else begin
+            delta = 2;
+          end
+          if (delta >= -1 && delta <= 1) begin
+            counts[delta + 1]++;
+          end
+        end
+        if (beat == BEATS) begin
+          result_shift[direction][calibrated] = usual_shift(counts[0], counts[1], counts[2]);
+        end else begin
+          beat_shift[direction][calibrated][beat] = usual_shift(counts[0], counts[1], counts[2]);
+        end
+      end
+    end
+  endtask
+
+  task automatic leave_schedule(input int direction, input string arrival, input longint expected);
+    string what;
+    schedule_held[direction] = 1'b0;
+    what = $sformatf("%s: %s, the calibrated schedule gives %0d", direction_name[direction], arrival, expected);
+`ifdef PORT_LATENCY
+    $display("%s; arrivals behind back-pressure are bounded from here on", what);
+`else
+    fail(what);
+`endif
+  endtask
 
   // first codeword whose first beat arrives at or after a cycle
   function automatic int codeword_at(input int direction, input longint at);
@@ -940,27 +1145,58 @@ module falsterbo_lea_port_tb;
     plan_drop = NEVER;
   endtask
 
-  // drops of one direction, read from the ports: cycle and kind of the earliest at or after a cycle
+  // Drops of one direction, read from the ports: the earliest at or after a cycle, its kind and the cycles that it
+  // can have come in. A dropped beat leaves no port sample, so its cycle is bounded by the reads around it.
   int          found_beats;
   int          found_codewords;
   int          found_results;
+  bit          found_other;
+  bit          found_kinds [5];
+  longint      drop_earliest [$];
+  longint      drop_latest [$];
+  int          drop_kind [$];
+  int          drop_index [$];
+
+  task automatic add_drop(input int direction, input int kind, input int index, input longint earliest,
+                          input longint latest);
+    if (earliest > latest) begin
+      fail($sformatf("%s: the dropped %s of codeword #%0d fits no cycle of its reads and the schedule",
+                     direction_name[direction], kind_name[kind], index));
+    end
+    drop_earliest.push_back(earliest);
+    drop_latest.push_back(latest);
+    drop_kind.push_back(kind);
+    drop_index.push_back(index);
+  endtask
 
   task automatic earliest_drop(input int direction, input int first, input int last, input longint after,
-                               output longint at, output int kind, output int index_at);
-    longint drop;
-    at = NEVER;
-    kind = KIND_NONE;
-    index_at = -1;
+                               output longint earliest, output longint latest, output int kind, output int index_at);
+    longint low;
+    longint high;
+    int first_drop;
+    drop_earliest.delete();
+    drop_latest.delete();
+    drop_kind.delete();
+    drop_index.delete();
     found_beats = 0;
     found_codewords = 0;
     found_results = 0;
     for (int index = first; index <= last; index++) begin
       if (event_cycle[direction][index] == NEVER) begin
         fail($sformatf("%s: no error event for codeword #%0d", direction_name[direction], index));
-      end else if (event_cycle[direction][index] != result_arrival(direction, index) + PORT_REGISTER) begin
-        fail($sformatf("%s: error event of codeword #%0d in cycle %0d, the calibrated schedule gives %0d",
-                       direction_name[direction], index, event_cycle[direction][index],
-                       result_arrival(direction, index) + PORT_REGISTER));
+      end else begin
+        result_bounds(direction, index, low, high);
+        if (event_cycle[direction][index] - PORT_REGISTER < low || event_cycle[direction][index] - PORT_REGISTER > high) begin
+          if (schedule_held[direction]) begin
+            fail($sformatf("%s: error event of codeword #%0d in cycle %0d, the calibrated schedule gives %0d",
+                           direction_name[direction], index, event_cycle[direction][index],
+                           result_arrival(direction, index) + PORT_REGISTER));
+          end else begin
+            fail($sformatf("%s: error event of codeword #%0d in cycle %0d, its reads and the schedule give %0d to %0d",
+                           direction_name[direction], index, event_cycle[direction][index], low + PORT_REGISTER,
+                           high + PORT_REGISTER));
+          end
+        end
       end
       if (beats_sent[direction][index] != 0 && beats_sent[direction][index] != BEATS && cut_beat[direction][index] < 0) begin
         fail($sformatf("%s: codeword #%0d left %0d beats without a closing beat", direction_name[direction], index,
@@ -983,22 +1219,50 @@ module falsterbo_lea_port_tb;
         end
         if (beat_kind != KIND_NONE) begin
           found_beats++;
-          drop = beat_arrival(direction, index, beat);
-          if (drop >= after && (at == NEVER || drop < at)) begin
-            at = drop;
-            kind = beat_kind;
-            index_at = index;
-          end
+          beat_bounds(direction, index, beat, low, high);
+          add_drop(direction, beat_kind, index, low, high);
         end
       end
       if (!result_seen[direction][index]) begin
         found_results++;
-        drop = event_cycle[direction][index] - PORT_REGISTER;
-        if (drop >= after && (at == NEVER || drop < at)) begin
-          at = drop;
-          kind = KIND_RESULT;
-          index_at = index;
-        end
+        add_drop(direction, KIND_RESULT, index, event_cycle[direction][index] - PORT_REGISTER,
+                 event_cycle[direction][index] - PORT_REGISTER);
+      end
+    end
+
+    // The first drop at or after the cycle comes no later than any drop that is surely there, and no earlier than
+    // the first that can be. found_kinds holds every kind that can come first, and found_other is set where that is
+    // more than one. A beat that follows a surely counted beat in the stream comes after it.
+    latest = NEVER;
+    for (int drop = 0; drop < drop_kind.size(); drop++) begin
+      if (drop_earliest[drop] >= after && (latest == NEVER || drop_latest[drop] < latest)) begin
+        latest = drop_latest[drop];
+      end
+    end
+    earliest = NEVER;
+    kind = KIND_NONE;
+    index_at = -1;
+    for (int drop = 0; drop < drop_kind.size(); drop++) begin
+      low = drop_earliest[drop] > after ? drop_earliest[drop] : after;
+      if (drop_latest[drop] >= after && (earliest == NEVER || low < earliest)) begin
+        earliest = low;
+        kind = drop_kind[drop];
+        index_at = drop_index[drop];
+        first_drop = drop;
+      end
+    end
+    if (earliest != NEVER && latest == NEVER) begin
+      latest = LATEST;
+    end
+    found_other = 1'b0;
+    found_kinds = '{default: 1'b0};
+    found_kinds[kind] = 1'b1;
+    for (int drop = 0; drop < drop_kind.size(); drop++) begin
+      if (drop_latest[drop] >= after && drop_earliest[drop] <= latest && drop_kind[drop] != kind
+          && !(drop > first_drop && drop_kind[drop] != KIND_RESULT && kind != KIND_RESULT
+               && drop_earliest[first_drop] >= after)) begin
+        found_other = 1'b1;
+        found_kinds[drop_kind[drop]] = 1'b1;
       end
     end
   endtask
@@ -1089,6 +1353,7 @@ module falsterbo_lea_port_tb;
         end
         cal_result[direction][index] = event_cycle[direction][codeword] - PORT_REGISTER;
         cal_push[direction][index] = result_cycle[direction][codeword] - PORT_REGISTER;
+        cal_stamp[direction][index] = result_stamp[direction][codeword];
         if (beats_sent[direction][codeword] != BEATS) begin
           fail($sformatf("%s: codeword #%0d of the calibration frame is not whole", direction_name[direction],
                          codeword));
@@ -1101,14 +1366,19 @@ module falsterbo_lea_port_tb;
              window_start[0], window_start[1]);
   endtask
 
-  // one drop of the given kind and direction, the given number of cycles ahead of one ring's window start
+  // One drop of the given kind and direction, the given number of cycles ahead of one ring's window start. Once the
+  // schedule has moved, a drop that came elsewhere than planned asks for another frame.
   int          episodes_run = 0;
 
-  task automatic drop_episode(input int frame, input int direction, input int kind, input int lead);
-    longint at;
-    longint request;
+  task automatic drop_episode(input int frame, input int direction, input int kind, input int lead, output bit again);
+    longint earliest;
+    longint latest;
     longint start;
     longint arm;
+    longint window_earliest;
+    longint window_latest;
+    longint before_earliest;
+    longint before_latest;
     int found;
     int index_at;
     int beats;
@@ -1116,13 +1386,22 @@ module falsterbo_lea_port_tb;
     int results;
     int first;
     int last;
+    bit planned;
     logic [31:0] value;
     logic [31:0] word;
     string what;
     string outcome;
+    string dropped;
 
     // setup after the windows of the frame before, which the rings take
+    again = 1'b0;
     wait_slot(3, marker_slot(1, frame - 1) + 320);
+    for (int side = 0; side < 2; side++) begin
+      follow_schedule(side);
+      if (!schedule_held[side]) begin
+        learn_schedule(side);
+      end
+    end
     plan_episode(direction, kind, frame, lead);
     what = $sformatf("episode %0d: %s %s", episodes_run, direction_name[direction], kind_name[kind]);
     if (plan_drop == NEVER) begin
@@ -1159,9 +1438,11 @@ module falsterbo_lea_port_tb;
 
     // read back once both windows are complete
     wait_slot(3, marker_slot(1, frame) + 300);
+    follow_schedule(0);
+    follow_schedule(1);
     first = codeword_at(direction, plan_from - 120);
     last = codeword_at(direction, window_of(0, frame) - 40);
-    earliest_drop(direction, first, last, arm, at, found, index_at);
+    earliest_drop(direction, first, last, arm, earliest, latest, found, index_at);
     read_counters(direction, beats, whole, results);
     if (beats != found_beats || whole != found_codewords || results != found_results) begin
       fail($sformatf("%s: drop counters %0d beats, %0d codewords, %0d results, the ports show %0d, %0d, %0d", what,
@@ -1172,37 +1453,69 @@ module falsterbo_lea_port_tb;
       fail($sformatf("%s: the %s stream dropped %0d beats and %0d results", what, direction_name[1 - direction], beats,
                      results));
     end
-    if (found != kind || at != plan_drop) begin
-      fail($sformatf("%s: first drop with CONTROL[3] set: %s of codeword #%0d in cycle %0d, planned for cycle %0d", what,
-                     kind_name[found], index_at, at, plan_drop));
+    if (earliest == latest) begin
+      dropped = $sformatf("cycle %0d", earliest);
+    end else begin
+      dropped = $sformatf("cycles %0d to %0d", earliest, latest);
+    end
+    planned = found_kinds[kind] && earliest <= plan_drop && plan_drop <= latest;
+    if (schedule_held[direction] && (found != kind || earliest != plan_drop || latest != plan_drop)) begin
+      fail($sformatf("%s: first drop with CONTROL[3] set: %s of codeword #%0d in %s, planned for cycle %0d", what,
+                     kind_name[found], index_at, dropped, plan_drop));
+    end else if (!planned) begin
+      $display("%s: first drop with CONTROL[3] set: %s of codeword #%0d in %s, planned for cycle %0d; placed again",
+               what, kind_name[found], index_at, dropped, plan_drop);
+      again = 1'b1;
     end
 
     // The request reaches the rings in the cycle after the drop, and an idle ring takes a window that starts
-    // within the wait that it begins.
-    request = at == NEVER ? NEVER : at + 1;
+    // within the wait that it begins. Where the drop or the window start is known only within some cycles, the ring
+    // may hold either window that those cycles allow.
     axi_read(A_TRACE_STATUS, value);
-    if (request != NEVER && (value & 32'h2222) != 32'h2222) begin
+    if (earliest != NEVER && (value & 32'h2222) != 32'h2222) begin
       fail($sformatf("%s: TRACE_STATUS 0x%08h, every ring should be frozen", what, value));
     end
     outcome = "";
     for (int ring = 0; ring < 2; ring++) begin
-      int expected;
+      bit may_capture;
+      bit may_freeze;
       string held;
-      expected = request == NEVER || window_of(ring, frame) <= request + WAIT_CYCLES - 1 ? frame : frame - 1;
+      window_bounds(ring, frame, window_earliest, window_latest);
+      window_bounds(ring, frame - 1, before_earliest, before_latest);
+      may_capture = earliest == NEVER || window_earliest <= latest + WAIT_CYCLES;
+      may_freeze = earliest != NEVER && window_latest > earliest + WAIT_CYCLES;
       read_window(ring_lane(ring), start, word);
-      if (start != window_of(ring, expected) || word !== frame_word(ring, expected)) begin
-        fail($sformatf("%s: the %s ring holds the window of cycle %0d (word 0x%08h), expected frame %0d from cycle %0d",
-                       what, direction_name[ring], start, word, expected, window_of(ring, expected)));
-      end
-      if (expected == frame) begin
+      if (word === frame_word(ring, frame) && may_capture && start >= window_earliest && start <= window_latest
+          && (earliest == NEVER || start <= latest + WAIT_CYCLES)) begin
         held = "captured";
-      end else begin
+      end else if (word === frame_word(ring, frame - 1) && may_freeze && start >= before_earliest
+                   && start <= before_latest) begin
         held = "frozen out";
+      end else begin
+        fail($sformatf("%s: the %s ring holds the window of cycle %0d (word 0x%08h), expected %s%s%s", what,
+                       direction_name[ring], start, word,
+                       may_capture ? $sformatf("frame %0d from cycle %0d", frame, window_earliest) : "",
+                       may_capture && may_freeze ? " or " : "",
+                       may_freeze ? $sformatf("frame %0d from cycle %0d", frame - 1, before_earliest) : ""));
+        held = "wrong";
       end
-      outcome = $sformatf("%s; %s window %0d cycles after the request %s", outcome, direction_name[ring],
-                          window_of(ring, frame) - request, held);
+      if (may_capture && may_freeze) begin
+        held = {held, ", either allowed"};
+      end
+      if (earliest == NEVER) begin
+        outcome = $sformatf("%s; %s window %s", outcome, direction_name[ring], held);
+      end else if (window_earliest == window_latest) begin
+        outcome = $sformatf("%s; %s window %0d cycles after the request %s", outcome, direction_name[ring],
+                            window_earliest - latest - 1, held);
+      end else begin
+        outcome = $sformatf("%s; %s window %0d to %0d cycles after the request %s", outcome, direction_name[ring],
+                            window_earliest - latest - 1, window_latest - earliest - 1, held);
+      end
     end
-    $display("%s: dropped in cycle %0d (timestamp %0d)%s", what, at, at - stamp_offset, outcome);
+    if (found_other) begin
+      outcome = {outcome, "; a drop of another kind can have come in the same cycles"};
+    end
+    $display("%s: dropped in %s (timestamp %0d)%s", what, dropped, earliest - stamp_offset, outcome);
 
     // counters cleared and the rings re-armed ahead of the next frame's windows
     axi_write(A_COMMAND, COMMAND_CLEAR_COUNTERS);
@@ -1212,23 +1525,37 @@ module falsterbo_lea_port_tb;
     episodes_run++;
   endtask
 
+  // episodes take every second frame, and one that asks for another frame takes the next free one
+  int          episode_frame;
+
+  task automatic place_drop(input int direction, input int kind, input int lead);
+    bit again;
+    again = 1'b1;
+    while (again && marker_slot(1, episode_frame) + 300 < slots) begin
+      drop_episode(episode_frame, direction, kind, lead, again);
+      episode_frame += 2;
+    end
+    if (again) begin
+      fail($sformatf("%s %s: no frame left to place the drop again", direction_name[direction], kind_name[kind]));
+    end
+  endtask
+
   task automatic run_drop_cycle();
-    int frame;
     int single;
     calibrate();
-    frame = int'(params[P_FIRST_EPISODE]);
+    episode_frame = int'(params[P_FIRST_EPISODE]);
     single = lanes_of(0) == 1 ? 0 : 1;
 
     // Each kind in both directions, a result only on the one-lane direction, whose results arrive between beats.
     // A drop 129 cycles ahead of a window start sends the request 128 cycles ahead, so the wait ends as that window
     // starts and freezes it out, while a drop one cycle later captures it.
-    drop_episode(frame, 0, KIND_FIRST, 129);
-    drop_episode(frame + 2, 1, KIND_FIRST, 129);
-    drop_episode(frame + 4, 0, KIND_CUT, 129);
-    drop_episode(frame + 6, 1, KIND_CUT, 128);
-    drop_episode(frame + 8, 0, KIND_DISCARDING, 129);
-    drop_episode(frame + 10, 1, KIND_DISCARDING, 128);
-    drop_episode(frame + 12, single, KIND_RESULT, 129);
+    place_drop(0, KIND_FIRST, 129);
+    place_drop(1, KIND_FIRST, 129);
+    place_drop(0, KIND_CUT, 129);
+    place_drop(1, KIND_CUT, 128);
+    place_drop(0, KIND_DISCARDING, 129);
+    place_drop(1, KIND_DISCARDING, 128);
+    place_drop(single, KIND_RESULT, 129);
   endtask
 
   // two good markers in one window after a dropped candidate
@@ -2137,6 +2464,13 @@ module falsterbo_lea_port_tb;
       match_span = 4 * MAX_CODEWORDS;
     end
     $display("test %s, clk_core period %0.6f ns", test_name, core_period_ns);
+
+    // The bounded checks of the timing simulations are otherwise reached only with the layout's delays. +bounded
+    // starts both directions in them, so that they can be run against the RTL and its mutants.
+    if ($test$plusargs("bounded")) begin
+      schedule_held = '{default: 1'b0};
+      $display("both directions bounded from frame 1");
+    end
     #0.2;
     rst_core_n = 1'b0;
     rst_ctl_n = 1'b0;
