@@ -27,7 +27,7 @@ P_SWEEP_UP_MARKER = 57
 P_SWEEP_STATUS = 58
 P_SWEEP_FRAMES = 59
 
-MAX_SLOTS = 32768
+MAX_SLOTS = 65536
 MAX_CODEWORDS = 2048
 
 # The testbench runs clk_core at 0.889017 ns (865 cycles in 769 lane words of 1.0 ns, 0.015% below 1.125 GHz), so
@@ -322,8 +322,10 @@ def case_damaged_transition():
 
 def case_ctl_reset_sweep():
     # 2+2 in steady traffic. The up frames lag the down frames by half a frame, so that one direction or the
-    # other rebuilds the map every 384 words after a clear.
-    frames = 41
+    # other rebuilds the map every 384 words after a clear. The map sweep waits one such round after each point
+    # that clears and starts only after the counter sweep, so the SS timing simulation ends the sweeps near slot
+    # 36,000. Sixty frames leave them up to slot 45,000 and keep the codewords within MAX_CODEWORDS.
+    frames = 60
     down_skew = {0: 3, 1: 0}
     up_skew = {3: 0, 2: 4}
     up_origin = cases.DOWN_ORIGIN + framing.FRAME_WORDS // 2

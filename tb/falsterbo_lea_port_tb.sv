@@ -2,7 +2,7 @@
 
 module falsterbo_lea_port_tb;
 
-  localparam int MAX_SLOTS = 32768;
+  localparam int MAX_SLOTS = 65536;
   localparam int MAX_CODEWORDS = 2048;
   localparam int BEATS = 15;
   localparam int FRAME_WORDS = 769;
