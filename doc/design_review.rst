@@ -590,8 +590,9 @@ named. A unit test result names the commit at which it passed.
      - The new runs are a top-level testbench that sees the freeze through
        the trace read-back at the ports.
      - Timing simulations at SS and FF
-     - Open: the port runs passed at SS and FF in run ``release-8``; in ``release-9`` ``drop_cycle`` fails at
-       both, one cycle off the bench's calibrated schedule (listed in the sign-off pending list)
+     - Fixed in dcce096: the drop runs follow the arrivals that they see and fall back on bounds of one
+       cycle at gate level; every port run passes at SS and FF on release 3.1's netlist (run ``port-24``).
+       The bounded checks pass a freeze request one cycle late from a beat drop
 
 The first review also checked and found sound the framing arithmetic, the
 read capacity of 45 Gb/s a lane, the FIFO entry width and its two clocks, the

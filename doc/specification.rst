@@ -1291,11 +1291,11 @@ the inverted value unless a spare inverter follows it.
 A spare flop loads on an edge only when every gate above its leaf is open. A
 register that an ECO adds must therefore take a spare flop whose clock, with
 its regional and local gate, is the one that the patched RTL gives the
-register, or equivalence fails. 12,615 of the 15,972 ``clk_core`` registers
-sit behind local gates, and so do the spare flops of 20 clusters. The table
-gives each cluster's flops as placed in release 3.0. It is made by
+register, or equivalence fails. 12,683 of the 16,050 ``clk_core`` registers
+sit behind local gates, and so do the spare flops of 19 clusters. The table
+gives each cluster's flops as placed in release 3.1. It is made by
 ``scripts/spare_clock_table.py`` from the spare flop section of the own clock
-report (run ``release-9``, SS, without OCV derates), and both flops of a
+report (run ``release-11``, SS, without OCV derates), and both flops of a
 cluster share the clock and the gates. The two ``clk_ctl`` flops of cluster 35
 are the only ones on the AXI registers' clock, which has no local gates, and
 both are free.
@@ -1313,187 +1313,187 @@ both are free.
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 314.4, 309.3
+     - 326.5, 322.8
    * - 01
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 309.8, 309.9
+     - 314.8, 318.7
    * - 02
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 308.4, 308.2
+     - 318.9, 318.4
    * - 03
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 307.4, 307.4
+     - 324.8, 325.0
    * - 04
      - ``clk_core``
      - ``u_gate_down``
-     - ``clockgate$_399``
-     - 311.7, 311.7
+     - ``clockgate$_400``
+     - 322.1, 322.2
    * - 05
      - ``rclk0``
      - none
      - none
-     - 110.4, 109.7
+     - 114.6, 114.8
    * - 06
      - ``rclk1``
      - none
      - none
-     - 112.1, 111.1
+     - 112.7, 111.9
    * - 07
      - ``rclk2``
      - none
      - none
-     - 110.1, 108.4
+     - 110.1, 109.7
    * - 08
      - ``rclk3``
      - none
      - none
-     - 121.2, 120.4
+     - 103.9, 103.8
    * - 09
      - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_909``
-     - 311.5, 311.7
+     - ``clockgate$_920``
+     - 322.8, 322.8
    * - 10
      - ``clk_core``
-     - ``u_gate_lane2``
-     - ``clockgate$_236``
-     - 310.5, 310.4
+     - ``u_gate_cnt``
+     - ``clockgate$_955``
+     - 322.5, 322.5
    * - 11
      - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_832``
-     - 311.9, 311.5
+     - none
+     - 322.9, 322.2
    * - 12
      - ``clk_core``
      - ``u_gate_up``
      - none
-     - 310.4, 310.4
+     - 314.5, 313.9
    * - 13
      - ``clk_core``
      - ``u_gate_cnt``
-     - none
-     - 309.0, 309.1
+     - ``clockgate$_888``
+     - 319.3, 319.6
    * - 14
      - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_642``
-     - 311.9, 312.3
+     - none
+     - 318.8, 318.6
    * - 15
      - ``clk_core``
      - ``u_gate_lane3``
-     - ``clockgate$_325``
-     - 316.5, 316.6
+     - ``clockgate$_291``
+     - 322.9, 323.4
    * - 16
      - ``clk_core``
-     - ``u_gate_lane1``
-     - ``clockgate$_213``
-     - 308.0, 308.2
+     - ``u_gate_lane0``
+     - ``clockgate$_128``
+     - 320.7, 320.6
    * - 17
      - ``clk_core``
      - ``u_gate_lane1``
-     - ``clockgate$_200``
-     - 307.3, 307.1
+     - ``clockgate$_187``
+     - 323.4, 323.2
    * - 18
      - ``clk_core``
      - ``u_gate_cnt``
-     - none
-     - 311.8, 311.6
+     - ``clockgate$_575``
+     - 324.8, 325.1
    * - 19
      - ``clk_core``
      - ``u_gate_up``
-     - ``clockgate$_27``
-     - 314.0, 314.6
+     - ``clockgate$_26``
+     - 313.8, 313.8
    * - 20
      - ``clk_core``
-     - ``u_gate_lane0``
-     - ``clockgate$_134``
-     - 311.4, 311.6
+     - ``u_gate_cnt``
+     - ``clockgate$_550``
+     - 326.2, 326.8
    * - 21
      - ``clk_core``
      - ``u_gate_down``
      - none
-     - 307.5, 307.9
+     - 319.4, 319.5
    * - 22
      - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_648``
-     - 312.8, 312.8
+     - ``clockgate$_562``
+     - 316.0, 316.1
    * - 23
      - ``clk_core``
-     - ``u_gate_up``
-     - ``clockgate$_108``
-     - 312.6, 312.3
+     - ``u_gate_cnt``
+     - ``clockgate$_629``
+     - 321.4, 321.1
    * - 24
      - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_737``
-     - 313.0, 312.6
+     - ``clockgate$_749``
+     - 320.0, 320.5
    * - 25
      - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_787``
-     - 315.2, 315.2
+     - ``clockgate$_783``
+     - 328.7, 328.7
    * - 26
      - ``clk_core``
      - ``u_gate_up``
-     - ``clockgate$_18``
-     - 311.9, 311.8
+     - ``clockgate$_20``
+     - 316.5, 316.6
    * - 27
      - ``clk_core``
      - ``u_gate_up``
-     - ``clockgate$_32``
-     - 312.5, 312.4
+     - ``clockgate$_1``
+     - 314.2, 314.5
    * - 28
      - ``clk_core``
      - ``u_gate_down``
      - none
-     - 309.3, 308.2
+     - 317.2, 317.4
    * - 29
      - ``clk_core``
      - ``u_gate_down``
-     - ``clockgate$_479``
-     - 312.5, 312.4
+     - ``clockgate$_475``
+     - 323.4, 323.5
    * - 30
      - ``clk_core``
      - ``u_gate_down``
      - none
-     - 307.9, 307.9
+     - 317.1, 319.0
    * - 31
      - ``clk_core``
      - ``u_gate_up``
-     - none
-     - 309.8, 309.9
+     - ``clockgate$_120``
+     - 314.5, 314.5
    * - 32
      - ``clk_core``
-     - ``u_gate_down``
-     - ``clockgate$_516``
-     - 309.5, 309.4
+     - ``u_gate_up``
+     - none
+     - 317.2, 316.4
    * - 33
      - ``clk_core``
      - ``u_gate_down``
-     - ``clockgate$_420``
-     - 309.3, 309.3
+     - none
+     - 317.9, 317.8
    * - 34
      - ``clk_core``
      - ``u_gate_down``
-     - ``clockgate$_427``
-     - 310.8, 311.8
+     - ``clockgate$_425``
+     - 316.7, 316.8
    * - 35
      - ``clk_ctl``
      - none
      - none
-     - 309.8, 309.9
+     - 319.4, 319.3
    * - 36
      - ``clk_core``
      - none
      - none
-     - 305.9, 304.8
+     - 331.8, 332.3
 
 In the release 2.0 layout, release 2.1 took for each gate the free spare of its kind nearest to the cells
 on its nets, whatever its region, since a metal-only change moves no cell and

@@ -678,3 +678,111 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - 64,440
      - 28,683 (die)
      - ``14_release_3_0.rst``
+   * - premend
+     - 7ab3ae5
+     - 8
+     - final and hand-off views of release 3.0 again, for the timing simulations before the mends (control reset sweep, drop runs)
+     - +67.0 (flow)
+     - 0
+     - +8.9 (flow)
+     - 8
+     - 0
+     - 64,440
+     - 28,683 (die)
+     - ``15_release_3_1.rst``
+   * - route-20
+     - e2220f4
+     - 8
+     - final; the mended RTL; the control reset copy placed south, ungated tree 104 ps; 226 late local gates moved up, 1,554 ECO hold buffers
+     - \-63.8 (flow)
+     - \-182.9
+     - +5.8 (flow)
+     - 1
+     - 0
+     - 65,793
+     - 28,683 (die)
+     - ``15_release_3_1.rst``
+   * - route-21
+     - e2220f4 with ccd0084's root anchor
+     - 8
+     - final; ungated tree 35 ps, every branch some 12 ps later than release 3.0; 313 late local gates moved, 7,011 ECO hold buffers; stopped by the flow (exit 2)
+     - \-161.0 (flow)
+     - \-12,981.7
+     - \-7.7 (flow)
+     - 7
+     - 0
+     - 71,424
+     - 28,683 (die)
+     - ``15_release_3_1.rst``
+   * - route-21a
+     - as route-21, ECO stage only
+     - 8
+     - probe with no local gate moved (CLOCK_GATE_LATEST 400 on the command line): insertion 337.8 ps, skew 28.0 ps, local gates up to 297.8 ps
+     - +43.7 (flow)
+     - 0
+     - +1.4 (flow)
+     - 7
+     - 0
+     - 64,746
+     - 28,683 (die)
+     - ``15_release_3_1.rst``
+   * - route-22
+     - e2220f4 with ccd0084's flow
+     - 8
+     - final; only outlying late local gates move (1); sign-off slack check: hold -1.8 ps at FF from scan_in[51], electrical passed
+     - +44.0 (flow)
+     - 0
+     - +1.2 (flow)
+     - 7
+     - 0
+     - \-
+     - 28,683 (die)
+     - ``15_release_3_1.rst``
+   * - route-23
+     - 8acb49b
+     - 8
+     - global route; one-cycle counters clear; overflow 23 tracks, 6 of 21 edges west of the output register strip (limit 9)
+     - +36.3
+     - 0
+     - +5.2
+     - 23
+     - \-
+     - \-
+     - 28,683 (die)
+     - ``15_release_3_1.rst``
+   * - route-24
+     - b39f39b
+     - 8
+     - final; output register strip at 45% fill; 5 outlying gates moved
+     - +44.7 (flow)
+     - 0
+     - +7.7 (flow)
+     - 8
+     - 0
+     - 64,705
+     - 28,683 (die)
+     - ``15_release_3_1.rst``
+   * - release-11
+     - b39f39b
+     - 8
+     - ``make -j2 signoff`` in a clean clone with the lock beside it, empty build folder and HOME: SIGNOFF PASS for release 3.1 (29, frozen ports and pin order, die area and power goals); final DEF equal to route-24's; own checks failed: ``reset_min`` in the SS timing simulation and the hold buffer count's reconciliation at global route; exit 2, 151 min; 1,430 hold buffers
+     - +42.4
+     - 0
+     - +5.7
+     - 8
+     - 0
+     - 64,705
+     - 28,683 (die)
+     - ``15_release_3_1.rst``
+   * - port-24
+     - dcce096 and fe33aa3 (bench), route-24's netlist
+     - 3
+     - port runs in the timing simulations at SS and FF outside ``make signoff``: all pass, ``ctl_reset_sweep`` at SS only with the 60 frames of fe33aa3
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``15_release_3_1.rst``

@@ -10,73 +10,119 @@ transition behind an AXI4-Lite register port.
 
 ![Final layout](doc/images/layout.png)
 
-The picture is the final layout of release 3.0 (run `release-9`), drawn by `make final-picture` with each
-unit in its own colour: lane front ends and the FIFO column in the west, the lane map and the seven
-regional gates at the clock root in the north-west, the reassembly and locators of both directions in the
-north-east, the counters across the middle, the trace SRAMs and their logic in the south, the stream
-outputs along the east edge, and the spare cells for metal-only ECOs in cyan. The clock trunk and the
-regional gates are drawn over it, and `doc/images/clock_structure.png` shows the clock tree alone with its
-960 local gates.
+The picture is the final layout of release 3.1 (run `release-11`, whose final DEF is byte-equal to run
+`route-24`'s), drawn by `make final-picture` with each unit in its own colour: lane front ends and the FIFO
+column in the west, the lane map and the seven regional gates at the clock root in the north-west, the
+reassembly and locators of both directions in the north-east, the counters across the middle, the trace SRAMs
+and their logic in the south, the stream outputs along the east edge, and the spare cells for metal-only ECOs
+in cyan. The clock trunk and the regional gates are drawn over it, and `doc/images/clock_structure.png` shows
+the clock tree alone with its 960 local gates.
 
-**Status: release 3.0 is not signed off.** Release 3.0 is a new layout of the release 2.1 function in the outline
-that 54% starting utilization gives, 7.7% smaller than that of releases 1.0 to 2.1, with the same pins on
-the same edges in the same order (see Release 3.0). Run `release-9`, a `make -j2 signoff` from a clean clone at
-commit dc4c9a6 with the lock beside it, empty build folder and HOME and 8 threads, gave SIGNOFF PASS (29
-checks passed, the lock, the frozen ports and pin order, the die area goal and the power goal among them),
-and the stream valid fall that run `release-8` missed is met (351.1 ps against 443.9 ps). Three own checks
-failed, so the run ended with exit 2: the counters unit bench (open ports of the drop trigger since release
-2.1 was taken in, also failing in `release-8`; mended in 82311fa) and the port run `drop_cycle` in the timing
-simulations at SS and at FF, which predicts arrivals to the cycle across the lanes' asynchronous crossings
-(listed in `signoff/pending`). The planned size of about 50,000 placed cells, from the requirements, is
-missed and stands in `signoff/pending`.
+**Status: release 3.1 is not signed off.** Release 3.1 is release 3.0 with five faults of the lane lock, the
+marker release and the control reset mended, in a new layout of the same outline with the same pins in the
+same order (see Release 3.1). Run `release-11`, a `make -j2 signoff` from a clean clone at commit b39f39b with
+the lock beside it, empty build folder and HOME and 8 threads, gave SIGNOFF PASS (29 checks passed, the lock,
+the frozen ports and pin order, the die area goal and the power goal among them). Two own checks failed, so
+the run ended with exit 2: the locked testbench's run `reset_min` in the timing simulation at SS (a lane
+reset found no codeword in progress to abandon), and the reconciliation of `make hold-buffers` at global route
+(two cells more in the database than in the log). Both are listed in `signoff/pending`, with the planned size
+of about 50,000 placed cells, which is missed. The port runs at SS did not run in `release-11`, because the
+main runs at SS failed first; with the port testbench of fe33aa3 they pass at SS and FF on the same netlist
+(run `port-24`, outside `make signoff`).
 
-Releases 2.0 and 2.1 stay signed off at their commits: run `release-5` gave SIGNOFF PASS for release 2.0 at
-56e8b2c, and run `rebuild-3`, `make signoff-release-2.1` at 6f8557f, gave SIGNOFF PASS for release 2.0
-(28 checks) and for release 2.1 (28 checks; no lock beside its worktree) with the final DEFs of run
-`release-7`, every own check of both passed, and it ended with exit 0 (`runs/14_release_3_0.rst`).
+Release 3.0 (run `release-9` at dc4c9a6, SIGNOFF PASS, with the port run `drop_cycle` failing in its timing
+simulations) and releases 2.0 and 2.1 stay at their commits: run `release-5` gave SIGNOFF PASS for release 2.0
+at 56e8b2c, and run `rebuild-3`, `make signoff-release-2.1` at 6f8557f, gave SIGNOFF PASS for release 2.0 (28
+checks) and for release 2.1 (28 checks; no lock beside its worktree), every own check of both passed, and it
+ended with exit 0 (`runs/14_release_3_0.rst`).
 
 ## Targets and results
 
-Each figure is of release 3.0 and comes from run `release-9` (`runs/14_release_3_0.rst`) and the report or
-check that the last column names. Timing is with extracted parasitics, 5% OCV and the specification's
+Each figure is of release 3.1 and comes from run `release-11` (`runs/15_release_3_1.rst`) and the report or
+check that the last column names; those of release 3.0 are in `runs/14_release_3_0.rst`. Timing is with extracted parasitics, 5% OCV and the specification's
 uncertainties. The figures of release 2.0 are in `runs/11_release_2_0.rst`, and those of releases 1.0 and
 1.1 in `runs/08_release_1_0.rst` and `runs/09_release_1_1.rst`.
 
-| Target (specification) | Limit | Measured | Source in `release-9` |
+| Target (specification) | Limit | Measured | Source in `release-11` |
 |---|---|---|---|
 | Clock | 1.125 GHz (888.89 ps) at SS | met | sign-off `period_clk_core_ns`, `slack` |
-| Setup slack, both modes, SS, TT and FF | >= 0 | +64.1 ps (func, SS), +182.3 (TT), +236.9 (FF); +438.4 ps (scan_shift, SS) | sign-off `setup_slack_*` |
-| Hold slack, both modes, SS, TT and FF | >= 0 | +16.5 ps (SS), +16.6 ps (TT), +4.6 ps (FF), in both modes; at FF from `serial_base[1]` of lane 1's FIFO read side to the trace | sign-off `hold_slack_*` |
-| Power on the workload (release 3.0 goal) | <= 74.7 mW (release 2.1 plus 2%) | 72.87 mW (release 2.1: 73.27) | sign-off `power_mw` |
-| clk_core insertion delay | <= 350 ps | 328.9 ps max, 310.3 ps mean (SS) | own clock report (`make checks`) |
-| Port to the local gates' clock pins (specification's budget) | <= 290 ps | 281.7 ps (SS) | own clock report |
-| rclk insertion delay | <= 350 ps | 126.7 ps max (SS) | own clock report |
-| clk_ctl insertion delay (from the clk_core port) | <= 420 ps | 310.2 ps max (SS) | own clock report |
-| Skew within each clock | <= 80 ps | clk_core 29.1 ps, clk_ctl 2.0 ps, rclks 8.4 ps (SS) | own clock report |
-| clk_core registers behind the regional gates | >= 85% | 98.2% of 15,973 | own gated-share check |
-| Gate enables from the lane-map register | one cycle, <= 3 levels | 1 to 2 levels, and equal to the decode in every cycle of every run | own gate-enable check and gate-enable bench |
+| Setup slack, both modes, SS, TT and FF | >= 0 | +42.4 ps (func, SS), +169.4 (TT), +226.4 (FF); +503.1 ps (scan_shift, SS) | sign-off `setup_slack_*` |
+| Hold slack, both modes, SS, TT and FF | >= 0 | +21.8 ps (SS), +16.7 ps (TT), +5.7 ps (FF), in both modes; at FF from lane 1's head word to down's reassembly | sign-off `hold_slack_*` |
+| Power on the workload (release 3.0 goal, kept) | <= 74.7 mW (release 2.1 plus 2%) | 73.27 mW (release 3.0: 72.87) | sign-off `power_mw` |
+| clk_core insertion delay | <= 350 ps | 342.9 ps max, 319.5 ps mean (SS) | own clock report (`make checks`) |
+| Port to the local gates' clock pins (specification's planning budget) | <= 290 ps | 306.9 ps (SS), missed (release 2.0: 306.8); the insertion limit holds | own clock report |
+| rclk insertion delay | <= 350 ps | 120.3 ps max (SS) | own clock report |
+| clk_ctl insertion delay (from the clk_core port) | <= 420 ps | 320.5 ps max (SS) | own clock report |
+| Skew within each clock | <= 80 ps | clk_core 43.3 ps, clk_ctl 1.4 ps, rclks 12.2 ps (SS) | own clock report |
+| clk_core registers behind the regional gates | >= 85% | 98.2% of 16,051 | own gated-share check |
+| Gate enables from the lane-map register | one cycle, <= 3 levels | at most 3 levels, and equal to the decode in every cycle of every run | own gate-enable check and gate-enable bench |
 | SLVT share of cells | <= 35% | 0% | own Vt-mix check |
 | Static IR drop per rail | <= 3% | 1.50%; an estimate, the macros have typical views only | sign-off `ir_drop_pct` |
 | Ports and pin order of release 2.1 | unchanged | ports and pin order equal to release 2.1's final DEF, made at its commit (0 changes) | sign-off `frozen` |
 | Die area (release 3.0 goal inside the locked band of 27,800 to 29,450 um2) | 28,682.7 to 28,683.7 um2 | 28,683.2 um2 (206.28 x 139.05 um) | sign-off `die_area_um2`, `goals` |
-| Utilization at placement start | 54% +/- 1 | 54.00% | own floorplan check (`make floorplan-check`) |
-| Global route overflow | <= 9 tracks | 8 | flow, stage `5_1_global_route` |
-| Hold buffers (release 3.0 goal, half of release 2.0's 5,493) | <= 2,746 | 1,573 | `make hold-buffers` |
-| Stream valid fall after `rst_core_n` | <= 443.9 ps at SS | 351.1 ps (`down_tvalid`), 321 ps (`up_tvalid`) | own reset fall report (`make reset-fall`) |
-| Scan chains, at most 400 registers, shift simulation | all pass | 56 chains, longest 339, all shift (17,886 registers, CONTROL[3] among them) | own scan shift simulation |
+| Utilization at placement start | 54% +/- 1 | 54.2% (release 3.0: 54.00%, same outline) | own floorplan check (`make floorplan-check`) |
+| Global route overflow | <= 9 tracks | 8 (run `route-24`, the same layout) | flow, stage `5_1_global_route` |
+| Hold buffers (release 3.0 goal, half of release 2.0's 5,493) | <= 2,746 | 1,430 in the databases; the check's reconciliation with the logs fails at global route (13 against 11; listed in `signoff/pending`) | `make hold-buffers` |
+| Stream valid fall after `rst_core_n` | <= 443.9 ps at SS | 293 ps (`down_tvalid`), 297 ps (`up_tvalid`) | own reset fall report (`make reset-fall`) |
+| Scan chains, at most 400 registers, shift simulation | all pass | 56 chains, longest 341, all shift (17,982 registers, CONTROL[3] among them) | own scan shift simulation |
 | Four-state reset simulation, no unknown control output | pass | pass | own four-state simulation |
-| Timing simulations at SS and FF, port testbench runs included | pass | the eight runs of the main bench (`drop_trigger` among them) and the port runs `drop_cycle_turned` and `marker_pair` pass at SS and FF; `drop_cycle` fails at both (missed, listed in `signoff/pending`) | `make timing-sim` |
+| Timing simulations at SS and FF, port testbench runs included | pass | FF: the eight main runs and the eight port runs pass, `ctl_reset_sweep` with no timing check outside the synchronizers after its 208 control resets. SS: the main run `reset_min` fails (missed, listed in `signoff/pending`), the other seven pass, and the port runs did not start; with the bench of fe33aa3 all eight port runs pass at SS on the same netlist (run `port-24`) | `make timing-sim` |
 | Throughput on the 3+1 link | >= 159.5 Gb/s | 159.96 Gb/s (workload run) | sign-off `bench_link_gbps` |
 | Dropped words in the workload run | 0 | 0 | sign-off `bench_dropped_words` |
 | Steering latency, marker to first word | <= 6 core cycles | 4 (steering unit test) | unit test (`make check-units`) |
-| Coverage, lines and branches | >= 90% | 98.7%, 96.4% | sign-off `lines_percent`, `branches_percent` |
-| Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 100% (20 of 20; 19 by the locked bench, one by the port run `marker_pair`) | sign-off `mutants_percent`, `control_mutants_percent` |
-| Placed cells | about 50,000 in the requirements | 64,440 with 703 spare cells (missed, listed in `signoff/pending`) | sign-off `placed_cells` |
+| Coverage, lines and branches | >= 90% | 99.0%, 96.9% | sign-off `lines_percent`, `branches_percent` |
+| Mutants caught, all and control | >= 85%, >= 70% | 86.7% (26 of 30), 95% (19 of 20) | sign-off `mutants_percent`, `control_mutants_percent` |
+| Placed cells | about 50,000 in the requirements | 64,705 with 703 spare cells (missed, listed in `signoff/pending`) | sign-off `placed_cells` |
 
-The planned size cannot be reached: the RTL synthesizes to some 57,600 cells at the smallest histogram
+The planned size cannot be reached: the RTL synthesizes to some 57,900 cells at the smallest histogram
 size in range (`HIST_BINS` = 8), because the trace delay lines and error record tables were specified
 after the estimate. The specification's section Size and outline gives the size of each unit. No function
 was cut.
+
+## Release 3.1
+
+Release 3.1 is release 3.0 with five faults of its RTL mended, in a new layout of the same outline, with
+the same pins on the same edges in the same order. Four of them lost or falsified decoded data on legal
+input; the fifth let a control reset alone land part of a register command in running core registers.
+
+| Fault of release 3.0 | Mend | Run that fails on 7ab3ae5 |
+|---|---|---|
+| A leaving lane's last marker slot, delivered before it goes invalid, waited alone at its head and the deskew timeout stopped the direction that it named | The front end flags a locked lane's marker slot that valid low follows (FIFO bit 42), and the lane map takes it as a slot whose check failed | `leave_slot` |
+| A lane at bit offset 0 relocked on its own stale transition marker after a valid-low gap | The first window after a lane reset, or after a gap that began while the lane was locked, is not searched; across a gap the single-marker lock takes the retraining flag from before it | `stale_relock` |
+| A good marker off a held candidate's slot was ignored, so a lane locked a frame late | It starts a new candidate there | `late_lock` |
+| A set of repeats alone (damaged transition markers) released a direction that had gained a lane, which then decoded codewords the link never sent | Such a set waits 74 cycles and is released only if no other marker of the direction waits and none of its slots is a leaving one | `damaged_transition` |
+| The requests to the core were masked asynchronously by the control reset, and the clear of the counters reached the drop counters two cycles before the decode counters | The masks take a copy of the control reset retimed to `clk_core`, and the counters unit clears the drop counters in its executing cycle | `ctl_reset_sweep` (timing simulations, and zero delay for the split) |
+
+The runs are runs of the port testbench, checked codeword by codeword against the reference model (the first
+four) or by reading back every bin, counter and `LANE_STATUS` at 206 reset points swept across the executing
+core cycle in 20 ps steps. The timing simulations now forgive only `clk_ctl` registers after `rst_ctl_n`. The
+records of the faults, runs and layouts are in `runs/15_release_3_1.rst`.
+
+The layout changes: the new synchronizer of the control reset anchors the clock root region; a late local
+gate moves up its tree only if it is also more than 15 ps above the mean of its clock's local gates, because
+the tree of the mended netlist reached every branch some 12 ps later and moving the 313 gates past the mark
+took 7,011 hold buffers; the output register strip is drawn at 45% fill, because the gcell column west of it
+overflowed the global route in every layout of the outline.
+
+`make prove-release-2.1` and its bad copy hold at 7ab3ae5 (release 3.0); the mends change the function, so
+`make signoff` no longer runs them.
+
+Open in release 3.1, each with its cause in `runs/15_release_3_1.rst`:
+
+- The locked testbench's run `reset_min` fails in the timing simulation at SS: after the minimum reset of
+  lane 2 no down codeword is closed and reported abandoned within 300 cycles. It passes on the RTL, in the
+  sign-off command's netlist simulation, at FF, and at SS on release 3.0's layout; the cause was not found.
+- `make hold-buffers` fails its reconciliation of the global route stage (two cells more in the database than
+  its log reports).
+- A mutant of the sign-off draw survives that `release-9` did not have: the hold constant of the lane map
+  with bit 3 inverted (66 cycles for 74); no run sends the conflicting marker between those two times.
+  The three survivors of release 3.0 remain.
+- The local gates' clock pins are reached at up to 306.9 ps, over the planning budget of 290 ps; the tree of
+  the mended netlist reached every branch some 12 ps later than release 3.0's.
+- The bounded checks of the drop runs, which the timing simulations fall back on once arrivals leave the
+  calibration frame, pass a freeze request one cycle late from a beat drop (`make check-port-runs-bounded`
+  names the mutants that pass them); the exact checks on the RTL catch it.
+- The placed size, 64,705 cells against about 50,000, stays in `signoff/pending`.
 
 ## Release 3.0
 
@@ -387,7 +433,8 @@ The test command, which `.ci/run` calls after installing what it needs:
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the flow
 through global placement, which fails on an unconstrained endpoint, an unmatched constraint, an illegal
 macro or a loose supply, equivalence of that netlist with the RTL, the early sign-off on the placed DEF,
-the floorplan and scan target check, and the drop trigger and port testbench runs with their mutants.
+the floorplan and scan target check, and the drop trigger and port testbench runs with their mutants
+and the drop runs in bounded mode.
 
     make signoff
 
@@ -395,8 +442,10 @@ builds the design from a clean checkout to GDS and every view, and release 2.1's
 ports and pin order (`make frozen-start`, at the release 2.1 commit), runs the sign-off command and the own
 checks on it. The own checks include the timing simulations (`timing-sim`), the reset fall report
 (`reset-fall`), the gate-enable bench (`check-gate-bench`), the drop trigger and port testbench runs with
-their mutants (`check-drop-trigger`, `check-port-runs`, `check-port-runs-mutants`), the unit benches, the
-proof against release 2.1 (`prove-release-2.1`) and the hold buffer count (`hold-buffers`). Other targets: `synth`,
+their mutants (`check-drop-trigger`, `check-port-runs`, `check-port-runs-mutants`,
+`check-port-runs-bounded`), the unit benches and the hold buffer count (`hold-buffers`). `prove-release-2.1`
+proves release 3.0's netlist at 7ab3ae5 equal to release 2.1's patched RTL; from release 3.1 the function
+differs, and `make signoff` does not run it. Other targets: `synth`,
 `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views`, `final-picture`, `unit-sizes`,
 `model-compare`, `checks`, `power-split` (the sign-off power by unit and class, against release 2.1 once
 `make signoff-release-2.1` has run), `prove-survivors` (proofs
@@ -429,4 +478,5 @@ x 144.72 um (31,072 um2), which releases 1.1, 2.0 and 2.1 keep. The RTL of relea
 2.1, and it was frozen with its own outline: a core of 201.96 x 134.73 um (27,209.6 um2) in a die of
 206.28 x 139.05 um (28,683.2 um2), 54.0% at the start of placement with every flop counted at its scan
 twin's area. After the freeze an RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+named in its commit. The RTL of release 3.1 is release 3.0's with the five mends of Release 3.1, in the
+same outline.
