@@ -287,10 +287,12 @@ def case_late_lock():
 
 
 def case_damaged_transition():
-    # 1+3 to 2+2 twice. Lane 2 leaves up and joins lane 0 in down, whose transition marker is damaged: first
-    # lane 0's marker reaches its head 11 words ahead of lane 2's, then 11 words after it. Between the turns up
-    # gains lane 2 back while both its staying lanes' transition markers are damaged.
-    frames = 8
+    # 1+3 to 2+2 three times. Lane 2 leaves up and joins lane 0 in down, whose transition marker is damaged: first
+    # lane 0's marker reaches its head 11 words ahead of lane 2's, then 11 words after it, and last 60 words
+    # (about 68 core cycles) ahead of it, so that lane 2's good marker comes inside the 74-cycle hold of a set of
+    # repeats but after 66 cycles. Between the first two turns up gains lane 2 back while both its staying lanes'
+    # transition markers are damaged.
+    frames = 12
     down_origin = MODEL_ORIGIN + TURN_DISTANCE
     up_skew = {1: 0, 2: 5, 3: 3}
     slots = down_origin + framing.FRAME_WORDS * frames + 64
@@ -300,17 +302,21 @@ def case_damaged_transition():
     link.set_clock(2, 0, cases.NOMINAL, 15)
     link.set_clock(3, 0, cases.NOMINAL, 38)
     link.error_plan = one_error_plan
-    link.damaged += [(DOWN, 2, 0), (DOWN, 6, 0), (UP, 5, 1), (UP, 5, 3)]
+    link.damaged += [(DOWN, 2, 0), (DOWN, 6, 0), (DOWN, 10, 0), (UP, 5, 1), (UP, 5, 3)]
     link.add_direction(UP, MODEL_ORIGIN, up_skew, [
-        Epoch(0, 2, (1, 2, 3)), Epoch(2, 5, (1, 3)), Epoch(5, 6, (1, 2, 3)), Epoch(6, frames, (1, 3))])
+        Epoch(0, 2, (1, 2, 3)), Epoch(2, 5, (1, 3)), Epoch(5, 6, (1, 2, 3)), Epoch(6, 9, (1, 3)),
+        Epoch(9, 10, (1, 2, 3)), Epoch(10, frames, (1, 3))])
     damaged_first = {0: 20, 2: 31}
     good_first = {0: 20, 2: 9}
+    late_second = {0: 20, 2: 80}
     link.add_direction(DOWN, down_origin, damaged_first, [Epoch(0, 2, (0,)), Epoch(2, 4, (0, 2)), Epoch(4, 6, (0,))])
-    link.add_direction(DOWN, down_origin, good_first, [Epoch(6, frames, (0, 2))])
-    for frame, offset in ((2, 28), (6, 6)):
+    link.add_direction(DOWN, down_origin, good_first, [Epoch(6, 8, (0, 2)), Epoch(8, 10, (0,))])
+    link.add_direction(DOWN, down_origin, late_second, [Epoch(10, frames, (0, 2))])
+    for frame, offset in ((2, 28), (6, 6), (10, 11)):
         leave = link.frame_slot(MODEL_ORIGIN, up_skew, frame, 2)
         cases.turn_lane(link, 2, leave - 1, cases.SLOW, offset)
     cases.turn_lane(link, 2, link.frame_slot(down_origin, damaged_first, 4, 2) - 1, cases.NOMINAL, 15)
+    cases.turn_lane(link, 2, link.frame_slot(down_origin, good_first, 8, 2) - 1, cases.NOMINAL, 30)
     link.finish()
     model = lea_model.BlockModel(link)
     params = cases.base_params(link, model)

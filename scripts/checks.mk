@@ -229,7 +229,9 @@ check-port-runs:
 	@mkdir -p $(CHECKS_DIR)/port
 	$(foreach run,$(PORT_RUNS),$(call port_run,$(CHECKS_DIR)/port/$(run),$(RTL_FILES),$(run),))
 
-# Each drop mutant must fail both drop runs, and the candidate survivor in lane 2's front end alone the marker run.
+# Each drop mutant must fail both drop runs, the candidate survivor in lane 2's front end alone the marker run, and
+# a set of repeats held 66 cycles instead of 74 the damaged transition run, whose last turn brings the conflicting
+# good marker 69 cycles after the damaged one.
 check-port-runs-mutants:
 	@mkdir -p $(CHECKS_DIR)/bad/port
 	$(foreach mutant,$(PORT_DROP_MUTANTS),$(call port_drop_mutant,$(word 1,$(subst :, ,$(mutant))),$(word 2,$(subst :, ,$(mutant)))))
@@ -237,6 +239,8 @@ check-port-runs-mutants:
 	patch -s -o - rtl/falsterbo_lea.sv tests/cases/mutant_front_end_candidate_lane2_select.patch \
 	  > $(CHECKS_DIR)/bad/port/falsterbo_lea.sv
 	$(call port_run,$(CHECKS_DIR)/bad/port/front_end_candidate_lane2,$(LANE2_MUTANT_FILES),marker_pair,FAIL)
+	patch -s -o - rtl/lane_map.sv tests/cases/mutant_lane_map_repeat_hold.patch > $(CHECKS_DIR)/bad/port/lane_map.sv
+	$(call port_run,$(CHECKS_DIR)/bad/port/lane_map_repeat_hold,$(subst rtl/lane_map.sv,$(CHECKS_DIR)/bad/port/lane_map.sv,$(RTL_FILES)),damaged_transition,FAIL)
 
 # The drop runs with +bounded, which starts both directions in the bounds that the timing simulations fall back on
 # once arrivals leave the calibration. Those bounds allow a freeze request one cycle late, so two mutants pass them
