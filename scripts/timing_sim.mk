@@ -53,10 +53,14 @@ timing_args = --netlist $(TIMING_NETLIST) --sdf $(2) --corner $(1) --delays $(TI
   --liberty $(CHECK_LIBS) --plusargs +cases=$(TIMING_CASES) \
   --jobs $(TIMING_JOBS) --work $(TIMING_DIR)/$(1)
 
+# The port runs start even when a run of the main testbench fails, and the target fails if either part does.
 $(foreach corner,$(TIMING_CORNERS),timing-sim-$(corner)): timing-sim-%: $(TIMING_DIR)/$(DESIGN)_%.sdf $(TIMING_DIR)/cells.v
-	python3 scripts/timing_sim.py $(call timing_args,$*,$<,$(TIMING_ASYNCHRONOUS)) 2>&1 | tee $(LOG_DIR)/timing_sim_$*.log
+	status=0; \
+	python3 scripts/timing_sim.py $(call timing_args,$*,$<,$(TIMING_ASYNCHRONOUS)) 2>&1 | tee $(LOG_DIR)/timing_sim_$*.log \
+	  || status=1; \
 	python3 scripts/timing_sim.py $(subst $(TIMING_DIR)/$*,$(TIMING_DIR)/port_$*,$(subst --bench $(TIMING_BENCH) --tests $(TIMING_TESTS),--bench $(PORT_BENCH) --top falsterbo_lea_port_tb --tests $(PORT_RUNS),$(call timing_args,$*,$<,$(TIMING_ASYNCHRONOUS)))) \
-	  2>&1 | tee $(LOG_DIR)/timing_sim_port_$*.log
+	  2>&1 | tee $(LOG_DIR)/timing_sim_port_$*.log || status=1; \
+	exit $$status
 
 # The SS logs judged again must fail with the reset synchronizers as the only asynchronous registers, against
 # the FF file, whose path count differs, and with a check of a counters register added just after the control
