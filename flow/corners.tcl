@@ -122,6 +122,26 @@ proc drc_count {file} {
   return $count
 }
 
+# The design rule repair can also pad hold paths that its own buffers would break, with cells named as the hold
+# repair names its buffers, and its log then counts only its other buffers. The hold buffer report reconciles
+# each stage's log with its database, so the count of those cells is printed here.
+proc repair_design_counted {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      dict set before [$inst getName] 1
+    }
+  }
+  repair_design
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]] && ![dict exists $before [$inst getName]]} {
+      incr added
+    }
+  }
+  puts "repair: the design rule repair inserted $added hold buffers"
+}
+
 # figures of a stage, printed and kept beside its database
 proc report_figures {stage {extra {}} {timing 1}} {
   set block [ord::get_db_block]

@@ -52,7 +52,7 @@ if {$setup < 0 || $hold < 0 || $rules > 0 || $spread > $::env(CLOCK_PAD_TOLERANC
   set pads [pad_branches 1 $::env(CLOCK_PAD_TOLERANCE) 1]
   puts "eco: $pads pad buffers"
   puts "eco: [early_gates [outlying_gates [late_gates $::env(CLOCK_GATE_LATEST)] $::env(CLOCK_GATE_SPREAD)]] local gates moved up their tree"
-  repair_design
+  repair_design_counted
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS)
 

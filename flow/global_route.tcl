@@ -16,7 +16,7 @@ puts "global route: setup [format %.1f [worst -max {slow shift_slow}]] ps, hold 
 
 # what the routes cost against the placement estimates, with the tree stage's margins
 global_route -start_incremental
-repair_design
+repair_design_counted
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS)
 detailed_placement

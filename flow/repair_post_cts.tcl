@@ -11,7 +11,7 @@ check_shift_endpoints
 puts "repair: before, setup [format %.1f [worst -max {slow shift_slow}]] ps, hold [format %.1f [worst -min {fast shift_fast}]] ps"
 
 # slew, capacitance and fanout first, then setup at the slow corner and hold at the fast one
-repair_design
+repair_design_counted
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS)
 
