@@ -15,4 +15,4 @@ TIMING_ANNOTATED = ^\[sdf\] .* cells (?P<cells>[0-9]+)/[0-9]+ matched .* IOPATH 
 EQUIVALENCE_MUTANT = python3 tools/eqcheck/mutant.py
 
 # the layout tool's line for the hold buffers that one repair inserted
-HOLD_REPAIR_MESSAGE = Inserted (?P<count>[0-9]+) hold buffers
+HOLD_REPAIR_MESSAGE = (?:Inserted|the design rule repair inserted) (?P<count>[0-9]+) hold buffers
