@@ -4,7 +4,7 @@ Release 3.1: lane lock, marker release and control reset mends
 Release 3.1 is release 3.0 with five faults of its RTL mended, in a new layout of the same outline, pins and
 pin order. Four of the faults lost or falsified decoded data on legal input, and the fifth let a control reset
 alone land part of a register command in running core registers. This record covers the runs that showed
-each fault, the layouts that led to the release and the sign-off run ``release-11``. The commit messages of
+each fault, the layouts that led to the release and the sign-off runs ``release-11`` and ``release-12``. The commit messages of
 e2220f4, 05a5ee2, ccd0084 and b39f39b give the cause and the mend of each fault.
 
 Runs that show the faults
@@ -196,9 +196,9 @@ hashes of the signed files were equal before the command and after the own check
    * - Coverage, lines and branches
      - 98.7%, 96.4%
      - 99.0%, 96.9%
-   * - Mutants, all and control
+   * - Mutants, all and control (extra bench included; locked bench alone)
      - 90% (27 of 30), 100%
-     - 86.7% (26 of 30), 95%
+     - 86.7% (26 of 30), 100% (20 of 20); 86.7%, 95%
 
 Own checks that passed: four-state (1,558 sampled cycles), scan shift (56 chains, 17,982 registers, longest
 341), clock reports at SS, TT and FF, gated share 98.2%, gate enables (at most 3 levels), Vt mix (0% SLVT),
@@ -207,19 +207,15 @@ the RTL with their mutants, the reset fall (0 of 12 over; ``down_tvalid`` 0.293 
 timing simulations at FF: the eight main runs and the eight port runs, ``ctl_reset_sweep`` among them with no
 timing check outside the synchronizers and reset windows after its 208 control resets.
 
-Three own checks failed:
+Two own checks failed:
 
 - ``timing-sim-SS``: the locked testbench's run ``reset_min`` failed with one error, ``down: no codeword
-  closed and reported abandoned within 300 cycles after lane 2 was reset``, and the run's summary shows no
-  abandoned result for down. It passes on the RTL, in the zero-delay netlist simulation of the sign-off
-  command, at FF, and at SS on release 3.0's layout with the same rule of the timing simulations (run
-  premend). The report ``note: lane 1 overflowed 2 words while its direction was out of the map`` suggests
-  that down was not running when lane 2 was reset, so that no codeword was in progress, but which event came
-  a cycle later than on the RTL was not found. Because the main runs fail first, the recipe did not start the
-  port runs at SS.
+  closed and reported abandoned within 300 cycles after lane 2 was reset``. It passes on the RTL, in the
+  zero-delay netlist simulation of the sign-off command, at FF, and at SS on release 3.0's layout with the
+  same rule of the timing simulations (run premend). The cause is under After release-11. Because the main
+  runs failed first, the recipe did not start the port runs at SS.
 - ``hold-buffers``: ``the log of 5_1_global_route gives 11 hold buffers, its database adds 13``. The count
-  of the databases is 1,430 (worst hold 7.65 ps at FF in the flow); why two cells more than the log reports
-  were counted as hold cells at global route was not analysed.
+  of the databases is 1,430 (worst hold 7.65 ps at FF in the flow); the cause is under After release-11.
 - The run therefore ended with exit 2. The proof against release 2.1 is no longer part of it.
 
 The port testbench of b39f39b still predicted ``drop_cycle`` from one calibration frame, and
@@ -230,15 +226,88 @@ on route-24's netlist, which is release-11's by the DEF: at SS and FF every port
 frames of fe33aa3 it passed at SS (map sweep done at cycle 40,469) and at FF. Those runs were made outside
 ``make signoff``.
 
+After release-11
+----------------
+
+**reset_min at SS.** The run was simulated again on release-11's netlist and SDF (SS, the command line of
+``make timing-sim-SS``) and on the RTL, each with a probe module added as a second top that prints the lock
+state of every front end, the lane map's ``in_map`` and ``dir_lanes``, and around lane 2's reset down's
+reassembly (``in_codeword``, ``chunk_index``), the down stream ports and the testbench's counts of truncated
+packets and abandoned results (run probe-11). The lane map moves exactly as on the RTL: lane 1 relocks at
+6,239 ns after its reset, down is loaded again at 6,262 ns, and lane 2's reset removes down at 6,665 ns in
+both. Down's codeword in progress started in the same cycle in both, but when down stopped it had taken two
+chunks on the RTL and one at SS. On the RTL it was closed by a closing beat (``D_tuser`` = 2'b10) and its
+result came with ``abandoned`` set; at SS it had sent no beat, so, as the interface states for a direction
+that stops after a codeword's first chunk but before its first beat, it left only its result, abandoned and
+truncated, which the testbench took as a result (its count of abandoned results rose at 6,671 ns, its count
+of truncated packets did not). The run's check ``expect_abandon`` waits for both counts to rise, so it fails
+although the design does what the interface states. The locked testbench is not changed, and the miss stays
+listed in ``signoff/pending``. The run has no timing check violation outside the synchronizers and the reset
+windows.
+
+**Hold buffer reconciliation.** The global route stage was replayed on release-11's 4_3 database with the
+stage script and a count of the instances named ``hold*`` after each repair (run replay-11): the design rule
+repair added ``load_slew5311`` and ``load_slew5312``, which its log counts, and ``hold5313`` and ``hold5314``,
+which it does not; the setup and hold repairs added 3 and 8, as logged. The repair stages now call
+``repair_design_counted`` (b94a1a2), which prints the count of the new hold cells, and the message pattern of
+the hold buffer report takes that line (ac85671).
+
+**The survivor of REPEAT_HOLD.** ``damaged_transition`` gained a third turn (f78e7dc): in frames 10 and 11 lane 2
+joins down 60 words behind lane 0, whose transition marker is damaged, so its good marker becomes a request 69
+cycles after lane 0's repeat (printed by a probe of the lane map on the RTL). The design holds the set of
+repeats for 74 cycles, sees the conflicting marker, times down out and loses frame 10 only; the mutant with a
+66-cycle hold releases lane 0 alone and decodes two codewords that the link never sent (5 errors).
+``make check-port-runs-mutants`` requires that failure.
+
+**Timing simulation recipe.** The port runs now start even when a main run fails (0fb40f6).
+
+**route-25.** The flow rebuilt at b94a1a2 in the working build folder from the stages that changed: the final
+DEF is byte-equal to release-11's, the logs of 4_3, 5_1 and 5_3 give 0, 2 and 0 hold buffers for the design
+rule repair, and ``make hold-buffers`` passed (1,058, 13 and 359 cells by stage, each equal to its log).
+
+Sign-off, release-12
+--------------------
+
+``make -j2 signoff`` in a clean clone at a1ec2f0 with the lock beside it, an empty build folder and HOME and 8
+threads started at 04:10 and ended at 06:39 with exit 2. The final DEF is byte-equal to release-11's, so every
+figure of the layout is release-11's, and the signed files' hashes were equal before the command and after the
+own checks. The command's report differs from release-11's in the mutants:
+
+::
+
+    SIGNOFF PASS falsterbo_lea: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  mutants      2 of 2 items passed
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: survivor 10 (all): rtl/error_records.sv:40: u_trace.g_lane[0].u_lane.u_records.write_valid stuck at 1
+            note: survivor 15 (all): rtl/stream_out.sv:139: g_dir[0].u_stream.discarding stuck at 1
+            note: survivor 22 (all): rtl/deskew_fifo.sv:152: g_lane[3].u_fifo.flush_active stuck at 1
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+All mutants 90% (27 of 30, mutant 12, the 66-cycle hold, caught by ``damaged_transition``), control 100% (20 of
+20); coverage 99.0% of lines and 96.9% of branches (98.4% and 96.1% by the locked bench alone).
+
+Own checks that passed: four-state (1,558 sampled cycles), scan shift (56 chains), clock reports at SS, TT and
+FF, gated share 98.2%, gate enables, Vt mix (0% SLVT), views, the unit benches, the gate-enable bench, the
+drop trigger run and its mutant, the eight port runs on the RTL and their mutants (the 66-cycle hold among them,
+5 errors), the bounded drop runs and their mutants, the reset fall (0 over), the hold buffer count and its
+reconciliation (1,430: 1,058, 13 and 359), the signed-file hashes, and the timing simulations at FF (eight main
+and eight port runs) and the eight port runs at SS (``damaged_transition`` 240 s, ``ctl_reset_sweep`` 699 s
+with 208 control resets; no timing check outside the synchronizers and reset windows in any run).
+
+One own check failed: ``timing-sim-SS``, by the locked testbench's run ``reset_min`` alone, with the same error as
+in release-11 (above). Hence exit 2.
+
 What is open
 ------------
 
-- ``reset_min`` at SS in the timing simulations (above).
-- The ``hold-buffers`` reconciliation at global route (above).
-- The survivor of ``REPEAT_HOLD - 1`` with bit 3 inverted (a hold of 66 cycles): ``damaged_transition``
-  sends its conflicting marker 12 cycles after the damaged one, so no run tells 66 from 74 cycles; it needs a
-  run whose conflicting marker comes between them.
+- ``reset_min`` at SS in the timing simulations: the design leaves only a result for a codeword stopped before
+  its first beat, as the interface states, and the locked testbench's abandon check also waits for a closing
+  beat (above).
+- The three survivors of release 3.0's mutant draw remain (records' ``write_valid``, the stream's
+  ``discarding``, lane 3's ``flush_active``).
 - The local gates' clock pins reach 306.9 ps against the specification's planning budget of 290 ps (release
   2.0: 306.8); the insertion delay, 342.9 ps, is within 350.
+- The bounded checks of the drop runs pass a freeze request one cycle late from a beat drop; the exact checks
+  on the RTL catch it.
 - The output register strip's west edge stays the global route's hot spot (8 of 9 tracks).
 - placed_cells stays pending (64,705 against about 50,000).

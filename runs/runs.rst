@@ -786,3 +786,51 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - \-
      - \-
      - ``15_release_3_1.rst``
+   * - probe-11
+     - d2427e6, release-11's netlist and SDF
+     - 1
+     - ``reset_min`` at SS and on the RTL with a probe module as a second top: the lane map moves alike, down's codeword had one chunk at its stop at SS (two on the RTL), so it left only its result; the locked bench's abandon check waits for a closing beat too
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``15_release_3_1.rst``
+   * - replay-11
+     - d2427e6, release-11's 4_3 database
+     - 4
+     - global route stage replayed with counts of the ``hold*`` instances: the design rule repair adds two hold cells that its log does not count
+     - \-
+     - \-
+     - \-
+     - 8
+     - \-
+     - \-
+     - \-
+     - ``15_release_3_1.rst``
+   * - route-25
+     - b94a1a2
+     - 8
+     - final, from the stages that changed; DEF byte-equal to release-11's; ``make hold-buffers`` passes (1,058, 13, 359 by stage, equal to the logs)
+     - +42.4 (sign-off of the same DEF)
+     - 0
+     - +5.7
+     - 8
+     - 0 (sign-off of the same DEF)
+     - 64,705
+     - 28,683 (die)
+     - ``15_release_3_1.rst``
+   * - release-12
+     - a1ec2f0
+     - 8
+     - ``make -j2 signoff`` in a clean clone with the lock beside it, empty build folder and HOME: SIGNOFF PASS for release 3.1 (29; mutants 90%, 27 of 30); final DEF equal to release-11's; every own check passed but ``reset_min`` in the SS timing simulation (the 16 port runs at SS and FF passed); exit 2, 149 min
+     - +42.4
+     - 0
+     - +5.7
+     - 8
+     - 0
+     - 64,705
+     - 28,683 (die)
+     - ``15_release_3_1.rst``
