@@ -834,3 +834,15 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - 64,705
      - 28,683 (die)
      - ``15_release_3_1.rst``
+   * - ci-10
+     - d738929
+     - 8
+     - ``.ci/run`` (``make test``) in a clean clone, empty HOME: pass, 50 min; the 66-cycle-hold mutant fails ``damaged_transition`` (5 errors)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``15_release_3_1.rst``
