@@ -249,7 +249,9 @@ the lane was locked as the gap began, that window is not searched, because
 its lower word belongs to the lane's state before the gap. On a lane that was
 unlocked, the window is judged with the retraining flag as it was before the
 gap, so a marker split by a short valid-low pause on a lane that was already
-retraining still takes the lock.
+retraining still takes the lock. Its offset 0 is not searched, because that
+candidate lies wholly in the word before the gap, and a lock on it would have
+been undone by the gap.
 
 Lock
 ----
@@ -291,10 +293,10 @@ An aligned word is written when the valid input word after the one in which it
 begins has arrived, because at an offset above 0 its last bits are in that
 word. With the assumed behaviour of a leaving lane, the last data word is
 therefore written at every offset. The marker slot of a leaving lane is written
-only at offsets above 0. A marker slot of a locked lane whose next input cycle
-has ``laneN_valid`` low is written with the leaving flag, and the lane map
-takes it as a marker slot whose check failed, whatever it holds. The trace
-records it as any other word.
+only at offsets above 0. A marker slot whose next input cycle has
+``laneN_valid`` low is written with the leaving flag, also when it is the
+marker that completes a lock, and the lane map takes it as a marker slot whose
+check failed, whatever it holds. The trace records it as any other word.
 
 .. list-table:: FIFO entry
    :header-rows: 1
@@ -376,15 +378,19 @@ lane's current map entry. A marker slot whose check failed on a lane that is
 not in the map names no direction, so it is discarded at once like a data
 word.
 
+A set with at least one good marker is released as soon as it is complete.
 A set of repeats alone can stand for damaged transition markers of a
-direction that changes its lane count. Such a set is released only 74 cycles
-after the first marker of the direction reached its head, one cycle past the
-skew bound of the deskew timeout, and only if no other marker of the
-direction waits then and no slot of the set is a leaving lane's last slot.
-Otherwise the direction times out as below. A set with at least one good
-marker is released as soon as it is complete. One damaged alignment marker
-therefore costs nothing, and a damaged transition marker costs its direction
-at most that frame, without decoding a codeword that the link did not send.
+direction that gains a lane. A direction gains a lane only after that lane
+has left the other direction, so a set of repeats alone is released when it
+is complete only if every lane is in the map, no other marker of the
+direction waits and no slot of the set is a leaving lane's last slot.
+Otherwise the direction times out as below. Damaged alignment markers
+therefore cost nothing while every lane is in the map, even when every marker
+of a round is damaged. With a lane out of the map, a round whose markers are
+all damaged costs its direction that frame. A damaged transition marker costs
+its direction at most that frame, without decoding a codeword that the link
+did not send. A turned lane whose own transition marker is damaged joins its
+direction only once it has locked on three alignment markers.
 
 A release pops every waiting marker that names the direction, including one
 that gives another lane count, because a marker left waiting would start the
@@ -1637,11 +1643,8 @@ of synchronizer phase, which is 73 core cycles. The release at markers allows
 lets the early lanes fill until the timeout pops their markers in cycle 84.
 Counted as in the table above, the freed space reaches the write side 84.0 ns
 after the early marker was written, so an early lane can overflow by its lead
-over the latest lane of the set plus about five words. A set of repeats alone
-is released after 74 cycles, one more than the early marker of the table
-waits, so a lane with no lead keeps a margin of four words and an early lane
-can overflow by its lead less four words. Those words would have been discarded with the failed set, but
-they are counted in ``LANE_DROPPED``.
+over the latest lane of the set plus about five words. Those words would have
+been discarded with the failed set, but they are counted in ``LANE_DROPPED``.
 
 Steering latency
 ----------------

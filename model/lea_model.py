@@ -50,6 +50,14 @@ def _in_ranges(slot, ranges):
     return any(start <= slot < end for start, end in ranges)
 
 
+def _offset_at(stream, slot):
+    offset = 0
+    for start, _, value in sorted(stream.clock):
+        if start <= slot:
+            offset = value
+    return offset
+
+
 def front_end(stream, lane_resets, core_resets):
     written = []
     locked = False
@@ -99,7 +107,10 @@ def front_end(stream, lane_resets, core_resets):
         if since_good is not None:
             since_good += 1
         take = False
-        if marker.is_good(word):
+        # At offset 0 a marker in the last word before a gap is judged only in the first window after it, whose
+        # offset 0 is not searched.
+        stale = _offset_at(stream, slot) == 0 and slot + 1 < len(stream) and not stream.valid[slot + 1]
+        if marker.is_good(word) and not stale:
             if retraining and marker.decode(word)["transition"]:
                 take = True
             elif good_run and since_good == framing.FRAME_WORDS:
@@ -172,93 +183,105 @@ class BlockModel:
         return None
 
     def _lane_map(self):
+        # Rounds of both directions in the order of their first marker, because a set of repeats alone is taken
+        # only while every lane is in the map, so one direction's set depends on the other's map.
+        rounds = sorted(((min(frame["slots"].values()), direction, frame)
+                         for direction in (framing.DOWN, framing.UP) for frame in self.link.frames[direction]),
+                        key=lambda item: (item[0], item[1]))
+        by_frame = {direction: {} for direction in (framing.DOWN, framing.UP)}
         for direction in (framing.DOWN, framing.UP):
-            frames = self.link.frames[direction]
-            by_frame = {}
             for expected in self.expected[direction]:
-                by_frame.setdefault(expected.codeword.frame, []).append(expected)
-            active = False
-            previous_marker = -1
-            for frame in frames:
-                marker_slots = frame["slots"]
-                earliest = min(marker_slots.values())
-                for start in [start for start, _ in self.core_resets] + self.map_clears:
-                    if previous_marker < start <= earliest:
-                        self.map_entry = [None] * 4
-                        active = False
-                previous_marker = earliest
+                by_frame[direction].setdefault(expected.codeword.frame, []).append(expected)
+        previous_marker = -1
+        # lanes of a direction stopped inside a frame, with the slot of the stop, until which they are mapped
+        stopped = {}
 
-                candidates = []
-                complete = True
-                for lane in frame["lanes"]:
-                    word = self.written[lane].get(marker_slots[lane])
-                    if word is None or not word.marker_slot:
-                        complete = False
-                        continue
-                    if word.good:
-                        fields = marker.decode(word.word)
-                        if fields["direction"] == direction:
-                            candidates.append((lane, fields["position"], fields["count"]))
-                    elif self.map_entry[lane] and self.map_entry[lane][0] == direction:
-                        candidates.append((lane, self.map_entry[lane][1], self.map_entry[lane][2]))
-                count = len(frame["lanes"])
-                positions = sorted(position for _, position, _ in candidates)
-                complete = (complete and len(candidates) == count
-                            and all(entry_count == count for _, _, entry_count in candidates)
-                            and positions == list(range(count)))
+        for earliest, direction, frame in rounds:
+            for start in [start for start, _ in self.core_resets] + self.map_clears:
+                if previous_marker < start <= earliest:
+                    self.map_entry = [None] * 4
+                    stopped = {}
+            previous_marker = earliest
 
-                for lane in range(4):
-                    if self.map_entry[lane] and self.map_entry[lane][0] == direction:
-                        self.map_entry[lane] = None
-                if not complete:
-                    active = False
-                    for expected in by_frame.get(frame["frame"], []):
-                        expected.status = LOST
+            marker_slots = frame["slots"]
+            candidates = []
+            repeats = 0
+            complete = True
+            for lane in frame["lanes"]:
+                word = self.written[lane].get(marker_slots[lane])
+                if word is None or not word.marker_slot:
+                    complete = False
                     continue
-                active = True
-                for lane, position, entry_count in candidates:
-                    self.map_entry[lane] = (direction, position, entry_count)
+                if word.good:
+                    fields = marker.decode(word.word)
+                    if fields["direction"] == direction:
+                        candidates.append((lane, fields["position"], fields["count"]))
+                elif self.map_entry[lane] and self.map_entry[lane][0] == direction:
+                    candidates.append((lane, self.map_entry[lane][1], self.map_entry[lane][2]))
+                    repeats += 1
+            count = len(frame["lanes"])
+            positions = sorted(position for _, position, _ in candidates)
+            complete = (complete and len(candidates) == count
+                        and all(entry_count == count for _, _, entry_count in candidates)
+                        and positions == list(range(count)))
+            # a lane out of the map may be joining behind damaged transition markers
+            free = [lane for lane in range(4)
+                    if self.map_entry[lane] is None and stopped.get(lane, earliest) <= earliest]
+            if repeats == len(candidates) and free:
+                complete = False
 
-                stop = None
-                per_lane = framing.words_per_codeword(count)
-                for lane in frame["lanes"]:
-                    first = marker_slots[lane] + 1
-                    found = self._disruption(lane, first, first + framing.DATA_WORDS - 1)
-                    if found is None:
-                        continue
-                    slot, cause = found
-                    offset = slot - first
-                    if stop is None or offset < stop[0]:
-                        stop = (offset, cause, slot)
+            self._unmap(direction)
+            if not complete:
+                for expected in by_frame[direction].get(frame["frame"], []):
+                    expected.status = LOST
+                continue
+            for lane, position, entry_count in candidates:
+                self.map_entry[lane] = (direction, position, entry_count)
 
-                for expected in by_frame.get(frame["frame"], []):
-                    codeword = expected.codeword
-                    if stop is None:
+            stop = None
+            per_lane = framing.words_per_codeword(count)
+            for lane in frame["lanes"]:
+                first = marker_slots[lane] + 1
+                found = self._disruption(lane, first, first + framing.DATA_WORDS - 1)
+                if found is None:
+                    continue
+                slot, cause = found
+                offset = slot - first
+                if stop is None or offset < stop[0]:
+                    stop = (offset, cause, slot)
+
+            for expected in by_frame[direction].get(frame["frame"], []):
+                codeword = expected.codeword
+                if stop is None:
+                    expected.status = REQUIRED
+                    continue
+                offset, cause, slot = stop
+                first_offset = codeword.index * per_lane
+                last_offset = first_offset + per_lane - 1
+                if cause == "removed":
+                    if last_offset < offset - REMOVAL_MARGIN:
                         expected.status = REQUIRED
-                        continue
-                    offset, cause, slot = stop
-                    first_offset = codeword.index * per_lane
-                    last_offset = first_offset + per_lane - 1
-                    if cause == "removed":
-                        if last_offset < offset - REMOVAL_MARGIN:
-                            expected.status = REQUIRED
-                        elif first_offset < offset:
-                            expected.status = ABANDONED if first_offset <= offset - 1 <= last_offset else MAYBE
-                        else:
-                            expected.status = LOST
+                    elif first_offset < offset:
+                        expected.status = ABANDONED if first_offset <= offset - 1 <= last_offset else MAYBE
                     else:
-                        slack = CLEAR_SLACK if cause == "clear" else CORE_FLUSH_SLACK
-                        if codeword.last_slot() < slot - RESET_MARGIN:
-                            expected.status = REQUIRED
-                        elif codeword.first_slot() >= slot + slack:
-                            expected.status = LOST
-                        else:
-                            expected.status = MAYBE
-                if stop is not None:
-                    active = False
-                    for lane in range(4):
-                        if self.map_entry[lane] and self.map_entry[lane][0] == direction:
-                            self.map_entry[lane] = None
+                        expected.status = LOST
+                else:
+                    slack = CLEAR_SLACK if cause == "clear" else CORE_FLUSH_SLACK
+                    if codeword.last_slot() < slot - RESET_MARGIN:
+                        expected.status = REQUIRED
+                    elif codeword.first_slot() >= slot + slack:
+                        expected.status = LOST
+                    else:
+                        expected.status = MAYBE
+            if stop is not None:
+                for lane in frame["lanes"]:
+                    stopped[lane] = stop[2]
+                self._unmap(direction)
+
+    def _unmap(self, direction):
+        for lane in range(4):
+            if self.map_entry[lane] and self.map_entry[lane][0] == direction:
+                self.map_entry[lane] = None
 
     def _decode(self):
         for direction in (framing.DOWN, framing.UP):

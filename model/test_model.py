@@ -184,8 +184,15 @@ class FrontEndTest(unittest.TestCase):
 
     def test_invalid_slot_inside_the_locking_marker(self):
         words = [0x123, marker.encode(1, 0, 0, 1), None, 0x1, 0x2]
-        written = lea_model.front_end(self.stream(words), [], [])
+        stream = self.stream(words)
+        stream.clock = [(0, 2, 17)]
+        written = lea_model.front_end(stream, [], [])
         self.assertEqual([word.slot for word in written], [1, 3])
+
+    def test_marker_before_gap_at_offset_0_is_stale(self):
+        words = [0x123, marker.encode(1, 0, 0, 1), None, 0x1, 0x2]
+        written = lea_model.front_end(self.stream(words), [], [])
+        self.assertEqual(written, [])
 
     def test_valid_low_unlocks(self):
         words = [marker.encode(1, 0, 0, 1), 0x1, None, 0x2, 0x3]

@@ -80,6 +80,12 @@ module lane_front_end
     match_data <= in_data;
   end
 
+  // The first window after a gap holds the last word before it in its lower half, where the candidate at offset 0
+  // lies wholly. That offset is not searched, because a lock on it is one that the gap would have undone.
+  logic [39:0] search_good;
+
+  assign search_good = {match_good[39:1], match_good[0] && scan_valid};
+
   // lowest good offset
   logic [39:0] first_good;
   logic [5:0]  first_offset;
@@ -89,7 +95,7 @@ module lane_front_end
 
   always_comb begin
     for (int offset = 0; offset < 40; offset++) begin
-      first_good[offset] = match_good[offset] && !(|(match_good & ((40'd1 << offset) - 40'd1)));
+      first_good[offset] = search_good[offset] && !(|(search_good & ((40'd1 << offset) - 40'd1)));
     end
   end
 
@@ -100,12 +106,12 @@ module lane_front_end
     end
   end
 
-  assign any_good = |match_good;
+  assign any_good = |search_good;
   assign first_transition = |(first_good & match_transition);
 
   logic [63:0] track_good;
 
-  assign track_good = {24'd0, match_good};
+  assign track_good = {24'd0, search_good};
 
   logic        scan_valid;
   logic [39:0] scan_data;
@@ -195,8 +201,8 @@ module lane_front_end
       aligned_write <= 1'b1;
       aligned_marker <= marker_slot;
       aligned_good <= marker_slot && scan_track_good;
-      // A marker slot followed by valid low is a leaving lane's last slot. It is written and traced, but the
-      // lane map never takes it as a marker.
+      // A marker slot followed by valid low is a leaving lane's last slot, also in the two branches that lock on
+      // it. It is written and traced, but the lane map never takes it as a marker.
       aligned_leaving <= marker_slot && !match_valid;
       if (marker_slot && scan_track_good) begin
         miss_count <= '0;
@@ -220,7 +226,7 @@ module lane_front_end
       aligned_write <= 1'b1;
       aligned_marker <= 1'b1;
       aligned_good <= 1'b1;
-      aligned_leaving <= 1'b0;
+      aligned_leaving <= !match_valid;
     end else if (candidate_count != 2'd0 && marker_slot && scan_track_good) begin
       gap <= 1'b0;
       word_index <= 10'd1;
@@ -233,7 +239,7 @@ module lane_front_end
         aligned_write <= 1'b1;
         aligned_marker <= 1'b1;
         aligned_good <= 1'b1;
-        aligned_leaving <= 1'b0;
+        aligned_leaving <= !match_valid;
       end
     end else if (scan_found) begin
       // a good marker off the candidate's slot or offset starts the next candidate

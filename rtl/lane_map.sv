@@ -74,7 +74,6 @@ module lane_map (
   logic [1:0]      set_good;
   logic [1:0]      set_leaving;
   logic [1:0]      set_alone;
-  logic [1:0]      hold_done;
   logic [1:0]      dir_timeout;
   logic [1:0]      dir_kill;
   logic [1:0][3:0] selected;
@@ -148,14 +147,14 @@ module lane_map (
       for (int lane = 0; lane < 4; lane++) begin
         member[dir][lane] = release_lanes[dir] != 2'd0 && candidate[dir][lane] && request_lanes[lane] == release_lanes[dir];
       end
-      // A set made only of repeats may stand for a damaged transition marker, so it waits for the skew
-      // bound and is released only if no other marker of the direction has come and no slot is a leaving one.
+      // A set made only of repeats may stand for damaged transition markers of a direction that gains a lane.
+      // A lane joins only after it has left the other direction, so such a set is released only while every
+      // lane is mapped, no other marker of the direction waits and no slot is a leaving one.
       set_good[dir] = |(member[dir] & ~request_repeat);
       set_leaving[dir] = |(member[dir] & request_leaving);
       set_alone[dir] = !(|(candidate[dir] & ~member[dir]));
-      hold_done[dir] = wait_cycles[dir] == 7'(REPEAT_HOLD - 1);
       dir_release[dir] = release_lanes[dir] != 2'd0
-                         && (set_good[dir] || (hold_done[dir] && set_alone[dir] && !set_leaving[dir]));
+                         && (set_good[dir] || (&in_map && set_alone[dir] && !set_leaving[dir]));
       for (int lane = 0; lane < 4; lane++) begin
         selected[dir][lane] = dir_release[dir] && member[dir][lane];
       end

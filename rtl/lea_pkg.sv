@@ -13,7 +13,6 @@ package lea_pkg;
 
   // deskew
   localparam int DESKEW_TIMEOUT = 84;
-  localparam int REPEAT_HOLD = 74;
 
   // trace
   localparam int TRACE_PRE_WORDS = 16;
