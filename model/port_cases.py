@@ -26,6 +26,10 @@ P_SWEEP_DOWN_MARKER = 56
 P_SWEEP_UP_MARKER = 57
 P_SWEEP_STATUS = 58
 P_SWEEP_FRAMES = 59
+# lane resets of the model-checked runs (lane << 28 | rclk cycles << 24 | slot on that lane)
+P_MODEL_RESETS = 60
+# a mask of the lanes whose LANE_DROPPED must read 0 at the end of a model-checked run
+P_MODEL_NO_DROPS = 54
 
 MAX_SLOTS = 65536
 MAX_CODEWORDS = 2048
@@ -149,6 +153,11 @@ def model_status(params, index, lane, slot, value, mask=cases.FULL_STATUS_MASK):
     params[base] = lane << 24 | slot
     params[base + 1] = value
     params[base + 2] = mask
+
+
+def model_resets(params, resets):
+    for index, (lane, slot, cycles) in enumerate(resets):
+        params[P_MODEL_RESETS + index] = lane << 28 | cycles << 24 | slot
 
 
 def leave_lane(link, lane, last_slot, retrain, period, offset):
@@ -326,6 +335,155 @@ def case_damaged_transition():
     return link, model, params
 
 
+def case_leave_lock():
+    # 2+2 to 3+1 and back. Lane 0, at offset 34 and 40 words behind lane 2 in up, is reset in mid-frame, so that it
+    # is still retraining when it leaves up a round later with a good transition marker of its old place in its
+    # last slot, which it takes as a single-marker lock. It joins down at offset 13, again 40 words behind, and is
+    # reset there three rounds before it leaves, so that its last slot, an alignment marker of its old place, is
+    # the third marker of its candidate.
+    frames = 9
+    turn = 2
+    back = 7
+    up_skew = {2: 0, 0: 40}
+    down_skew = {1: 0, 3: 5, 0: 40}
+    down_origin = MODEL_ORIGIN + TURN_DISTANCE
+    slots = down_origin + framing.FRAME_WORDS * frames + 64
+    link = Link("leave_lock", slots, 2222, cases.PERIODS_FS)
+    link.set_clock(0, 0, cases.SLOW, 34)
+    link.set_clock(1, 0, cases.NOMINAL, 22)
+    link.set_clock(2, 0, cases.SLOW, 7)
+    link.set_clock(3, 0, cases.NOMINAL, 30)
+    link.error_plan = one_error_plan
+    link.add_direction(UP, MODEL_ORIGIN, up_skew, [
+        Epoch(0, turn, (2, 0)), Epoch(turn, back + 1, (2,)), Epoch(back + 1, frames, (2, 0))])
+    link.add_direction(DOWN, down_origin, down_skew, [
+        Epoch(0, turn, (1, 3)), Epoch(turn, back, (1, 3, 0)), Epoch(back, frames, (1, 3))])
+    leave_up = link.frame_slot(MODEL_ORIGIN, up_skew, turn, 0)
+    leave_lane(link, 0, leave_up - 1, LEAVE_RETRAIN, cases.NOMINAL, 13)
+    leave_down = link.frame_slot(down_origin, down_skew, back, 0)
+    leave_lane(link, 0, leave_down - 1, cases.RETRAIN_SLOTS, cases.SLOW, 34)
+    link.finish()
+    fill_leaving_slot(link, 0, leave_up, marker.encode(1, UP, 1, 2))
+    fill_leaving_slot(link, 0, leave_down, marker.encode(0, DOWN, 2, 3))
+    link._check_no_accidental_markers()
+    resets = [(0, cases.mid_codeword(link, MODEL_ORIGIN, up_skew, turn - 1, 0, 2, 13), 3),
+              (0, cases.mid_codeword(link, down_origin, down_skew, back - 3, 0, 3, 25), 2)]
+    model = lea_model.BlockModel(link, lane_resets=[(lane, slot, slot + cycles) for lane, slot, cycles in resets])
+    params = cases.base_params(link, model)
+    model_resets(params, resets)
+    model_status(params, 0, 1, link.frame_slot(down_origin, down_skew, turn, 1) + 300,
+                 cases.lane_status([(1, 3, 0), (2,)]))
+    model_status(params, 1, 1, link.frame_slot(down_origin, down_skew, frames - 1, 1) + 300,
+                 cases.lane_status([(1, 3), (2, 0)]))
+    return link, model, params
+
+
+def case_stale_window():
+    # 2+2 to 3+1. Lane 2, at offset 0 and the latest lane of up, is reset in mid-frame and leaves up a round later
+    # while it is still retraining. Its last slot, a transition marker of its old place, is its whole last word,
+    # which the first window after the gap holds in its lower half. It comes back at offset 17 and joins down by
+    # its transition marker after some idle words.
+    frames = 5
+    turn = 2
+    reset_cycles = 1
+    up_skew = {2: 30, 3: 0}
+    down_skew = {0: 0, 1: 4, 2: 12}
+    down_origin = MODEL_ORIGIN + TURN_DISTANCE
+    slots = down_origin + framing.FRAME_WORDS * frames + 64
+    link = Link("stale_window", slots, 2323, cases.PERIODS_FS)
+    link.set_clock(0, 0, cases.FAST, 11)
+    link.set_clock(1, 0, cases.FAST, 26)
+    link.set_clock(2, 0, cases.SLOWER, 0)
+    link.set_clock(3, 0, cases.SLOWER, 33)
+    link.error_plan = one_error_plan
+    link.add_direction(UP, MODEL_ORIGIN, up_skew, [Epoch(0, turn, (2, 3)), Epoch(turn, frames, (3,))])
+    link.add_direction(DOWN, down_origin, down_skew, [Epoch(0, turn, (0, 1)), Epoch(turn, frames, (0, 1, 2))])
+    leave = link.frame_slot(MODEL_ORIGIN, up_skew, turn, 2)
+    leave_lane(link, 2, leave - 1, LEAVE_RETRAIN, cases.FAST, 17)
+    link.finish()
+    fill_leaving_slot(link, 2, leave, marker.encode(1, UP, 0, 2))
+    link._check_no_accidental_markers()
+    reset = cases.mid_codeword(link, MODEL_ORIGIN, up_skew, turn - 1, 2, 2, 13)
+    model = lea_model.BlockModel(link, lane_resets=[(2, reset, reset + reset_cycles)])
+    params = cases.base_params(link, model)
+    model_resets(params, [(2, reset, reset_cycles)])
+    three_one = cases.lane_status([(0, 1, 2), (3,)])
+    model_status(params, 0, 0, link.frame_slot(down_origin, down_skew, turn, 0) + 300, three_one)
+    model_status(params, 1, 0, link.frame_slot(down_origin, down_skew, frames - 1, 0) + 300, three_one)
+    return link, model, params
+
+
+def case_damaged_gain():
+    # 3+1 to 2+2: lane 1 leaves down and joins up, where both transition markers, lane 3's and its own, are
+    # damaged. Lane 1 locks only at up's third round after that. Then 2+2 to 1+3, with good markers, and 1+3 to 2+2:
+    # lane 2 leaves up and joins down, where both transition markers, lane 0's and its own, are damaged.
+    frames = 10
+    gain_up = 2
+    lose_down = 4
+    gain_down = 6
+    down_origin = MODEL_ORIGIN + TURN_DISTANCE
+    up_skew = {3: 0, 1: 6, 2: 3}
+    down_skew = {1: 0, 2: 8, 0: 4}
+    slots = down_origin + framing.FRAME_WORDS * frames + 64
+    link = Link("damaged_gain", slots, 2424, cases.PERIODS_FS)
+    link.set_clock(0, 0, cases.NOMINAL, 19)
+    link.set_clock(1, 0, cases.NOMINAL, 5)
+    link.set_clock(2, 0, cases.NOMINAL, 27)
+    link.set_clock(3, 0, cases.SLOW, 12)
+    link.error_plan = one_error_plan
+    link.damaged += [(UP, gain_up, 3), (UP, gain_up, 1), (DOWN, gain_down, 0), (DOWN, gain_down, 2)]
+    link.add_direction(UP, MODEL_ORIGIN, up_skew, [
+        Epoch(0, gain_up, (3,)), Epoch(gain_up, lose_down + 1, (3, 1)), Epoch(lose_down + 1, gain_down, (3, 1, 2)),
+        Epoch(gain_down, frames, (3, 1))])
+    link.add_direction(DOWN, down_origin, down_skew, [
+        Epoch(0, gain_up - 1, (1, 2, 0)), Epoch(gain_up - 1, lose_down, (2, 0)), Epoch(lose_down, gain_down, (0,)),
+        Epoch(gain_down, frames, (0, 2))])
+    cases.turn_lane(link, 1, link.frame_slot(down_origin, down_skew, gain_up - 1, 1) - 1, cases.SLOW, 31)
+    cases.turn_lane(link, 2, link.frame_slot(down_origin, down_skew, lose_down, 2) - 1, cases.SLOW, 14)
+    cases.turn_lane(link, 2, link.frame_slot(MODEL_ORIGIN, up_skew, gain_down, 2) - 1, cases.NOMINAL, 36)
+    link.finish()
+    model = lea_model.BlockModel(link)
+    params = cases.base_params(link, model)
+    model_status(params, 0, 0, link.frame_slot(down_origin, down_skew, lose_down + 1, 0) + 300,
+                 cases.lane_status([(0,), (3, 1, 2)]))
+    model_status(params, 1, 0, link.frame_slot(down_origin, down_skew, frames - 1, 0) + 300,
+                 cases.lane_status([(0, 2), (3, 1)]))
+    return link, model, params
+
+
+def case_damaged_round():
+    # 2+2, lane 2 46 words behind lane 1 in up, where both alignment markers of one round are damaged. Then 2+2 to
+    # 3+1: lane 2 leaves up and joins down 46 words behind lane 0, and all three markers of a later down round are
+    # damaged. The lane set does not change, so both frames are decoded.
+    frames = 7
+    damaged_up = 1
+    turn = 3
+    damaged_down = 5
+    down_origin = MODEL_ORIGIN + TURN_DISTANCE
+    up_skew = {1: 0, 2: 46}
+    down_skew = {0: 0, 3: 5, 2: 46}
+    slots = down_origin + framing.FRAME_WORDS * frames + 64
+    link = Link("damaged_round", slots, 2525, cases.PERIODS_FS)
+    link.set_clock(0, 0, cases.SLOWER, 25)
+    link.set_clock(1, 0, cases.NOMINAL, 2)
+    link.set_clock(2, 0, cases.NOMINAL, 18)
+    link.set_clock(3, 0, cases.SLOWER, 37)
+    link.error_plan = one_error_plan
+    link.damaged += [(UP, damaged_up, 1), (UP, damaged_up, 2)] + [(DOWN, damaged_down, lane) for lane in (0, 3, 2)]
+    link.add_direction(UP, MODEL_ORIGIN, up_skew, [Epoch(0, turn, (1, 2)), Epoch(turn, frames, (1,))])
+    link.add_direction(DOWN, down_origin, down_skew, [Epoch(0, turn, (0, 3)), Epoch(turn, frames, (0, 3, 2))])
+    cases.turn_lane(link, 2, link.frame_slot(MODEL_ORIGIN, up_skew, turn, 2) - 1, cases.SLOWER, 9)
+    link.finish()
+    model = lea_model.BlockModel(link)
+    params = cases.base_params(link, model)
+    model_status(params, 0, 0, link.frame_slot(down_origin, down_skew, damaged_up, 0) + 300,
+                 cases.lane_status([(0, 3), (1, 2)]))
+    model_status(params, 1, 0, link.frame_slot(down_origin, down_skew, damaged_down, 0) + 300,
+                 cases.lane_status([(0, 3, 2), (1,)]))
+    params[P_MODEL_NO_DROPS] = 0b1111
+    return link, model, params
+
+
 def case_ctl_reset_sweep():
     # 2+2 in steady traffic. The up frames lag the down frames by half a frame, so that one direction or the
     # other rebuilds the map every 384 words after a clear. The map sweep waits one such round after each point
@@ -360,6 +518,10 @@ CASES = {
     "stale_relock": case_stale_relock,
     "late_lock": case_late_lock,
     "damaged_transition": case_damaged_transition,
+    "leave_lock": case_leave_lock,
+    "stale_window": case_stale_window,
+    "damaged_gain": case_damaged_gain,
+    "damaged_round": case_damaged_round,
     "ctl_reset_sweep": case_ctl_reset_sweep,
 }
 

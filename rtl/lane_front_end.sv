@@ -80,6 +80,13 @@ module lane_front_end
     match_data <= in_data;
   end
 
+  logic        scan_valid;
+  logic [39:0] scan_data;
+  logic        scan_found;
+  logic [5:0]  scan_offset;
+  logic        scan_transition;
+  logic        scan_track_good;
+
   // The first window after a gap holds the last word before it in its lower half, where the candidate at offset 0
   // lies wholly. That offset is not searched, because a lock on it is one that the gap would have undone.
   logic [39:0] search_good;
@@ -112,13 +119,6 @@ module lane_front_end
   logic [63:0] track_good;
 
   assign track_good = {24'd0, search_good};
-
-  logic        scan_valid;
-  logic [39:0] scan_data;
-  logic        scan_found;
-  logic [5:0]  scan_offset;
-  logic        scan_transition;
-  logic        scan_track_good;
 
   always_ff @(posedge clk) begin
     if (rst) begin

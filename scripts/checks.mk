@@ -199,8 +199,12 @@ PORT_DROP_RUNS = drop_cycle drop_cycle_turned
 PORT_RUNS = $(PORT_DROP_RUNS) marker_pair
 
 # lane turns and markers checked codeword by codeword against the reference model: good markers in a leaving
-# lane's last slot, a stale marker before a retraining gap, a candidate across a gap, damaged transition markers
-PORT_MODEL_RUNS = leave_slot stale_relock late_lock damaged_transition
+# lane's last slot, a stale marker before a retraining gap, a candidate across a gap, damaged transition markers,
+# a lock on the last slot of a leaving lane that a lane reset left unlocked, a stale marker at offset 0 after a
+# lane reset, damaged transition markers on every lane of a gaining direction, and a round of damaged alignment
+# markers in a skewed direction
+PORT_MODEL_RUNS = leave_slot stale_relock late_lock damaged_transition leave_lock stale_window damaged_gain \
+  damaged_round
 PORT_RUNS += $(PORT_MODEL_RUNS) ctl_reset_sweep
 port_bench_sources = $(1) $(MACRO_MODELS) tb/BUFx4_ASAP7_75t_L.sv tb/ICGx1_ASAP7_75t_R.sv $(PORT_BENCH)
 
@@ -229,9 +233,9 @@ check-port-runs:
 	@mkdir -p $(CHECKS_DIR)/port
 	$(foreach run,$(PORT_RUNS),$(call port_run,$(CHECKS_DIR)/port/$(run),$(RTL_FILES),$(run),))
 
-# Each drop mutant must fail both drop runs, the candidate survivor in lane 2's front end alone the marker run, and
-# a set of repeats held 66 cycles instead of 74 the damaged transition run, whose last turn brings the conflicting
-# good marker 69 cycles after the damaged one.
+# Each drop mutant must fail both drop runs and the candidate survivor in lane 2's front end alone the marker run.
+# A lane map that releases a set of repeats alone while a lane is out of the map must fail both runs of damaged
+# transition markers.
 check-port-runs-mutants:
 	@mkdir -p $(CHECKS_DIR)/bad/port
 	$(foreach mutant,$(PORT_DROP_MUTANTS),$(call port_drop_mutant,$(word 1,$(subst :, ,$(mutant))),$(word 2,$(subst :, ,$(mutant)))))
@@ -239,8 +243,9 @@ check-port-runs-mutants:
 	patch -s -o - rtl/falsterbo_lea.sv tests/cases/mutant_front_end_candidate_lane2_select.patch \
 	  > $(CHECKS_DIR)/bad/port/falsterbo_lea.sv
 	$(call port_run,$(CHECKS_DIR)/bad/port/front_end_candidate_lane2,$(LANE2_MUTANT_FILES),marker_pair,FAIL)
-	patch -s -o - rtl/lane_map.sv tests/cases/mutant_lane_map_repeat_hold.patch > $(CHECKS_DIR)/bad/port/lane_map.sv
-	$(call port_run,$(CHECKS_DIR)/bad/port/lane_map_repeat_hold,$(subst rtl/lane_map.sv,$(CHECKS_DIR)/bad/port/lane_map.sv,$(RTL_FILES)),damaged_transition,FAIL)
+	patch -s -o - rtl/lane_map.sv tests/cases/mutant_lane_map_free_lane.patch > $(CHECKS_DIR)/bad/port/lane_map.sv
+	$(foreach run,damaged_transition damaged_gain,$(call port_run,$(CHECKS_DIR)/bad/port/lane_map_free_lane_$(run),$(subst \
+	  rtl/lane_map.sv,$(CHECKS_DIR)/bad/port/lane_map.sv,$(RTL_FILES)),$(run),FAIL))
 
 # The drop runs with +bounded, which starts both directions in the bounds that the timing simulations fall back on
 # once arrivals leave the calibration. Those bounds allow a freeze request one cycle late, so two mutants pass them

@@ -28,6 +28,7 @@ module falsterbo_lea_port_tb;
   localparam logic [15:0] A_CONTROL = 16'h0008;
   localparam logic [15:0] A_COMMAND = 16'h0010;
   localparam logic [15:0] A_LANE_STATUS = 16'h0014;
+  localparam logic [15:0] A_LANE_DROPPED = 16'h0020;
   localparam logic [15:0] A_TRACE_STATUS = 16'h0018;
   localparam logic [15:0] A_DROPPED_BEATS = 16'h0040;
   localparam logic [15:0] A_DROPPED_CODEWORDS = 16'h0048;
@@ -261,6 +262,12 @@ module falsterbo_lea_port_tb;
 
   always @(negedge rst_ctl_n) begin
     $display("reset: rst_ctl_n asserted at %0.3f ns", $realtime);
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_reset_time
+    always @(negedge rst_lane_n[lane]) begin
+      $display("reset: rst_lane%0d_n asserted at %0.3f ns", lane, $realtime);
+    end
   end
 `endif
 
@@ -1594,6 +1601,11 @@ module falsterbo_lea_port_tb;
   // codeword, and nothing decoded or counted that the link did not send
   localparam int P_MODEL_STATUS = 48;
   localparam int MODEL_STATUS_CHECKS = 2;
+  // lane resets, each lane << 28 | rclk cycles << 24 | slot on that lane, 0 where unused
+  localparam int P_MODEL_RESETS = 60;
+  localparam int MODEL_RESETS = 4;
+  // lanes whose LANE_DROPPED must read 0 at the end
+  localparam int P_MODEL_NO_DROPS = 54;
   localparam int REQUIRED = 0;
   localparam int LOST = 1;
   localparam int PICK_SPAN = 6;
@@ -1923,6 +1935,35 @@ module falsterbo_lea_port_tb;
     end
   endtask
 
+  task automatic rclk_fall(input int lane);
+    case (lane)
+      0: @(negedge rclk[0]);
+      1: @(negedge rclk[1]);
+      2: @(negedge rclk[2]);
+      default: @(negedge rclk[3]);
+    endcase
+  endtask
+
+  // asserted and released at falling rclk edges, in the order of the table
+  task automatic model_lane_resets();
+    int lane;
+    int rclk_cycles;
+    int slot;
+    for (int index = 0; index < MODEL_RESETS; index++) begin
+      if (params[P_MODEL_RESETS + index] != 32'h0) begin
+        lane = int'(params[P_MODEL_RESETS + index][29:28]);
+        rclk_cycles = int'(params[P_MODEL_RESETS + index][27:24]);
+        slot = int'(params[P_MODEL_RESETS + index][23:0]);
+        wait_slot(lane, slot);
+        rclk_fall(lane);
+        rst_lane_n[lane] = 1'b0;
+        repeat (rclk_cycles) rclk_fall(lane);
+        rst_lane_n[lane] = 1'b1;
+        $display("rst_lane%0d_n asserted for %0d rclk%0d cycles at slot %0d", lane, rclk_cycles, lane, slot);
+      end
+    end
+  endtask
+
   task automatic model_totals(input int direction);
     logic [31:0] value;
     int required;
@@ -1982,6 +2023,7 @@ module falsterbo_lea_port_tb;
   endtask
 
   task automatic run_against_model();
+    logic [31:0] value;
     model_checked = 1'b1;
     for (int direction = 0; direction < 2; direction++) begin
       for (int number = 0; number < MAX_CODEWORDS; number++) begin
@@ -1991,6 +2033,9 @@ module falsterbo_lea_port_tb;
         model_result[direction][number] = 1'b0;
       end
     end
+    fork
+      model_lane_resets();
+    join_none
     for (int check = 0; check < MODEL_STATUS_CHECKS; check++) begin
       model_lane_status(check);
     end
@@ -2002,6 +2047,14 @@ module falsterbo_lea_port_tb;
     repeat (DRAIN_CYCLES) @(posedge clk_core);
     for (int direction = 0; direction < 2; direction++) begin
       model_totals(direction);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (params[P_MODEL_NO_DROPS][lane]) begin
+        axi_read(A_LANE_DROPPED + 16'(4 * lane), value);
+        if (value !== 32'h0) begin
+          fail($sformatf("LANE_DROPPED of lane %0d reads %0d, the run drops no word", lane, value));
+        end
+      end
     end
   endtask
 
@@ -2483,7 +2536,8 @@ module falsterbo_lea_port_tb;
     case (test_name)
       "drop_cycle", "drop_cycle_turned": run_drop_cycle();
       "marker_pair": run_marker_pair();
-      "leave_slot", "stale_relock", "late_lock", "damaged_transition": run_against_model();
+      "leave_slot", "stale_relock", "late_lock", "damaged_transition", "leave_lock",
+        "stale_window", "damaged_gain", "damaged_round": run_against_model();
       "ctl_reset_sweep": run_ctl_reset_sweep();
       default: fail({"unknown test ", test_name});
     endcase
