@@ -57,7 +57,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 # floorplan
 floorplan: $(FLOORPLAN_DIR)/2_6_scan_swap.odb
 
-PLAN_SETTINGS = $(CORE_SIZE) $(CLOCK_PIN_X) $(CORE_MARGIN) $(SCAN_FLOP_MAP) $(FIFO_COLUMN_WIDTH) $(TRACE_CHANNEL) $(MACRO_BAND) $(REGION_FILL) $(COUNTERS_FILL) $(PORTS_FILL)
+PLAN_SETTINGS = $(CORE_SIZE) $(CLOCK_PIN_X) $(CORE_MARGIN) $(SCAN_FLOP_MAP) $(FIFO_COLUMN_WIDTH) $(TRACE_CHANNEL) $(MACRO_BAND) $(REGION_FILL) $(COUNTERS_FILL) $(PORTS_FILL) $(STREAM_CHANNEL)
 
 # groups of cells for the regions, and their areas
 $(FLOORPLAN_DIR)/groups.sha: FORCE $(NETLIST)
@@ -76,7 +76,7 @@ $(FLOORPLAN_DIR)/plan.tcl: $(FLOORPLAN_DIR)/plan.sha
 	  --liberty $(filter %_SEQ_$(VT_NAME_$(firstword $(VT_FLAVOURS)))_SS_nldm_220123.lib,$(SLOW_LIB_FILES)) \
 	  --macro-lef $(MACRO_LEFS) --core-size $(CORE_SIZE) --clock-pin-x $(CLOCK_PIN_X) \
 	  --margin $(CORE_MARGIN) --twins $(SCAN_FLOP_MAP) --fifo-column-width $(FIFO_COLUMN_WIDTH) \
-	  --channel $(TRACE_CHANNEL) --band $(MACRO_BAND) --region-fill $(REGION_FILL) --counters-fill $(COUNTERS_FILL) --ports-fill $(PORTS_FILL) \
+	  --channel $(TRACE_CHANNEL) --band $(MACRO_BAND) --region-fill $(REGION_FILL) --counters-fill $(COUNTERS_FILL) --ports-fill $(PORTS_FILL) --stream-channel $(STREAM_CHANNEL) \
 	  --tcl $@ --json $(FLOORPLAN_DIR)/plan.json | tee $(LOG_DIR)/2_0_plan.log
 
 # layout stages, each from the database of the one before

@@ -1071,8 +1071,12 @@ at 55% in release 2.0, on M4 above the trace macros.
      - South edge from the east corner, as two pairs whose pin edges face a
        20 um channel, 106.9 um in all
    * - Error counters
-     - Above the trace macros and their bands, west of the stream output
-       registers
+     - Above the trace macros and their bands, ending 10 um west of the
+       stream output registers. The up stream's pins lie beside this region,
+       and the channel lets the up stream's logic sit next to them: with the
+       region reaching the output registers, that logic was placed north of
+       it among the down outputs, and the global route overflowed there by 51
+       tracks.
    * - Registers (``clk_ctl``)
      - South edge, between the FIFO column and the trace macros, beside the
        ``s_axi_`` pins

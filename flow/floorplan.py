@@ -204,8 +204,9 @@ def write_plan(args):
                               LEAST_REGION / 2), SITE_WIDTH)
     regions["east_ports"] = (core[2] - ports_width, ports_bottom, core[2], core[3])
 
-    # counters above the trace SRAMs and their bands, west of the output registers
-    counters_width = core[2] - ports_width - trace_west
+    # counters above the trace SRAMs and their bands, west of the output registers, with a channel beside the
+    # strip for the logic of the up stream, whose pins lie beside the counters
+    counters_width = core[2] - ports_width - args.stream_channel - trace_west
     counters_bottom = trace_top + args.band
     counters_height = max(group_areas.get("counters", 0.0) / (counters_width * args.counters_fill), LEAST_REGION)
     regions["counters"] = (trace_west, counters_bottom, trace_west + counters_width,
@@ -276,6 +277,7 @@ def main():
     plan.add_argument("--clock-pin-x", type=float, required=True)
     plan.add_argument("--counters-fill", type=float, required=True)
     plan.add_argument("--ports-fill", type=float, required=True)
+    plan.add_argument("--stream-channel", type=float, required=True)
     plan.add_argument("--margin", type=float, required=True)
     plan.add_argument("--twins", nargs="+", required=True)
     plan.add_argument("--fifo-column-width", type=float, required=True)

@@ -57,10 +57,14 @@ REGION_FILL = 0.55
 # The counters' wide multiplexers and their select trees overflowed the global route at this fill in the
 # release 2.0 layout, so their region is drawn for a lower one.
 COUNTERS_FILL = 0.45
-# Every layout from release 3.0 on overflowed the global route in the gcell column just west of the output
-# register strip (x 197.8 um), on the nets into the skid entries, with the strip 4.6 um wide at the common
-# fill. The strip is drawn for the counters' fill too.
+# The output register strip is drawn for the counters' fill, because at the common fill it was 4.6 um wide and
+# the gcell column west of it overflowed.
 PORTS_FILL = 0.45
+# The up stream's pins lie beside the counters region. With that region reaching the strip, the stream's logic
+# was placed north of it, among the down outputs, and its nets into the strip overflowed the global route west
+# of the strip (51 tracks at x 196 to 198 um, y 67 to 90 um). The counters region stops this far short of the
+# strip, so that the up stream sits beside its pins.
+STREAM_CHANNEL = 10
 
 # power grid
 RAIL_LAYERS = M1 M2
