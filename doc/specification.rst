@@ -392,6 +392,10 @@ its direction at most that frame, without decoding a codeword that the link
 did not send. A turned lane whose own transition marker is damaged joins its
 direction only once it has locked on three alignment markers.
 
+The rule relies on a turned lane retraining for longer than the 84 cycles
+within which the direction that it left releases its new set or times out,
+so that the lane is out of the map before the gaining direction's round.
+
 A release pops every waiting marker that names the direction, including one
 that gives another lane count, because a marker left waiting would start the
 timeout again and stop the set just loaded. Lanes of the direction's old map
