@@ -1307,10 +1307,10 @@ register that an ECO adds must therefore take a spare flop whose clock, with
 its regional and local gate, is the one that the patched RTL gives the
 register, or equivalence fails. 12,683 of the 16,050 ``clk_core`` registers
 sit behind local gates, and so do the spare flops of 19 clusters. The table
-gives each cluster's flops as placed in release 3.1. It is made by
+gives each cluster's flops as placed in release 3.2. It is made by
 ``scripts/spare_clock_table.py`` from the spare flop section of the own clock
-report (run ``release-11``, SS, without OCV derates), and both flops of a
-cluster share the clock and the gates. The two ``clk_ctl`` flops of cluster 35
+report (run ``release-13``, SS, without OCV derates), and both flops of a
+cluster share the clock and the gates. The two ``clk_ctl`` flops of cluster 36
 are the only ones on the AXI registers' clock, which has no local gates, and
 both are free.
 
@@ -1327,187 +1327,192 @@ both are free.
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 326.5, 322.8
+     - 315.8, 316.5
    * - 01
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 314.8, 318.7
+     - 313.1, 313.0
    * - 02
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 318.9, 318.4
+     - 310.8, 310.4
    * - 03
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 324.8, 325.0
+     - 317.0, 318.7
    * - 04
      - ``clk_core``
      - ``u_gate_down``
      - ``clockgate$_400``
-     - 322.1, 322.2
+     - 324.4, 324.4
    * - 05
      - ``rclk0``
      - none
      - none
-     - 114.6, 114.8
+     - 123.1, 122.3
    * - 06
      - ``rclk1``
      - none
      - none
-     - 112.7, 111.9
+     - 110.0, 110.0
    * - 07
      - ``rclk2``
      - none
      - none
-     - 110.1, 109.7
+     - 113.3, 113.5
    * - 08
      - ``rclk3``
      - none
      - none
-     - 103.9, 103.8
+     - 108.0, 107.7
    * - 09
      - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_920``
-     - 322.8, 322.8
+     - none
+     - 309.4, 309.6
    * - 10
      - ``clk_core``
-     - ``u_gate_cnt``
-     - ``clockgate$_955``
-     - 322.5, 322.5
+     - ``u_gate_lane3``
+     - ``clockgate$_299``
+     - 323.6, 323.7
    * - 11
      - ``clk_core``
      - ``u_gate_cnt``
-     - none
-     - 322.9, 322.2
+     - ``clockgate$_847``
+     - 318.0, 318.0
    * - 12
      - ``clk_core``
-     - ``u_gate_up``
+     - ``u_gate_down``
      - none
-     - 314.5, 313.9
+     - 322.0, 321.8
    * - 13
      - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_888``
-     - 319.3, 319.6
+     - none
+     - 306.2, 306.8
    * - 14
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 318.8, 318.6
+     - 312.3, 312.8
    * - 15
      - ``clk_core``
-     - ``u_gate_lane3``
-     - ``clockgate$_291``
-     - 322.9, 323.4
+     - ``u_gate_lane2``
+     - ``clockgate$_278``
+     - 315.3, 315.2
    * - 16
      - ``clk_core``
-     - ``u_gate_lane0``
-     - ``clockgate$_128``
-     - 320.7, 320.6
+     - ``u_gate_lane1``
+     - ``clockgate$_190``
+     - 325.7, 325.6
    * - 17
      - ``clk_core``
      - ``u_gate_lane1``
-     - ``clockgate$_187``
-     - 323.4, 323.2
+     - ``clockgate$_209``
+     - 327.7, 327.5
    * - 18
      - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_575``
-     - 324.8, 325.1
+     - none
+     - 310.7, 310.5
    * - 19
      - ``clk_core``
-     - ``u_gate_up``
-     - ``clockgate$_26``
-     - 313.8, 313.8
+     - ``u_gate_cnt``
+     - ``clockgate$_607``
+     - 314.8, 314.9
    * - 20
      - ``clk_core``
-     - ``u_gate_cnt``
-     - ``clockgate$_550``
-     - 326.2, 326.8
+     - ``u_gate_down``
+     - ``clockgate$_422``
+     - 320.4, 320.5
    * - 21
      - ``clk_core``
      - ``u_gate_down``
-     - none
-     - 319.4, 319.5
+     - ``clockgate$_518``
+     - 312.9, 312.9
    * - 22
      - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_562``
-     - 316.0, 316.1
+     - ``clockgate$_712``
+     - 314.5, 314.2
    * - 23
      - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_629``
-     - 321.4, 321.1
+     - ``clockgate$_679``
+     - 311.5, 312.6
    * - 24
      - ``clk_core``
-     - ``u_gate_cnt``
-     - ``clockgate$_749``
-     - 320.0, 320.5
+     - ``u_gate_up``
+     - ``clockgate$_96``
+     - 324.8, 324.8
    * - 25
      - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_783``
-     - 328.7, 328.7
+     - ``clockgate$_767``
+     - 310.6, 310.5
    * - 26
      - ``clk_core``
-     - ``u_gate_up``
-     - ``clockgate$_20``
-     - 316.5, 316.6
+     - ``u_gate_cnt``
+     - ``clockgate$_800``
+     - 312.4, 312.8
    * - 27
      - ``clk_core``
      - ``u_gate_up``
-     - ``clockgate$_1``
-     - 314.2, 314.5
+     - ``clockgate$_21``
+     - 317.7, 318.0
    * - 28
      - ``clk_core``
-     - ``u_gate_down``
+     - ``u_gate_up``
      - none
-     - 317.2, 317.4
+     - 317.2, 317.3
    * - 29
      - ``clk_core``
      - ``u_gate_down``
-     - ``clockgate$_475``
-     - 323.4, 323.5
+     - none
+     - 318.8, 317.0
    * - 30
      - ``clk_core``
      - ``u_gate_down``
-     - none
-     - 317.1, 319.0
+     - ``clockgate$_411``
+     - 319.9, 319.9
    * - 31
      - ``clk_core``
-     - ``u_gate_up``
-     - ``clockgate$_120``
-     - 314.5, 314.5
+     - ``u_gate_down``
+     - none
+     - 315.8, 315.7
    * - 32
      - ``clk_core``
      - ``u_gate_up``
-     - none
-     - 317.2, 316.4
+     - ``clockgate$_120``
+     - 322.1, 322.3
    * - 33
      - ``clk_core``
      - ``u_gate_down``
-     - none
-     - 317.9, 317.8
+     - ``clockgate$_513``
+     - 311.8, 311.7
    * - 34
      - ``clk_core``
-     - ``u_gate_down``
-     - ``clockgate$_425``
-     - 316.7, 316.8
+     - ``u_gate_up``
+     - none
+     - 318.0, 318.2
    * - 35
+     - ``clk_core``
+     - ``u_gate_down``
+     - ``clockgate$_429``
+     - 321.6, 321.1
+   * - 36
      - ``clk_ctl``
      - none
      - none
-     - 319.4, 319.3
-   * - 36
+     - 321.3, 321.0
+   * - 37
      - ``clk_core``
      - none
      - none
-     - 331.8, 332.3
+     - 324.6, 324.1
 
 In the release 2.0 layout, release 2.1 took for each gate the free spare of its kind nearest to the cells
 on its nets, whatever its region, since a metal-only change moves no cell and
@@ -1556,6 +1561,8 @@ holds 592 free spares besides the tie cells, 29 of the 38 clusters complete:
 
 Release 3.0 is a new layout, in which every spare is free: 37 clusters, 703
 cells in all (runs ``release-8`` and ``release-9``, whose layouts are the same up to the clock tree).
+Release 3.2 is again a new layout with every spare free: 38 clusters, 722 cells in all (run
+``release-13``).
 
 Sizes and margins
 =================

@@ -846,3 +846,75 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - \-
      - \-
      - ``15_release_3_1.rst``
+   * - route-26
+     - 97f141a
+     - 8
+     - global route of the mended RTL; stopped at the overflow limit
+     - +44.3
+     - 0
+     - +5.4
+     - 51
+     - \-
+     - 65,851
+     - \-
+     - ``16_release_3_2.rst``
+   * - ports-40
+     - 97f141a
+     - 4
+     - global route, output strip at 40% fill
+     - +25.1
+     - \-
+     - \-
+     - 18
+     - \-
+     - \-
+     - \-
+     - ``16_release_3_2.rst``
+   * - ports-35
+     - 97f141a
+     - 4
+     - global route, output strip at 35% fill
+     - +27.7
+     - \-
+     - \-
+     - 22
+     - \-
+     - \-
+     - \-
+     - ``16_release_3_2.rst``
+   * - channel-20
+     - 97f141a, ``STREAM_CHANNEL`` = 20
+     - 4
+     - global route, counters region 20 um short of the strip
+     - +38.9
+     - 0
+     - +5.1
+     - 1
+     - \-
+     - \-
+     - \-
+     - ``16_release_3_2.rst``
+   * - route-27
+     - 97f141a, 1d9412d's floorplan
+     - 8
+     - GDS, counters region 10 um short of the strip (channel-10 at 4 threads to global route: overflow 0, then 8 threads from the tree)
+     - +57.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 66,199
+     - \-
+     - ``16_release_3_2.rst``
+   * - release-13
+     - 1d9412d
+     - 8
+     - ``make -j2 signoff`` in a clean clone with the lock beside it, empty build folder and HOME: SIGNOFF PASS for release 3.2 (29; mutants 90%, 27 of 30); final DEF equal to route-27's; every own check passed (timing simulations: 8 main and 12 port runs at SS and FF); exit 0, 106 min
+     - +53.3
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 66,199
+     - 28,683 (die)
+     - ``16_release_3_2.rst``
