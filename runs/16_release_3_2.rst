@@ -195,6 +195,15 @@ The synthesized netlist has 1,607 cells more than release 3.1's for a change of 
 and fewer in the lane map; the unit size table (``make unit-sizes``) gives each front end 2,611 to 2,643 cells.
 Where the rest came from was not analysed.
 
+CI, ci-11
+---------
+
+``.ci/run`` in a clean clone at 2dd4cea with an empty HOME installed what it uses and passed ``make test`` in
+34 minutes (18:05 to 18:39): the function checks of the sign-off command (design, bench, coverage, mutants;
+the lock not applicable without the lock beside the clone), the flow through placement with its checks,
+equivalence, the early sign-off, the floorplan check, and the drop trigger and port runs with their mutants
+and the bounded drop runs.
+
 What is open
 ------------
 

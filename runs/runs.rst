@@ -918,3 +918,15 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - 66,199
      - 28,683 (die)
      - ``16_release_3_2.rst``
+   * - ci-11
+     - 2dd4cea
+     - 8
+     - ``.ci/run`` (``make test``) in a clean clone, empty HOME: pass, 34 min; the lane map mutant fails ``damaged_transition`` and ``damaged_gain``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``16_release_3_2.rst``
