@@ -220,7 +220,7 @@ The block relies on the following behaviour of the link and the PHY:
 
 * A lane that turns round is retrained by the other end's transmitter, at a
   new bit offset and frequency. The PHY holds ``laneN_valid`` low while the
-  lane retrains.
+  lane retrains, for longer than 84 core cycles (74.7 ns).
 * The gaining direction sends its transition markers only after the turned
   lane has been trained.
 * The losing direction sends its last data word over the old lane set before
@@ -249,9 +249,11 @@ the lane was locked as the gap began, that window is not searched, because
 its lower word belongs to the lane's state before the gap. On a lane that was
 unlocked, the window is judged with the retraining flag as it was before the
 gap, so a marker split by a short valid-low pause on a lane that was already
-retraining still takes the lock. Its offset 0 is not searched, because that
-candidate lies wholly in the word before the gap, and a lock on it would have
-been undone by the gap.
+retraining still takes the lock. A marker at offset 0 of that window lies
+wholly in the word before the gap. It starts or advances a three-marker
+candidate as anywhere else, but takes no lock, because a lock on it would have
+been undone by the gap: it takes no single-marker lock, and as the third
+marker of a candidate it leaves the lane without a candidate.
 
 Lock
 ----
@@ -380,21 +382,29 @@ word.
 
 A set with at least one good marker is released as soon as it is complete.
 A set of repeats alone can stand for damaged transition markers of a
-direction that gains a lane. A direction gains a lane only after that lane
-has left the other direction, so a set of repeats alone is released when it
-is complete only if every lane is in the map, no other marker of the
-direction waits and no slot of the set is a leaving lane's last slot.
-Otherwise the direction times out as below. Damaged alignment markers
-therefore cost nothing while every lane is in the map, even when every marker
-of a round is damaged. With a lane out of the map, a round whose markers are
-all damaged costs its direction that frame. A damaged transition marker costs
-its direction at most that frame, without decoding a codeword that the link
-did not send. A turned lane whose own transition marker is damaged joins its
-direction only once it has locked on three alignment markers.
+direction that gains a lane. The joining lane is then out of the map, or
+still mapped to the direction that it left and unlocked since it was last
+mapped, because it went invalid when it turned. A set of repeats alone is
+therefore released when it is complete only if every lane is in the map, no
+mapped lane has been unlocked (``lane_locked`` low) since its last release
+into the map, no other marker of the direction waits and no slot of the set
+is a leaving lane's last slot. Otherwise the direction times out as below.
+In the port run ``turn_repeats``, the unlock of a turned lane reached the
+lane map 11.3 and 11.6 ns after its ``laneN_valid`` fell, and a marker became
+a waiting request 11.3 ns after the input word that completes it. With the
+retraining and the skew of Assumed link behaviour, the gaining direction's
+first transition marker arrives more than 10 ns after the turned lane went
+invalid, so its set of repeats alone waits.
 
-The rule relies on a turned lane retraining for longer than the 84 cycles
-within which the direction that it left releases its new set or times out,
-so that the lane is out of the map before the gaining direction's round.
+Damaged alignment markers therefore cost nothing while every lane is in the
+map and locked, even when every marker of a round is damaged. Otherwise a
+round whose markers are all damaged costs its direction that frame. A
+damaged transition marker on a lane that stays in its direction costs the
+direction that frame. A turned lane whose own transition marker is damaged
+cannot take the single-marker lock, so it joins its direction only at the
+third alignment marker after it: the direction loses the transition frame
+and the two frames after it. No codeword that the link did not send is
+decoded.
 
 A release pops every waiting marker that names the direction, including one
 that gives another lane count, because a marker left waiting would start the

@@ -107,15 +107,17 @@ def front_end(stream, lane_resets, core_resets):
         if since_good is not None:
             since_good += 1
         take = False
-        # At offset 0 a marker in the last word before a gap is judged only in the first window after it, whose
-        # offset 0 is not searched.
+        # At offset 0 a marker in the last word before a gap is judged only in the first window after it, where it
+        # may start or advance a candidate but takes no lock; as a third marker it leaves no candidate.
         stale = _offset_at(stream, slot) == 0 and slot + 1 < len(stream) and not stream.valid[slot + 1]
-        if marker.is_good(word) and not stale:
-            if retraining and marker.decode(word)["transition"]:
+        if marker.is_good(word):
+            if retraining and marker.decode(word)["transition"] and not stale:
                 take = True
             elif good_run and since_good == framing.FRAME_WORDS:
                 good_run += 1
-                take = good_run == 3
+                take = good_run == 3 and not stale
+                if good_run == 3 and stale:
+                    good_run = 0
             else:
                 good_run = 1
             since_good = 0
@@ -195,6 +197,8 @@ class BlockModel:
         previous_marker = -1
         # lanes of a direction stopped inside a frame, with the slot of the stop, until which they are mapped
         stopped = {}
+        # the marker slot of each lane's last release into the map
+        mapped_at = [None] * 4
 
         for earliest, direction, frame in rounds:
             for start in [start for start, _ in self.core_resets] + self.map_clears:
@@ -224,9 +228,11 @@ class BlockModel:
             complete = (complete and len(candidates) == count
                         and all(entry_count == count for _, _, entry_count in candidates)
                         and positions == list(range(count)))
-            # a lane out of the map may be joining behind damaged transition markers
+            # a lane out of the map, or mapped but unlocked since its release into the map, may be joining behind
+            # damaged transition markers
             free = [lane for lane in range(4)
-                    if self.map_entry[lane] is None and stopped.get(lane, earliest) <= earliest]
+                    if (self.map_entry[lane] is None and stopped.get(lane, earliest) <= earliest)
+                    or (self.map_entry[lane] is not None and self._unlocked(lane, mapped_at[lane], earliest))]
             if repeats == len(candidates) and free:
                 complete = False
 
@@ -237,6 +243,7 @@ class BlockModel:
                 continue
             for lane, position, entry_count in candidates:
                 self.map_entry[lane] = (direction, position, entry_count)
+                mapped_at[lane] = marker_slots[lane]
 
             stop = None
             per_lane = framing.words_per_codeword(count)
@@ -277,6 +284,13 @@ class BlockModel:
                 for lane in frame["lanes"]:
                     stopped[lane] = stop[2]
                 self._unmap(direction)
+
+    def _unlocked(self, lane, first, last):
+        # an invalid slot or a lane reset after the slot first and before the slot last unlocks the lane
+        stream = self.link.lanes[lane]
+        if any(reset_lane == lane and first < start < last for reset_lane, start, _ in self.lane_resets):
+            return True
+        return any(not stream.valid[slot] for slot in range(first + 1, min(last, len(stream))))
 
     def _unmap(self, direction):
         for lane in range(4):

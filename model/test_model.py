@@ -194,6 +194,22 @@ class FrontEndTest(unittest.TestCase):
         written = lea_model.front_end(self.stream(words), [], [])
         self.assertEqual(written, [])
 
+    def test_candidate_across_gap_at_offset_0(self):
+        # a marker before a pause at offset 0 starts or advances a candidate, which locks at the third marker
+        frame = [marker.encode(0, 0, 0, 1)] + [0x456] * framing.DATA_WORDS
+        for paused in (0, 1):
+            words = frame * 3 + [0x1]
+            words[paused * framing.FRAME_WORDS + 1:paused * framing.FRAME_WORDS + 1] = [None] * 3
+            written = lea_model.front_end(self.stream(words), [], [])
+            self.assertEqual(written[0].slot, 2 * framing.FRAME_WORDS + 3)
+
+    def test_third_marker_before_gap_at_offset_0_takes_no_lock(self):
+        frame = [marker.encode(0, 0, 0, 1)] + [0x456] * framing.DATA_WORDS
+        words = frame * 6 + [0x1]
+        words[2 * framing.FRAME_WORDS + 1:2 * framing.FRAME_WORDS + 1] = [None] * 3
+        written = lea_model.front_end(self.stream(words), [], [])
+        self.assertEqual(written[0].slot, 5 * framing.FRAME_WORDS + 3)
+
     def test_valid_low_unlocks(self):
         words = [marker.encode(1, 0, 0, 1), 0x1, None, 0x2, 0x3]
         written = lea_model.front_end(self.stream(words), [], [])

@@ -239,6 +239,7 @@ module falsterbo_lea #(
     .head_good     (head_good),
     .head_leaving  (head_leaving),
     .lane_active   (lane_active),
+    .lane_locked   (lane_locked),
     .flush_active  (flush_active),
     .pop           (pop),
     .readback_hold (readback_hold),

@@ -87,12 +87,6 @@ module lane_front_end
   logic        scan_transition;
   logic        scan_track_good;
 
-  // The first window after a gap holds the last word before it in its lower half, where the candidate at offset 0
-  // lies wholly. That offset is not searched, because a lock on it is one that the gap would have undone.
-  logic [39:0] search_good;
-
-  assign search_good = {match_good[39:1], match_good[0] && scan_valid};
-
   // lowest good offset
   logic [39:0] first_good;
   logic [5:0]  first_offset;
@@ -102,7 +96,7 @@ module lane_front_end
 
   always_comb begin
     for (int offset = 0; offset < 40; offset++) begin
-      first_good[offset] = search_good[offset] && !(|(search_good & ((40'd1 << offset) - 40'd1)));
+      first_good[offset] = match_good[offset] && !(|(match_good & ((40'd1 << offset) - 40'd1)));
     end
   end
 
@@ -113,12 +107,12 @@ module lane_front_end
     end
   end
 
-  assign any_good = |search_good;
+  assign any_good = |match_good;
   assign first_transition = |(first_good & match_transition);
 
   logic [63:0] track_good;
 
-  assign track_good = {24'd0, search_good};
+  assign track_good = {24'd0, match_good};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -161,6 +155,14 @@ module lane_front_end
   logic [39:0] aligned_data;
   logic [39:0] aligned_last;
 
+  // The first window after a gap holds the last word before it in its lower half, where the candidate at offset 0
+  // lies wholly. A marker there may start or advance a candidate, but takes no lock, because a lock on it is one
+  // that the gap would have undone.
+  logic       gap_single_refused;
+  logic       gap_third_refused;
+
+  assign gap_single_refused = gap && scan_offset == 6'd0;
+  assign gap_third_refused = gap && lock_offset == 6'd0;
   assign marker_slot = (word_index == 10'd0);
   assign next_index = (word_index == 10'(LAST_INDEX)) ? 10'd0 : word_index + 10'd1;
   assign window_retraining = gap ? gap_retraining : retraining;
@@ -215,7 +217,7 @@ module lane_front_end
         locked <= 1'b0;
         aligned_write <= 1'b0;
       end
-    end else if (window_retraining && scan_found && scan_transition) begin
+    end else if (window_retraining && scan_found && scan_transition && !gap_single_refused) begin
       gap <= 1'b0;
       locked <= 1'b1;
       retraining <= 1'b0;
@@ -231,7 +233,10 @@ module lane_front_end
       gap <= 1'b0;
       word_index <= 10'd1;
       candidate_count <= candidate_count + 2'd1;
-      if (candidate_count == 2'd2) begin
+      if (candidate_count == 2'd2 && gap_third_refused) begin
+        // the third marker lies wholly before the gap, so the lane is left without a candidate
+        candidate_count <= '0;
+      end else if (candidate_count == 2'd2) begin
         locked <= 1'b1;
         retraining <= 1'b0;
         candidate_count <= '0;

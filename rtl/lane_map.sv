@@ -9,6 +9,7 @@ module lane_map (
   input  logic [3:0]      head_good,
   input  logic [3:0]      head_leaving,
   input  logic [3:0]      lane_active,
+  input  logic [3:0]      lane_locked,
   input  logic [3:0]      flush_active,
   output logic [3:0]      pop,
 
@@ -53,6 +54,7 @@ module lane_map (
 
   // hold bits
   logic [3:0]      active_hold;
+  logic [3:0]      unlocked_mapped;
   logic [3:0]      lane_open;
   logic [1:0]      dir_open;
   logic            cnt_open;
@@ -148,13 +150,14 @@ module lane_map (
         member[dir][lane] = release_lanes[dir] != 2'd0 && candidate[dir][lane] && request_lanes[lane] == release_lanes[dir];
       end
       // A set made only of repeats may stand for damaged transition markers of a direction that gains a lane.
-      // A lane joins only after it has left the other direction, so such a set is released only while every
-      // lane is mapped, no other marker of the direction waits and no slot is a leaving one.
+      // A joining lane is out of the map, or still in its old direction's map but unlocked since it was mapped,
+      // so such a set is released only while every lane is mapped and none has been unlocked since, no other
+      // marker of the direction waits and no slot is a leaving one.
       set_good[dir] = |(member[dir] & ~request_repeat);
       set_leaving[dir] = |(member[dir] & request_leaving);
       set_alone[dir] = !(|(candidate[dir] & ~member[dir]));
       dir_release[dir] = release_lanes[dir] != 2'd0
-                         && (set_good[dir] || (&in_map && set_alone[dir] && !set_leaving[dir]));
+                         && (set_good[dir] || (&in_map && !(|unlocked_mapped) && set_alone[dir] && !set_leaving[dir]));
       for (int lane = 0; lane < 4; lane++) begin
         selected[dir][lane] = dir_release[dir] && member[dir][lane];
       end
@@ -228,6 +231,21 @@ module lane_map (
           wait_cycles[dir] <= '0;
         end else begin
           wait_cycles[dir] <= wait_cycles[dir] + 7'd1;
+        end
+      end
+    end
+  end
+
+  // a mapped lane whose lock has fallen since its last release into the map, such as a lane that turns round
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unlocked_mapped <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (selected[0][lane] || selected[1][lane] || !in_map[lane] || map_clear) begin
+          unlocked_mapped[lane] <= 1'b0;
+        end else if (!lane_locked[lane]) begin
+          unlocked_mapped[lane] <= 1'b1;
         end
       end
     end

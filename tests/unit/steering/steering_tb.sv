@@ -53,6 +53,7 @@ module steering_tb;
   logic [3:0][39:0]     head_word = '0;
   logic [3:0][11:0]     head_serial = '0;
   logic [3:0]           lane_active = '0;
+  logic [3:0]           lane_locked = '0;
   logic [3:0]           flush_active = '0;
   logic [3:0]           pop;
 
@@ -131,6 +132,7 @@ module steering_tb;
     .head_good     (head_good),
     .head_leaving  (4'd0),
     .lane_active   (lane_active),
+    .lane_locked   (lane_locked),
     .flush_active  (flush_active),
     .pop           (pop),
     .readback_hold (readback_hold),
@@ -435,6 +437,7 @@ module steering_tb;
         end
         head_serial[lane] <= serial[lane];
         lane_active[lane] <= locked[lane] || flight[lane].size() != 0 || fifo[lane].size() != 0;
+        lane_locked[lane] <= locked[lane];
       end
     end
   end
