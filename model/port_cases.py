@@ -484,6 +484,99 @@ def case_damaged_round():
     return link, model, params
 
 
+def _marker_slot(link, direction, frame, lane):
+    return next(entry["slots"][lane] for entry in link.frames[direction] if entry["frame"] == frame)
+
+
+PAUSE_CYCLES = 3
+# a lane reset this many words before the lane's next marker
+PAUSE_RESET_LEAD = 580
+
+
+def case_offset0_pause():
+    # 2+2, traffic running. Down lane 2, at offset 0, is reset three times, and each time a short valid-low pause
+    # follows one of the three markers after the reset: the first, the second, and the third. A candidate
+    # crosses the pause at offset 0, so the lane locks at the third marker in the first two parts; the third
+    # marker takes no lock in the first window after the pause, so the lane locks three markers later.
+    frames = 19
+    lane = 2
+    parts = ((1, 2), (6, 8), (11, 14))
+    down_skew = {2: 0, 0: 5}
+    up_skew = {1: 0, 3: 6}
+    up_origin = MODEL_ORIGIN + 300
+    slots = up_origin + framing.FRAME_WORDS * frames + 64
+    link = Link("offset0_pause", slots, 2626, cases.PERIODS_FS)
+    link.set_clock(0, 0, cases.NOMINAL, 21)
+    link.set_clock(1, 0, cases.SLOW, 9)
+    link.set_clock(2, 0, cases.NOMINAL, 0)
+    link.set_clock(3, 0, cases.SLOW, 30)
+    link.error_plan = one_error_plan
+    link.add_direction(DOWN, MODEL_ORIGIN, down_skew, [Epoch(0, frames, (2, 0))])
+    link.add_direction(UP, up_origin, up_skew, [Epoch(0, frames, (1, 3))])
+    link.finish()
+    for _, paused in parts:
+        pause = _marker_slot(link, DOWN, paused, lane) + 1
+        for _ in range(PAUSE_CYCLES):
+            link.insert_invalid(lane, pause)
+    link._check_no_accidental_markers()
+    resets = [(lane, _marker_slot(link, DOWN, reset_frame + 1, lane) - PAUSE_RESET_LEAD, 2 + index % 2)
+              for index, (reset_frame, _) in enumerate(parts)]
+    model = lea_model.BlockModel(link, lane_resets=[(reset_lane, slot, slot + cycles)
+                                                    for reset_lane, slot, cycles in resets])
+    params = cases.base_params(link, model)
+    model_resets(params, resets)
+    two_two = cases.lane_status([(2, 0), (1, 3)])
+    model_status(params, 0, 0, _marker_slot(link, DOWN, 4, 0) + 300, two_two)
+    model_status(params, 1, 0, _marker_slot(link, DOWN, 9, 0) + 300, two_two)
+    return link, model, params
+
+
+# Lane 1's marker slot in up's turn frame comes this many words before the down markers of lanes 2 and 0
+TURN_REPEATS_DISTANCE = 105
+# lane 1's retraining in slots of about 1 ns: in the second turn one idle word follows it before the marker
+TURN_REPEATS_RETRAIN = (95, 104)
+
+
+def case_turn_repeats():
+    # 2+2 to 3+1 twice, with a turn back between. Down is lanes 2 and 0, aligned; up is lanes 1 and 3, lane 3 60
+    # words behind lane 1. Lane 1 turns from up to down while lane 3's transition marker is damaged, so that lane
+    # 1 stays in up's map until up times out, and down's transition markers on lanes 2 and 0 are damaged. In the
+    # first turn lane 1 retrains for 95 ns and its good down marker comes 60 words behind theirs; in the second it
+    # retrains for 104 ns, comes 2 words behind them, and locks while it is still in up's map. Down loses both
+    # transition frames and decodes nothing that the link did not send.
+    frames = 11
+    turns = (2, 8)
+    back = 5
+    up_skew = {1: 0, 3: 60}
+    down_origin = MODEL_ORIGIN + TURN_REPEATS_DISTANCE
+    down_skews = ({2: 0, 0: 0, 1: 60}, {2: 0, 0: 0, 1: 2})
+    slots = down_origin + framing.FRAME_WORDS * frames + 64
+    link = Link("turn_repeats", slots, 2727, cases.PERIODS_FS)
+    link.set_clock(0, 0, cases.NOMINAL, 14)
+    link.set_clock(1, 0, cases.NOMINAL, 26)
+    link.set_clock(2, 0, cases.NOMINAL, 8)
+    link.set_clock(3, 0, cases.SLOW, 35)
+    link.error_plan = one_error_plan
+    for turn in turns:
+        link.damaged += [(UP, turn, 3), (DOWN, turn, 2), (DOWN, turn, 0)]
+    link.add_direction(UP, MODEL_ORIGIN, up_skew, [
+        Epoch(0, turns[0], (1, 3)), Epoch(turns[0], back + 1, (3,)), Epoch(back + 1, turns[1], (1, 3)),
+        Epoch(turns[1], frames, (3,))])
+    link.add_direction(DOWN, down_origin, down_skews[0], [
+        Epoch(0, turns[0], (2, 0)), Epoch(turns[0], back, (2, 0, 1)), Epoch(back, turns[1], (2, 0))])
+    link.add_direction(DOWN, down_origin, down_skews[1], [Epoch(turns[1], frames, (2, 0, 1))])
+    for turn, retrain, offset in zip(turns, TURN_REPEATS_RETRAIN, (17, 33)):
+        leave_lane(link, 1, link.frame_slot(MODEL_ORIGIN, up_skew, turn, 1) - 1, retrain, cases.NOMINAL, offset)
+    cases.turn_lane(link, 1, link.frame_slot(down_origin, down_skews[0], back, 1) - 1, cases.NOMINAL, 26)
+    link.finish()
+    model = lea_model.BlockModel(link)
+    params = cases.base_params(link, model)
+    three_one = cases.lane_status([(2, 0, 1), (3,)])
+    model_status(params, 0, 0, link.frame_slot(down_origin, down_skews[0], turns[0] + 1, 0) + 300, three_one)
+    model_status(params, 1, 0, link.frame_slot(down_origin, down_skews[1], turns[1] + 1, 0) + 300, three_one)
+    return link, model, params
+
+
 def case_ctl_reset_sweep():
     # 2+2 in steady traffic. The up frames lag the down frames by half a frame, so that one direction or the
     # other rebuilds the map every 384 words after a clear. The map sweep waits one such round after each point
@@ -522,6 +615,8 @@ CASES = {
     "stale_window": case_stale_window,
     "damaged_gain": case_damaged_gain,
     "damaged_round": case_damaged_round,
+    "offset0_pause": case_offset0_pause,
+    "turn_repeats": case_turn_repeats,
     "ctl_reset_sweep": case_ctl_reset_sweep,
 }
 

@@ -201,10 +201,11 @@ PORT_RUNS = $(PORT_DROP_RUNS) marker_pair
 # lane turns and markers checked codeword by codeword against the reference model: good markers in a leaving
 # lane's last slot, a stale marker before a retraining gap, a candidate across a gap, damaged transition markers,
 # a lock on the last slot of a leaving lane that a lane reset left unlocked, a stale marker at offset 0 after a
-# lane reset, damaged transition markers on every lane of a gaining direction, and a round of damaged alignment
-# markers in a skewed direction
+# lane reset, damaged transition markers on every lane of a gaining direction, a round of damaged alignment
+# markers in a skewed direction, short pauses after the markers of a candidate at offset 0, and damaged
+# transition markers of a direction that a lane joins while it is still in the other direction's map
 PORT_MODEL_RUNS = leave_slot stale_relock late_lock damaged_transition leave_lock stale_window damaged_gain \
-  damaged_round
+  damaged_round offset0_pause turn_repeats
 PORT_RUNS += $(PORT_MODEL_RUNS) ctl_reset_sweep
 port_bench_sources = $(1) $(MACRO_MODELS) tb/BUFx4_ASAP7_75t_L.sv tb/ICGx1_ASAP7_75t_R.sv $(PORT_BENCH)
 
@@ -235,7 +236,10 @@ check-port-runs:
 
 # Each drop mutant must fail both drop runs and the candidate survivor in lane 2's front end alone the marker run.
 # A lane map that releases a set of repeats alone while a lane is out of the map must fail both runs of damaged
-# transition markers.
+# transition markers, and one that takes every lane's lock in place of its lock since it was mapped the run of a
+# lane that joins while it is still in the other direction's map. A front end that takes a single-marker lock at
+# offset 0 of the first window after a gap must fail the stale window run, and one that takes a third marker's
+# lock there the pause run.
 check-port-runs-mutants:
 	@mkdir -p $(CHECKS_DIR)/bad/port
 	$(foreach mutant,$(PORT_DROP_MUTANTS),$(call port_drop_mutant,$(word 1,$(subst :, ,$(mutant))),$(word 2,$(subst :, ,$(mutant)))))
@@ -246,6 +250,15 @@ check-port-runs-mutants:
 	patch -s -o - rtl/lane_map.sv tests/cases/mutant_lane_map_free_lane.patch > $(CHECKS_DIR)/bad/port/lane_map.sv
 	$(foreach run,damaged_transition damaged_gain,$(call port_run,$(CHECKS_DIR)/bad/port/lane_map_free_lane_$(run),$(subst \
 	  rtl/lane_map.sv,$(CHECKS_DIR)/bad/port/lane_map.sv,$(RTL_FILES)),$(run),FAIL))
+	patch -s -o - rtl/lane_map.sv tests/cases/mutant_lane_map_locked_only.patch > $(CHECKS_DIR)/bad/port/lane_map.sv
+	$(call port_run,$(CHECKS_DIR)/bad/port/lane_map_locked_only_turn_repeats,$(subst \
+	  rtl/lane_map.sv,$(CHECKS_DIR)/bad/port/lane_map.sv,$(RTL_FILES)),turn_repeats,FAIL)
+	patch -s -o - rtl/lane_front_end.sv tests/cases/mutant_front_end_gap_single.patch > $(CHECKS_DIR)/bad/port/lane_front_end.sv
+	$(call port_run,$(CHECKS_DIR)/bad/port/front_end_gap_single_stale_window,$(subst \
+	  rtl/lane_front_end.sv,$(CHECKS_DIR)/bad/port/lane_front_end.sv,$(RTL_FILES)),stale_window,FAIL)
+	patch -s -o - rtl/lane_front_end.sv tests/cases/mutant_front_end_gap_third.patch > $(CHECKS_DIR)/bad/port/lane_front_end.sv
+	$(call port_run,$(CHECKS_DIR)/bad/port/front_end_gap_third_offset0_pause,$(subst \
+	  rtl/lane_front_end.sv,$(CHECKS_DIR)/bad/port/lane_front_end.sv,$(RTL_FILES)),offset0_pause,FAIL)
 
 # The drop runs with +bounded, which starts both directions in the bounds that the timing simulations fall back on
 # once arrivals leave the calibration. Those bounds allow a freeze request one cycle late, so two mutants pass them

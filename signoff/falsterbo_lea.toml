@@ -80,10 +80,10 @@ timescale = "1ns/1ps"
 plusargs = ["+test=drop_trigger"]
 
 # the port testbench, whose runs place single stream drops to the cycle against the trace windows, send two
-# markers in one window after a dropped candidate on every lane, and check lane turns, lane resets, gaps and
-# damaged markers codeword by codeword against the reference model
+# markers in one window after a dropped candidate on every lane, and check lane turns, lane resets, gaps, pauses
+# and damaged markers codeword by codeword against the reference model
 [[extra_bench]]
 top = "falsterbo_lea_port_tb"
 files = ["tb/falsterbo_lea_port_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=drop_cycle", "+test=drop_cycle_turned", "+test=marker_pair", "+test=leave_slot", "+test=stale_relock", "+test=late_lock", "+test=damaged_transition", "+test=leave_lock", "+test=stale_window", "+test=damaged_gain", "+test=damaged_round", "+test=ctl_reset_sweep"]
+plusargs = ["+test=drop_cycle", "+test=drop_cycle_turned", "+test=marker_pair", "+test=leave_slot", "+test=stale_relock", "+test=late_lock", "+test=damaged_transition", "+test=leave_lock", "+test=stale_window", "+test=damaged_gain", "+test=damaged_round", "+test=offset0_pause", "+test=turn_repeats", "+test=ctl_reset_sweep"]

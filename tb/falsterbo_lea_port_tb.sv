@@ -2537,7 +2537,7 @@ module falsterbo_lea_port_tb;
       "drop_cycle", "drop_cycle_turned": run_drop_cycle();
       "marker_pair": run_marker_pair();
       "leave_slot", "stale_relock", "late_lock", "damaged_transition", "leave_lock",
-        "stale_window", "damaged_gain", "damaged_round": run_against_model();
+        "stale_window", "damaged_gain", "damaged_round", "offset0_pause", "turn_repeats": run_against_model();
       "ctl_reset_sweep": run_ctl_reset_sweep();
       default: fail({"unknown test ", test_name});
     endcase
