@@ -1315,12 +1315,12 @@ the inverted value unless a spare inverter follows it.
 A spare flop loads on an edge only when every gate above its leaf is open. A
 register that an ECO adds must therefore take a spare flop whose clock, with
 its regional and local gate, is the one that the patched RTL gives the
-register, or equivalence fails. 12,683 of the 16,050 ``clk_core`` registers
+register, or equivalence fails. 12,683 of the 16,054 ``clk_core`` registers
 sit behind local gates, and so do the spare flops of 19 clusters. The table
-gives each cluster's flops as placed in release 3.2. It is made by
+gives each cluster's flops as placed in release 3.3. It is made by
 ``scripts/spare_clock_table.py`` from the spare flop section of the own clock
-report (run ``release-13``, SS, without OCV derates), and both flops of a
-cluster share the clock and the gates. The two ``clk_ctl`` flops of cluster 36
+report (run ``release-14``, SS, without OCV derates), and both flops of a
+cluster share the clock and the gates. The two ``clk_ctl`` flops of cluster 34
 are the only ones on the AXI registers' clock, which has no local gates, and
 both are free.
 
@@ -1337,192 +1337,182 @@ both are free.
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 315.8, 316.5
+     - 315.0, 315.3
    * - 01
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 313.1, 313.0
+     - 313.3, 313.1
    * - 02
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 310.8, 310.4
+     - 314.9, 314.8
    * - 03
      - ``clk_core``
-     - ``u_gate_cnt``
-     - none
-     - 317.0, 318.7
-   * - 04
-     - ``clk_core``
      - ``u_gate_down``
-     - ``clockgate$_400``
-     - 324.4, 324.4
-   * - 05
+     - ``clockgate$_399``
+     - 308.4, 308.5
+   * - 04
      - ``rclk0``
      - none
      - none
-     - 123.1, 122.3
-   * - 06
+     - 112.7, 112.6
+   * - 05
      - ``rclk1``
      - none
      - none
-     - 110.0, 110.0
-   * - 07
+     - 117.3, 116.9
+   * - 06
      - ``rclk2``
      - none
      - none
-     - 113.3, 113.5
-   * - 08
+     - 115.1, 112.9
+   * - 07
      - ``rclk3``
      - none
      - none
-     - 108.0, 107.7
+     - 109.7, 109.8
+   * - 08
+     - ``clk_core``
+     - ``u_gate_cnt``
+     - ``clockgate$_821``
+     - 311.2, 311.2
    * - 09
      - ``clk_core``
-     - ``u_gate_cnt``
-     - none
-     - 309.4, 309.6
+     - ``u_gate_lane3``
+     - ``clockgate$_284``
+     - 316.7, 316.7
    * - 10
      - ``clk_core``
-     - ``u_gate_lane3``
-     - ``clockgate$_299``
-     - 323.6, 323.7
-   * - 11
-     - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_847``
-     - 318.0, 318.0
-   * - 12
+     - ``clockgate$_886``
+     - 316.6, 316.4
+   * - 11
      - ``clk_core``
      - ``u_gate_down``
      - none
-     - 322.0, 321.8
+     - 310.5, 308.3
+   * - 12
+     - ``clk_core``
+     - ``u_gate_cnt``
+     - ``clockgate$_535``
+     - 321.1, 321.1
    * - 13
      - ``clk_core``
      - ``u_gate_cnt``
-     - none
-     - 306.2, 306.8
+     - ``clockgate$_668``
+     - 321.4, 321.4
    * - 14
      - ``clk_core``
-     - ``u_gate_cnt``
-     - none
-     - 312.3, 312.8
+     - ``u_gate_lane2``
+     - ``clockgate$_230``
+     - 313.9, 313.9
    * - 15
      - ``clk_core``
      - ``u_gate_lane2``
-     - ``clockgate$_278``
-     - 315.3, 315.2
+     - ``clockgate$_261``
+     - 317.7, 317.8
    * - 16
      - ``clk_core``
      - ``u_gate_lane1``
-     - ``clockgate$_190``
-     - 325.7, 325.6
+     - ``clockgate$_229``
+     - 323.2, 323.3
    * - 17
      - ``clk_core``
-     - ``u_gate_lane1``
-     - ``clockgate$_209``
-     - 327.7, 327.5
+     - ``u_gate_cnt``
+     - none
+     - 310.8, 311.2
    * - 18
      - ``clk_core``
      - ``u_gate_cnt``
      - none
-     - 310.7, 310.5
+     - 315.2, 314.1
    * - 19
      - ``clk_core``
-     - ``u_gate_cnt``
-     - ``clockgate$_607``
-     - 314.8, 314.9
+     - ``u_gate_lane0``
+     - ``clockgate$_122``
+     - 321.1, 321.1
    * - 20
      - ``clk_core``
-     - ``u_gate_down``
-     - ``clockgate$_422``
-     - 320.4, 320.5
+     - ``u_gate_cnt``
+     - none
+     - 315.3, 315.4
    * - 21
      - ``clk_core``
-     - ``u_gate_down``
-     - ``clockgate$_518``
-     - 312.9, 312.9
+     - ``u_gate_cnt``
+     - ``clockgate$_533``
+     - 314.1, 314.1
    * - 22
      - ``clk_core``
-     - ``u_gate_cnt``
-     - ``clockgate$_712``
-     - 314.5, 314.2
+     - ``u_gate_up``
+     - ``clockgate$_22``
+     - 313.5, 313.4
    * - 23
      - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_679``
-     - 311.5, 312.6
+     - ``clockgate$_698``
+     - 319.7, 319.8
    * - 24
      - ``clk_core``
      - ``u_gate_up``
      - ``clockgate$_96``
-     - 324.8, 324.8
+     - 320.0, 320.4
    * - 25
      - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_767``
-     - 310.6, 310.5
+     - ``clockgate$_743``
+     - 316.8, 316.8
    * - 26
      - ``clk_core``
      - ``u_gate_cnt``
-     - ``clockgate$_800``
-     - 312.4, 312.8
+     - ``clockgate$_552``
+     - 320.1, 319.7
    * - 27
      - ``clk_core``
      - ``u_gate_up``
-     - ``clockgate$_21``
-     - 317.7, 318.0
+     - none
+     - 312.1, 312.3
    * - 28
      - ``clk_core``
-     - ``u_gate_up``
+     - ``u_gate_down``
      - none
-     - 317.2, 317.3
+     - 306.4, 306.8
    * - 29
      - ``clk_core``
      - ``u_gate_down``
      - none
-     - 318.8, 317.0
+     - 307.1, 307.2
    * - 30
      - ``clk_core``
-     - ``u_gate_down``
-     - ``clockgate$_411``
-     - 319.9, 319.9
+     - ``u_gate_up``
+     - ``clockgate$_116``
+     - 313.4, 313.6
    * - 31
      - ``clk_core``
      - ``u_gate_down``
      - none
-     - 315.8, 315.7
+     - 305.7, 305.3
    * - 32
      - ``clk_core``
-     - ``u_gate_up``
-     - ``clockgate$_120``
-     - 322.1, 322.3
+     - ``u_gate_down``
+     - ``clockgate$_514``
+     - 307.4, 307.4
    * - 33
      - ``clk_core``
      - ``u_gate_down``
-     - ``clockgate$_513``
-     - 311.8, 311.7
+     - ``clockgate$_516``
+     - 307.9, 307.8
    * - 34
-     - ``clk_core``
-     - ``u_gate_up``
-     - none
-     - 318.0, 318.2
-   * - 35
-     - ``clk_core``
-     - ``u_gate_down``
-     - ``clockgate$_429``
-     - 321.6, 321.1
-   * - 36
      - ``clk_ctl``
      - none
      - none
-     - 321.3, 321.0
-   * - 37
+     - 313.1, 313.5
+   * - 35
      - ``clk_core``
      - none
      - none
-     - 324.6, 324.1
+     - 317.2, 316.9
 
 In the release 2.0 layout, release 2.1 took for each gate the free spare of its kind nearest to the cells
 on its nets, whatever its region, since a metal-only change moves no cell and
@@ -1572,7 +1562,7 @@ holds 592 free spares besides the tie cells, 29 of the 38 clusters complete:
 Release 3.0 is a new layout, in which every spare is free: 37 clusters, 703
 cells in all (runs ``release-8`` and ``release-9``, whose layouts are the same up to the clock tree).
 Release 3.2 is again a new layout with every spare free: 38 clusters, 722 cells in all (run
-``release-13``).
+``release-13``). So is release 3.3: 36 clusters, 648 cells in all (run ``release-14``).
 
 Sizes and margins
 =================

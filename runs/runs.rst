@@ -930,3 +930,15 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - \-
      - \-
      - ``16_release_3_2.rst``
+   * - release-14
+     - 5a0f059
+     - 8
+     - ``make -j2 signoff`` in a clean clone with the lock beside it, empty build folder and HOME: SIGNOFF PASS for release 3.3 (29; mutants 90%, 27 of 30); every own check passed (timing simulations: 8 main and 14 port runs at SS and FF); exit 0, 99 min
+     - +35.4
+     - 0
+     - +4.4
+     - 4
+     - 0
+     - 64,644
+     - 28,683 (die)
+     - ``17_release_3_3.rst``

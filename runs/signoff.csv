@@ -1,19 +1,19 @@
 name,figure,value
 falsterbo_lea,bench_dropped_words,0
 falsterbo_lea,bench_link_gbps,159.96
-falsterbo_lea,cell_area_um2,11801.1
+falsterbo_lea,cell_area_um2,11720.9
 falsterbo_lea,core_area_um2,27210.1
 falsterbo_lea,die_area_um2,28683.2
 falsterbo_lea,excepted_endpoints,684
 falsterbo_lea,exceptions,8
-falsterbo_lea,hold_slack_ns,0.005727
+falsterbo_lea,hold_slack_ns,0.004413
 falsterbo_lea,max_delays_ns,0.88889
 falsterbo_lea,period_ns,0.88889
-falsterbo_lea,power_mw,73.3686
-falsterbo_lea,setup_slack_ns,0.053268
-falsterbo_lea,synth_cells,59524
-falsterbo_lea,timed_endpoints,75820
-falsterbo_lea,wire_length_um,499800
+falsterbo_lea,power_mw,73.5221
+falsterbo_lea,setup_slack_ns,0.035366
+falsterbo_lea,synth_cells,57854
+falsterbo_lea,timed_endpoints,75836
+falsterbo_lea,wire_length_um,500212
 falsterbo_lea-eco,bench_dropped_words,0
 falsterbo_lea-eco,bench_link_gbps,159.96
 falsterbo_lea-eco,cell_area_um2,11990.2

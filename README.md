@@ -10,24 +10,24 @@ transition behind an AXI4-Lite register port.
 
 ![Final layout](doc/images/layout.png)
 
-The picture is the final layout of release 3.2 (run `release-13`, whose final DEF is byte-equal to that of
-run `route-27`), drawn by `make final-picture` with each unit in its own colour: lane front ends and the FIFO
-column in the west, the lane map and the seven regional gates at the clock root in the north-west, the
+The picture is the final layout of release 3.3 (run `release-14`), drawn by `make final-picture` with each
+unit in its own colour: lane front ends and the FIFO column in the west, the lane map and the seven regional gates at the clock root in the north-west, the
 reassembly and locators of both directions in the north-east, the counters across the middle, the trace SRAMs
 and their logic in the south, the stream outputs along the east edge with the up stream in the channel beside
 its pins, and the spare cells for metal-only ECOs in cyan. The clock trunk and the regional gates are drawn
 over it, and `doc/images/clock_structure.png` shows the clock tree alone with its 960 local gates.
 
-**Status: release 3.2 is signed off.** Release 3.2 is release 3.1 with four faults of the lane front end and
+**Status: release 3.3 is signed off.** Release 3.3 is release 3.2 with two faults of the lane front end and
 the lane map mended, in a new layout of the same outline with the same pins in the same order (see Release
-3.2). Run `release-13`, a `make -j2 signoff` from a clean clone at commit 1d9412d with the lock beside it,
+3.3). Run `release-14`, a `make -j2 signoff` from a clean clone at commit 5a0f059 with the lock beside it,
 empty build folder and HOME and 8 threads, gave SIGNOFF PASS (29 checks passed, the lock, the frozen ports and
 pin order, the die area goal and the power goal among them), every own check passed, and the run ended with
-exit 0 after 106 minutes. The planned size of about 50,000 placed cells is missed and listed in
+exit 0 after 99 minutes. The planned size of about 50,000 placed cells is missed and listed in
 `signoff/pending`.
 
+Release 3.2 (run `release-13` at 1d9412d, SIGNOFF PASS) stays at its commit, as do the earlier releases.
 Release 3.1 (run `release-12` at a1ec2f0, SIGNOFF PASS, with the locked testbench's run `reset_min` failing
-in the SS timing simulation under the testbench of that time) stays at its commit, as do the earlier releases.
+in the SS timing simulation under the testbench of that time) stays at its commit.
 Release 3.0 (run `release-9` at dc4c9a6, SIGNOFF PASS, with the port run `drop_cycle` failing in its timing
 simulations) and releases 2.0 and 2.1 stay at their commits: run `release-5` gave SIGNOFF PASS for release 2.0
 at 56e8b2c, and run `rebuild-3`, `make signoff-release-2.1` at 6f8557f, gave SIGNOFF PASS for release 2.0 (28
@@ -36,47 +36,95 @@ ended with exit 0 (`runs/14_release_3_0.rst`).
 
 ## Targets and results
 
-Each figure is of release 3.2 and comes from run `release-13` (`runs/16_release_3_2.rst`) and the report or
-check that the last column names; those of releases 3.1 and 3.0 are in `runs/15_release_3_1.rst` and
-`runs/14_release_3_0.rst`. Timing is with extracted parasitics, 5% OCV and the specification's
-uncertainties. The figures of release 2.0 are in `runs/11_release_2_0.rst`, and those of releases 1.0 and
+Each figure is of release 3.3 and comes from run `release-14` (`runs/17_release_3_3.rst`) and the report or
+check that the last column names; those of releases 3.2, 3.1 and 3.0 are in `runs/16_release_3_2.rst`,
+`runs/15_release_3_1.rst` and `runs/14_release_3_0.rst`. Timing is with extracted parasitics, 5% OCV and
+the specification's uncertainties. The figures of release 2.0 are in `runs/11_release_2_0.rst`, and those of releases 1.0 and
 1.1 in `runs/08_release_1_0.rst` and `runs/09_release_1_1.rst`.
 
-| Target (specification) | Limit | Measured | Source in `release-13` |
+| Target (specification) | Limit | Measured | Source in `release-14` |
 |---|---|---|---|
 | Clock | 1.125 GHz (888.89 ps) at SS | met | sign-off `period_clk_core_ns`, `slack` |
-| Setup slack, both modes, SS, TT and FF | >= 0 | +53.3 ps (func, SS), +173.9 (TT), +228.8 (FF); +444.3 ps (scan_shift, SS) | sign-off `setup_slack_*` |
-| Hold slack, both modes, SS, TT and FF | >= 0 | +11.1 ps (SS), +9.6 ps (TT), +5.7 ps (FF), in both modes; at FF from lane 2's trace delay line to its trace SRAM | sign-off `hold_slack_*` |
-| Power on the workload (release 3.0 goal, kept) | <= 74.7 mW (release 2.1 plus 2%) | 73.37 mW (release 3.1: 73.27) | sign-off `power_mw` |
-| clk_core insertion delay | <= 350 ps | 336.6 ps max, 316.7 ps mean (SS) | own clock report (`make checks`) |
-| Port to the local gates' clock pins (specification's planning budget) | <= 290 ps | 302.2 ps (SS), missed (release 3.1: 306.9); the insertion limit holds | own clock report |
-| rclk insertion delay | <= 350 ps | 127.9 ps max (SS) | own clock report |
-| clk_ctl insertion delay (from the clk_core port) | <= 420 ps | 322.3 ps max (SS) | own clock report |
-| Skew within each clock | <= 80 ps | clk_core 35.7 ps, clk_ctl 2.3 ps, rclks 13.7 ps (SS) | own clock report |
-| clk_core registers behind the regional gates | >= 85% | 98.2% of 16,051 | own gated-share check |
+| Setup slack, both modes, SS, TT and FF | >= 0 | +35.4 ps (func, SS), +155.4 (TT), +217.4 (FF); +383.8 ps (scan_shift, SS) | sign-off `setup_slack_*` |
+| Hold slack, both modes, SS, TT and FF | >= 0 | +17.8 ps (SS), +15.5 ps (TT), +4.4 ps (FF), in both modes; at FF from lane 1's read side to the down reassembly's word serial | sign-off `hold_slack_*` |
+| Power on the workload (release 3.0 goal, kept) | <= 74.7 mW (release 2.1 plus 2%) | 73.52 mW (release 3.2: 73.37) | sign-off `power_mw` |
+| clk_core insertion delay | <= 350 ps | 331.7 ps max, 314.7 ps mean (SS) | own clock report (`make checks`) |
+| Port to the local gates' clock pins (specification's planning budget) | <= 290 ps | 300.3 ps (SS), missed (release 3.2: 302.2); the insertion limit holds | own clock report |
+| rclk insertion delay | <= 350 ps | 123.8 ps max (SS) | own clock report |
+| clk_ctl insertion delay (from the clk_core port) | <= 420 ps | 314.7 ps max (SS) | own clock report |
+| Skew within each clock | <= 80 ps | clk_core 39.5 ps, clk_ctl 2.5 ps, rclks 12.6 ps (SS) | own clock report |
+| clk_core registers behind the regional gates | >= 85% | 98.2% of 16,055 | own gated-share check |
 | Gate enables from the lane-map register | one cycle, <= 3 levels | at most 3 levels, and equal to the decode in every cycle of every run | own gate-enable check and gate-enable bench |
 | SLVT share of cells | <= 35% | 0% | own Vt-mix check |
-| Static IR drop per rail | <= 3% | 1.53%; an estimate, the macros have typical views only | sign-off `ir_drop_pct` |
+| Static IR drop per rail | <= 3% | 1.51%; an estimate, the macros have typical views only | sign-off `ir_drop_pct` |
 | Ports and pin order of release 2.1 | unchanged | ports and pin order equal to release 2.1's final DEF, made at its commit (0 changes) | sign-off `frozen` |
 | Die area (release 3.0 goal inside the locked band of 27,800 to 29,450 um2) | 28,682.7 to 28,683.7 um2 | 28,683.2 um2 (206.28 x 139.05 um) | sign-off `die_area_um2`, `goals` |
-| Utilization at placement start | 54% +/- 1 | 54.44% (release 3.1: 54.2%, same outline) | own floorplan check (`make floorplan-check`, run on release-13's build after the run) |
-| Global route overflow | <= 9 tracks | 0 | flow, stage `5_1_global_route` |
-| Hold buffers (release 3.0 goal, half of release 2.0's 5,493) | <= 2,746 | 1,473 (1,134 after the tree, 42 at global route, 297 in the ECO), each stage's count equal to its log | `make hold-buffers` |
-| Stream valid fall after `rst_core_n` | <= 443.9 ps at SS | 284 ps (`down_tvalid`), 307 ps (`up_tvalid`) | own reset fall report (`make reset-fall`) |
-| Scan chains, at most 400 registers, shift simulation | all pass | 56 chains, longest 341, all shift (17,982 registers, CONTROL[3] among them) | own scan shift simulation |
+| Utilization at placement start | 54% +/- 1 | 54.14% (release 3.2: 54.44%, same outline) | own floorplan check (`make floorplan-check`, run on release-14's build after the run) |
+| Global route overflow | <= 9 tracks | 4 | flow, stage `5_1_global_route` |
+| Hold buffers (release 3.0 goal, half of release 2.0's 5,493) | <= 2,746 | 1,501 (1,128 after the tree, 20 at global route, 353 in the ECO), each stage's count equal to its log | `make hold-buffers` |
+| Stream valid fall after `rst_core_n` | <= 443.9 ps at SS | 305 ps (`down_tvalid`), 324 ps (`up_tvalid`) | own reset fall report (`make reset-fall`) |
+| Scan chains, at most 400 registers, shift simulation | all pass | 56 chains, longest 341, all shift (17,986 registers, CONTROL[3] among them) | own scan shift simulation |
 | Four-state reset simulation, no unknown control output | pass | pass (1,558 sampled cycles) | own four-state simulation |
-| Timing simulations at SS and FF, port testbench runs included | pass | the eight main runs and the twelve port runs pass at SS and FF, with no timing check outside the synchronizers and the reset windows; `ctl_reset_sweep` after its 208 control resets | `make timing-sim` |
+| Timing simulations at SS and FF, port testbench runs included | pass | the eight main runs and the fourteen port runs pass at SS and FF, with no timing check outside the synchronizers and the reset windows; `ctl_reset_sweep` after its 208 control resets | `make timing-sim` |
 | Throughput on the 3+1 link | >= 159.5 Gb/s | 159.96 Gb/s (workload run) | sign-off `bench_link_gbps` |
 | Dropped words in the workload run | 0 | 0 | sign-off `bench_dropped_words` |
 | Steering latency, marker to first word | <= 6 core cycles | 4 (steering unit test) | unit test (`make check-units`) |
-| Coverage, lines and branches | >= 90% | 99.0%, 96.9% | sign-off `lines_percent`, `branches_percent` |
+| Coverage, lines and branches | >= 90% | 99.0%, 97.0% | sign-off `lines_percent`, `branches_percent` |
 | Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 100% (20 of 20) with the port testbench; 90%, 95% with the locked testbench alone | sign-off `mutants_percent`, `control_mutants_percent` |
-| Placed cells | about 50,000 in the requirements | 66,199 with 722 spare cells (missed, listed in `signoff/pending`) | sign-off `placed_cells` |
+| Placed cells | about 50,000 in the requirements | 64,644 with 648 spare cells (missed, listed in `signoff/pending`) | sign-off `placed_cells` |
 
-The planned size cannot be reached: the RTL synthesizes to some 59,500 cells at the smallest histogram
+The planned size cannot be reached: the RTL synthesizes to some 57,900 cells at the smallest histogram
 size in range (`HIST_BINS` = 8), because the trace delay lines and error record tables were specified
 after the estimate. The specification's section Size and outline gives the size of each unit. No function
 was cut.
+
+## Release 3.3
+
+Release 3.3 is release 3.2 with two faults of the lane front end and the lane map mended, in a new layout of
+the same outline, with the same pins on the same edges in the same order. Each fault lost or falsified decoded
+data on legal input.
+
+| Fault of release 3.2 | Mend | Run that fails on 6bd2c55 |
+|---|---|---|
+| A lane at bit offset 0 that paused after a marker of a three-marker candidate locked one or two frames late, because offset 0 of the first window after the pause was not searched | A marker at offset 0 of that window starts or advances a candidate; only the single-marker lock and the lock at a third marker are refused there | `offset0_pause` |
+| A set of repeats alone (damaged transition markers) was released while a turned lane was still mapped to the direction that it left, and the gaining direction decoded codewords that the link never sent | Such a set is released only while every lane is mapped and none has been unlocked since its last release into the map | `turn_repeats` |
+
+The runs are runs of the port testbench, checked codeword by codeword against the reference model, which
+follows both changed rules. `make check-port-runs-mutants` requires that a lane map which takes every lane's
+present lock in place of its lock since its mapping fails `turn_repeats`, and that a front end which takes
+either lock at offset 0 after a gap fails `stale_window` or `offset0_pause`. The specification (Assumed link
+behaviour, Lane front end, Release at markers) states the rules, the retraining that the block relies on and
+the cost of a damaged transition marker. The records of the faults, runs and layout are in
+`runs/17_release_3_3.rst`.
+
+The layout is made by the same scripts and settings as release 3.2's. No ECO or metal change was needed. The
+ECO stage stays idle with no patch in `eco/`, and the scripts of release 2.1's metal-only ECO run at 6f8557f
+(see Release 2.1).
+
+| | Release 3.2 (`release-13`) | Release 3.3 (`release-14`) |
+|---|---|---|
+| Setup, func SS (ps) | +53.3 | +35.4 |
+| Hold, FF (ps) | +5.7 | +4.4 |
+| Power on the workload | 73.37 mW | 73.52 mW |
+| Global route overflow | 0 | 4 |
+| Hold buffers | 1,473 | 1,501 |
+| Port to the local gates' clock pins | 302.2 ps | 300.3 ps |
+| Synthesized cells, placed cells | 59,524, 66,199 | 57,854, 64,644 |
+
+Open in release 3.3:
+
+- The three survivors of release 3.0's mutant draw remain (records' `write_valid`, the stream's
+  `discarding`, lane 3's `flush_active`).
+- The local gates' clock pins are reached at up to 300.3 ps, over the planning budget of 290 ps; the
+  insertion delay, 331.7 ps, is within 350.
+- The bounded checks of the drop runs pass a freeze request one cycle late from a beat drop; the exact checks
+  on the RTL catch it.
+- The placed size, 64,644 cells against about 50,000, stays in `signoff/pending`.
+- A short valid-low pause right after the third marker of a candidate at offset 0 costs that lane three more
+  markers before it locks, as the specification states (the third part of `offset0_pause`).
+- Found by reasoning and not covered by a run: a mapped lane whose lock falls for a reason other than a turn,
+  such as a short valid-low pause, also holds back sets of repeats alone until its next release into the map,
+  so a round whose markers are all damaged then costs its direction that frame, as the specification states.
 
 ## Release 3.2
 
@@ -88,8 +136,8 @@ leaves alone as its abandon, so `reset_min` passes in the timing simulations at 
 | Fault of release 3.1 | Mend | Run that fails on 755eaae |
 |---|---|---|
 | A retraining lane that locked on its own last marker slot wrote it without the leaving flag, and the slot, waiting alone, timed its direction out | Both lock branches set the leaving flag when valid low follows the slot, as the locked branch does | `leave_lock` |
-| A retraining lane at bit offset 0 relocked on its own stale transition marker after a lane reset | Offset 0 of the first window after a gap is not searched, because its candidate lies wholly in the word before the gap | `stale_window` |
-| Damaged transition markers on every lane of a gaining direction released it with its old lanes, which decoded codewords that the link never sent | A set of repeats alone is released only while every lane is in the map, since a direction gains a lane only after that lane has left the other one; otherwise the direction times out | `damaged_gain` |
+| A retraining lane at bit offset 0 relocked on its own stale transition marker after a lane reset | Offset 0 of the first window after a gap is not searched, because its candidate lies wholly in the word before the gap (changed in release 3.3) | `stale_window` |
+| Damaged transition markers on every lane of a gaining direction released it with its old lanes, which decoded codewords that the link never sent | A set of repeats alone is released only while every lane is in the map, since a direction gains a lane only after that lane has left the other one; otherwise the direction times out (changed in release 3.3) | `damaged_gain` |
 | A round of damaged alignment markers held a skewed direction for 74 cycles, so its early lane overflowed and the frame was decoded out of step | Such a set is released as soon as it is complete, with the rule above; the run also requires `LANE_DROPPED` 0 | `damaged_round` |
 
 The runs are runs of the port testbench, checked codeword by codeword against the reference model, which
@@ -214,8 +262,8 @@ What changed in the layout, each from a report of release 2.0 (`runs/12_hold_and
 `make hold-buffers` counts the hold buffers of a layout by stage, path, unit and cause. On release 2.0
 (run `release-7`) it gives 5,493, of which 3,474 serve scan inputs alone, and on release 3.0 (run
 `release-9`) 1,573, of which 251 serve scan inputs alone: 1,250 in the repair after the tree, 25 at global
-route and 298 in the ECO stage. On release 3.1 (run `release-12`) it gives 1,430: 1,058, 13 and 359, and on release 3.2 (run
-`release-13`) 1,473: 1,134, 42 and 297. The
+route and 298 in the ECO stage. On release 3.1 (run `release-12`) it gives 1,430: 1,058, 13 and 359, on release 3.2 (run
+`release-13`) 1,473: 1,134, 42 and 297, and on release 3.3 (run `release-14`) 1,501: 1,128, 20 and 353. The
 layout tool's design rule repair logs no count for the hold cells that it inserts, so the repair stages print
 it (`repair_design_counted`), and the report checks each stage's count against its log.
 
@@ -529,4 +577,5 @@ x 144.72 um (31,072 um2), which releases 1.1, 2.0 and 2.1 keep. The RTL of relea
 206.28 x 139.05 um (28,683.2 um2), 54.0% at the start of placement with every flop counted at its scan
 twin's area. After the freeze an RTL change needs a reason from a report, a review or a failing test,
 named in its commit. The RTL of release 3.1 is release 3.0's with the five mends of Release 3.1, and that
-of release 3.2 is release 3.1's with the four mends of Release 3.2, both in the same outline.
+of release 3.2 is release 3.1's with the four mends of Release 3.2, and that of release 3.3 is release 3.2's
+with the two mends of Release 3.3, all in the same outline.
