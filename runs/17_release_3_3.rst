@@ -155,3 +155,24 @@ the run: 54.14% at the start of placement (target 54 +/- 1), PASS. The spare flo
 
 The locked testbench, the unit benches and the port runs also passed on the mended RTL before the layout
 (``signoff --only lock,design,bench`` on the RTL of 98cb6cc, with the twelve earlier port runs: 3 passed).
+
+CI, ci-12
+---------
+
+``.ci/run`` in a clean clone at 5a0f059 with an empty HOME installed what it uses and passed ``make test`` in
+32 minutes (23:16 to 23:48): the function checks of the sign-off command (design, bench, coverage, mutants;
+the lock not applicable without the lock beside the clone), the flow through placement with its checks,
+equivalence, the early sign-off, the floorplan check (54.14%), and the drop trigger and port runs with their
+mutants, the three new ones among them, and the bounded drop runs.
+
+What is open
+------------
+
+- The three survivors of release 3.0's mutant draw remain (records' ``write_valid``, the stream's
+  ``discarding``, lane 3's ``flush_active``).
+- The local gates' clock pins reach 300.3 ps against the specification's planning budget of 290 ps; the
+  insertion delay, 331.7 ps, is within 350.
+- The bounded checks of the drop runs pass a freeze request one cycle late from a beat drop; the exact checks
+  on the RTL catch it.
+- placed_cells stays pending (64,644 against about 50,000).
+- The weakness found by reasoning, under Runs that show the faults.

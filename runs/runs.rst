@@ -942,3 +942,15 @@ less the 25% layer adjustment. A dash means the stage did not produce the figure
      - 64,644
      - 28,683 (die)
      - ``17_release_3_3.rst``
+   * - ci-12
+     - 5a0f059
+     - 8
+     - ``.ci/run`` (``make test``) in a clean clone, empty HOME: pass, 32 min; the lane map and front end mutants of release 3.3 fail ``turn_repeats``, ``stale_window`` and ``offset0_pause``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``17_release_3_3.rst``
